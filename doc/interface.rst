@@ -368,6 +368,7 @@ Bits    Name             Meaning
 15      refused          The last test request was refused or cut short by a core reset
 ======  ===============  ============================================================
 
+The result fields (failed, failing macro and failing address) read zero while test done is low.
 Status bits from the core domain pass through two-flop synchronizers, so a status capture shows
 the core state of about three ring cycles before. To read the overflow flags after a build, the
 host waits until a capture shows idle, then makes one more capture and reads the flags from it.
@@ -390,7 +391,9 @@ moment. When every granted test has finished, the top clears all four tables, as
 beat, and only then raises ``in_tready`` again. A request that comes in while a test runs waits
 for the next round. Results stay in the node's status until its next request.
 
-A request made while the core is in reset is refused and the node's refused bit is set. A core
+A request made while the core is in reset is refused and the node's refused bit is set. The
+ring side sees the core reset through a synchronizer, so a request made up to two ring cycles
+after ``rst_n`` rises may still be refused. The host retries a refused request. A core
 reset during a test ends the test, and the refused bit is set, because the test's result is
 lost.
 
@@ -413,7 +416,9 @@ ring-domain register. A test request that has not been granted is withdrawn. A t
 already running finishes and is followed by the clear as usual, but its result is lost. Core
 traffic is not affected.
 
-With both resets applied, every register of the design is cleared.
+With both resets applied, every control register of the design is cleared. The memory test's
+result fields are data held under a flag and are not reset, so a core reset cannot change them
+while the ring side reads them.
 
 Scan
 ----
