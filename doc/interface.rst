@@ -237,15 +237,17 @@ Bits       Name       Contents
 Each slice port answers its requests in the order it received them. The order between the two
 ports is free, except around a clear. A clear starts only after every request received before
 it, on either port, has been answered, and a request received after it, on either port, is
-processed only after the clear's last write.
+processed only after the clear's last write. A request counts as received in the cycle in which
+it enters the slice's input register, and a port 1 request received in the same cycle as a clear
+counts as received before it.
 
 Reject latency
 ~~~~~~~~~~~~~~
 
 A probe that the filter rejects reaches the top's result register (the input register of its
 response link) at most seven cycles after it was in the top's dispatch register. The bound
-holds for a reject that meets no bank conflict in the slice, that finds every older request of
-its port answered, and that finds the sampled ready of its response link high. The slice
+holds for a reject that meets no bank conflict in the slice, that finds no clear pending and
+every older request of its port answered, and that finds the sampled ready of its response link high. The slice
 pipeline gives six cycles for such a reject. The request reaches the slice's input register
 after one cycle and its port queue after two. The filter memory latches the address at the
 third edge, and the bit select and AND of the read word fill the response entry at the fourth.
@@ -283,7 +285,7 @@ Port               Dir   Width  Clock       Use
 ``scan_out``       out   12     shift       Scan chain outputs
 =================  ====  =====  ==========  ===============================================
 
-While ``rst_n`` is low the slice holds ``req_ready``, ``rsp_valid``, ``test_req`` and
+From the first edge at which ``rst_n`` is low, the slice holds ``req_ready``, ``rsp_valid``, ``test_req`` and
 ``test_done`` low. Its free-row counter and overflow flag are cleared, but its memories are not:
 the top follows every core reset with a clear of each slice.
 
