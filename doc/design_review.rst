@@ -159,3 +159,10 @@ Second review
      - The top's status has an idle bit that is set only when no accepted beat or request is
        unfinished. The host waits for it, captures once more, and then reads the flags.
      - The bench's overflow build, which reads the flags only after idle.
+   * - S6
+     - The plan gives about 1.4% of builds of 3,800 random keys overflowing a slice. The
+       reference model's exact multinomial figure is 1.12%, and 100,000 simulated builds give
+       1.10%.
+     - minor
+     - The specification states 1.1%.
+     - The reference model's overflow estimate, printed by its command-line run.

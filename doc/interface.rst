@@ -150,7 +150,7 @@ Capacity
 A slice holds 1,024 rows, so the table holds 4,096 rows when they spread evenly. Any 4,096
 consecutive keys do. Other key sets fill the slices unevenly. For independent uniform keys the
 count in one slice follows a binomial distribution, so 4,096 random keys almost never fit, and
-3,800 random keys overflow some slice in about 1.4% of builds. The host must read the overflow
+3,800 random keys overflow some slice in about 1.1% of builds. The host must read the overflow
 flags over the register ring after the build and before probing. A build that overflowed has
 dropped rows, and later probes of their keys may miss or return an older row.
 
@@ -200,6 +200,12 @@ for ``QUEUE_DEPTH + 4`` entries behind its input register, so no transfer is eve
 ``QUEUE_DEPTH`` of 2 still works.
 
 ``QUEUE_DEPTH`` is a constant of the design, 4, set once for both levels.
+
+Dispatch sends up to four requests per cycle in stream order, at most one to each slice port,
+and stops at the first key that cannot go. A probe goes to the port of its slice with fewer
+requests outstanding (sent and not yet retired, counting those sent earlier in the same cycle),
+port 0 on a tie, or to the other port when that one is taken in the cycle or its sampled ready is
+low.
 
 Requests
 ~~~~~~~~
