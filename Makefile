@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: help check model bench model-test early-slice early-top signoff-ci
+
+help:
+	@echo "make check         the continuous-integration checks"
+	@echo "make model         the Murphi protocol models (outside CI)"
+	@echo "make bench         the testbench runs on the RTL, without sign-off"
+	@echo "make slice-place   the slice through placement; see flow/flow.mk for every stage"
+
+check:
+	scripts/check.sh
+
+model:
+	model/murphi/run.sh
+
+bench:
+	tb/run.sh
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+signoff-ci:
+	signoff run signoff/sjf_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top-ci
+	signoff run signoff/sjf_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-ci
+
+early-slice:
+	signoff run signoff/sjf_slice.toml --early $(slice_results)/3_place.odb --out $(SIGNOFF_OUT)/slice-early
+
+early-top:
+	signoff run signoff/sjf_top.toml --early $(top_results)/1_synth.v --out $(SIGNOFF_OUT)/top-early

@@ -1,0 +1,72 @@
+# clocks
+# in scan shift both clock ports carry the 100 MHz shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode selects the scan input of every scan flop
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the register file view is typical only, so it takes twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [get_ports {out_tvalid out_tdata[*] out_tkeep[*]}]
+set_load 5 [get_ports {in_tready ring_out scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# scan chains 11, 23, 35, 47 and 63 hold the ring flops
+set ring_chains {11 23 35 47 63}
+set core_inputs [get_ports {in_tvalid in_tdata[*] in_tkeep[*] in_tuser[*] out_tready scan_en}]
+set core_outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tkeep[*]}]
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
+set ring_outputs [get_ports ring_out]
+for {set chain 0} {$chain < 64} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_inputs [get_ports "scan_in\[$chain\]"]
+    lappend ring_outputs [get_ports "scan_out\[$chain\]"]
+  } else {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_outputs [get_ports "scan_out\[$chain\]"]
+  }
+}
+
+# core ports
+set_input_delay {*}$core_clock -max 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# ring ports
+set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# asynchronous resets
+# rst_n and ring_rst_n only reach the asynchronous pins of their reset synchronizers, which
+# release in step with the clock, so only the wire from the pad is bounded
+set_max_delay 400 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# assertion is asynchronous, so it has no hold relation to either clock
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# clock crossings
+# no chain mixes the two domains, and the crossings keep the bound of mission mode on their
+# synchronizer inputs, since the shift clocks of the two ports need not be one net
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# no hold relation exists between the two clock ports
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

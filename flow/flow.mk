@@ -1,0 +1,82 @@
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+flow_build := $(abspath $(flow_dir)/../build)
+
+# The thread count is pinned so that placement repeats exactly. The platform sets DONT_USE_CELLS
+# itself, so the list is given on the command line, with DFFHQx4 added because it has no scan twin.
+FLOW_THREADS := 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=base
+
+slice_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/slice/config.mk WORK_HOME=$(flow_build)/slice
+top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
+  SLICE_VIEWS=$(slice_results)
+
+slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
+top_results = $(flow_build)/top/results/asap7/sjf_top/base
+
+check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-check \
+  slice-cts slice-clean top-synth top-floorplan top-global-place top-place top-check top-clean \
+  flow-global-place flow-place
+
+# slice
+slice-synth:
+	$(slice_orfs) synth
+
+slice-floorplan: slice-synth
+	$(slice_orfs) floorplan
+
+slice-global-place: slice-floorplan
+	$(slice_orfs) $(slice_results)/3_3_place_gp.odb
+
+slice-place: slice-floorplan
+	$(slice_orfs) place
+
+slice-check:
+	$(slice_orfs) $(check_floorplan) \
+	  FLOW_DB=$(firstword $(wildcard $(slice_results)/3_place.odb $(slice_results)/3_3_place_gp.odb) missing.odb)
+
+slice-cts: slice-place
+	$(slice_orfs) cts
+
+# Each corner's timing view is written in a session of its own, because with both corners loaded
+# the fast view takes the slow clock-to-output.
+slice-abstract: slice-cts
+	$(slice_orfs) do-generate_abstract CORNERS=slow
+	$(slice_orfs) do-generate_abstract CORNERS=fast
+	mkdir -p $(flow_build)/slice/views
+	cp $(slice_results)/sjf_slice.lef $(slice_results)/sjf_slice_slow.lib $(slice_results)/sjf_slice_fast.lib \
+	  $(flow_build)/slice/views/
+
+# top
+top-synth: slice-abstract
+	$(top_orfs) synth
+
+top-floorplan: top-synth
+	$(top_orfs) floorplan
+
+top-global-place: top-floorplan
+	$(top_orfs) $(top_results)/3_3_place_gp.odb
+
+top-place: top-floorplan
+	$(top_orfs) place
+
+top-check:
+	$(top_orfs) $(check_floorplan) \
+	  FLOW_DB=$(firstword $(wildcard $(top_results)/3_place.odb $(top_results)/3_3_place_gp.odb) missing.odb)
+
+# The flow doesn't see edits to the hook scripts, so a changed script needs a clean level.
+slice-clean:
+	rm -rf $(flow_build)/slice
+
+top-clean:
+	rm -rf $(flow_build)/top
+
+flow-global-place: top-global-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-check top-check
+
+flow-place: top-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-check top-check

@@ -1,0 +1,435 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FLOW_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set level $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set failures {}
+set notes {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+}
+
+proc box_microns {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
+}
+
+set die [box_microns [$block getDieArea]]
+set core [box_microns [$block getCoreArea]]
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+
+# macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [box_microns [$inst getBBox]]
+  lassign $box x0 y0 x1 y1
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed in place"
+  }
+  if {$x0 < $core_left - 1e-6 || $y0 < $core_bottom - 1e-6 || $x1 > $core_right + 1e-6 || $y1 > $core_top + 1e-6} {
+    fail "macro $name at {$box} lies outside the core {$core}"
+  }
+  foreach value [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]] {
+    if {$value % 1 != 0} {
+      fail "macro $name is off the manufacturing grid"
+    }
+  }
+  foreach other $macros {
+    if {$other ne $inst && [string compare [$other getName] $name] > 0 &&
+        [overlaps $box [box_microns [$other getBBox]]]} {
+      fail "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# keep-outs
+# Rows stop at the halo around every macro, so no standard cell may come closer.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+set keepouts [lmap inst $macros {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  list [expr {$x0 - $halo_x + 0.01}] [expr {$y0 - $halo_y + 0.01}] [expr {$x1 + $halo_x - 0.01}] [expr {$y1 + $halo_y - 0.01}]
+}]
+set cell_area 0.0
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {![string match "FILL*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  if {![$inst isPlaced]} {
+    fail "cell [$inst getName] is not placed"
+    continue
+  }
+  set box [box_microns [$inst getBBox]]
+  foreach keepout $keepouts {
+    if {[overlaps $box $keepout]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "cell [$inst getName] at {$box} lies inside a macro keep-out"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells lie inside macro keep-outs"
+}
+
+# utilization
+set macro_area 0.0
+foreach inst $macros {
+  set macro_area [expr {$macro_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+lappend notes [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $cell_area $macro_area $utilization]
+
+# pins
+proc pin_box {term} {
+  set pins [$term getBPins]
+  if {[llength $pins] != 1 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+    return {}
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  return [list [[$box getTechLayer] getName] {*}[box_microns $box]]
+}
+
+# scan
+proc driving_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+set synchronizer_flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  if {[string match "SDFH*" $master_name]} {
+    incr scan_flops
+    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+      fail "scan flop [$inst getName] has SE off scan_en"
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      fail "scan flop [$inst getName] has SI open"
+    }
+  } elseif {[string match "DFFASRHQN*" $master_name]} {
+    lappend synchronizer_flops [$inst getName]
+  } elseif {![string match "ICG*" $master_name]} {
+    fail "flop [$inst getName] ($master_name) was not swapped to a scan flop"
+  }
+}
+lappend notes "$scan_flops scan flops, [llength $synchronizer_flops] reset synchronizer flops"
+
+# routing layers
+set tech [[ord::get_db] getTech]
+set top_layer [expr {$level eq "sjf_slice" ? "M6" : "M7"}]
+if {$::env(MAX_ROUTING_LAYER) ne $top_layer} {
+  fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $top_layer"
+}
+set top_routing [[$tech findLayer $top_layer] getRoutingLevel]
+foreach term [$block getBTerms] {
+  set pin [pin_box $term]
+  if {$pin ne "" && [$term getSigType] ni {POWER GROUND} &&
+      [[$tech findLayer [lindex $pin 0]] getRoutingLevel] > $top_routing} {
+    fail "pin [$term getName] is on [lindex $pin 0], above $top_layer"
+  }
+}
+
+# supplies
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set sig [[$iterm getMTerm] getSigType]
+    if {$sig in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $sig)} {
+      fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $sig net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "supply net $net: $message"
+  }
+}
+
+# slice floorplan
+proc memory_name {inst} {
+  return [lindex [split [$inst getName] ./] 0]
+}
+
+if {$level eq "sjf_slice"} {
+  set columns {}
+  foreach inst $macros {
+    if {[$inst getOrient] ne "R0"} {
+      fail "memory [memory_name $inst] is [$inst getOrient]; R0 keeps its pins on the west side"
+    }
+    dict lappend columns [lindex [box_microns [$inst getBBox]] 0] $inst
+  }
+  set expected {{u_filter_0 u_filter_1} {u_head_0 u_head_1} u_chain_0 u_chain_1 u_chain_2 u_chain_3}
+  set lefts [lsort -real [dict keys $columns]]
+  if {[llength $lefts] != 6} {
+    fail "the memories stand in [llength $lefts] columns, not 6"
+  } else {
+    set previous_right $core_left
+    foreach left $lefts names $expected {
+      set insts [dict get $columns $left]
+      set found [lsort [lmap inst $insts {memory_name $inst}]]
+      if {$found ne $names} {
+        fail "column at x $left holds {$found}, not {$names}"
+      }
+      set bottom [tcl::mathfunc::min {*}[lmap inst $insts {lindex [box_microns [$inst getBBox]] 1}]]
+      set top [tcl::mathfunc::max {*}[lmap inst $insts {lindex [box_microns [$inst getBBox]] 3}]]
+      set right [lindex [box_microns [[lindex $insts 0] getBBox]] 2]
+      if {$core_top - $top > 0.5 || abs($top - $bottom - 84.0) > 0.01} {
+        fail "column {$found} spans $bottom to $top um, not 84 um flush with the north core edge at $core_top um"
+      }
+      set gap [expr {$left - $previous_right}]
+      if {$gap > 12.0 + 1e-6 || $gap < 2 * $halo_x} {
+        fail [format "the channel west of {%s} is %.2f um wide, outside %.1f to 12 um" $found $gap [expr {2 * $halo_x}]]
+      }
+      set previous_right $right
+    }
+    if {$core_right - $previous_right > 12.0} {
+      fail [format "%.2f um of core are left east of the last column" [expr {$core_right - $previous_right}]]
+    }
+  }
+
+  set lowest_pin {}
+  foreach term [$block getBTerms] {
+    set pin [pin_box $term]
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+      foreach bpin [$term getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            fail "supply pin $name has a shape on [[$box getTechLayer] getName], not M6"
+          }
+        }
+      }
+      continue
+    }
+    if {$pin eq ""} {
+      fail "pin $name is not placed"
+      continue
+    }
+    lassign $pin layer x0 y0 x1 y1
+    if {abs($x0 - $die_left) > 1e-6 || $layer ne "M4" || $y1 > ($die_bottom + $die_top) / 2} {
+      fail "pin $name ($layer at $x0 $y0) is not on M4 in the south half of the west edge"
+    }
+    if {$lowest_pin eq "" || $y0 < [lindex $lowest_pin 1]} {
+      set lowest_pin [list $name $y0]
+    }
+  }
+  if {[lindex $lowest_pin 0] ne "clk"} {
+    fail "the southernmost pin is [lindex $lowest_pin 0], not clk"
+  }
+  if {[llength $synchronizer_flops] > 0} {
+    fail "the slice holds asynchronous-reset flops: [lrange $synchronizer_flops 0 3]"
+  }
+  if {$utilization > 55.0} {
+    fail [format "utilization is %.1f%% at placement, with no room left under the routed target of 54%%" $utilization]
+  }
+}
+
+# top floorplan
+if {$level eq "sjf_top"} {
+  set slices {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "sjf_slice"} {
+      dict set slices [$inst getName] $inst
+    }
+  }
+  set centre_x [expr {($die_left + $die_right) / 2}]
+  set centre_y [expr {($die_bottom + $die_top) / 2}]
+  foreach {name orient east north} {u_slice_ne R0 1 1 u_slice_se MX 1 0 u_slice_nw MY 0 1 u_slice_sw R180 0 0} {
+    if {![dict exists $slices $name]} {
+      fail "slice $name is missing"
+      continue
+    }
+    set inst [dict get $slices $name]
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {[$inst getOrient] ne $orient} {
+      fail "slice $name is [$inst getOrient], not $orient"
+    }
+    if {($x0 > $centre_x) != $east || ($y0 > $centre_y) != $north} {
+      fail "slice $name is not in its own quadrant"
+    }
+  }
+  if {[dict size $slices] == 4} {
+    lassign [box_microns [[dict get $slices u_slice_nw] getBBox]] - - spine_left north_bottom
+    lassign [box_microns [[dict get $slices u_slice_ne] getBBox]] spine_right north_low
+    lassign [box_microns [[dict get $slices u_slice_se] getBBox]] - - - south_top
+    set spine [expr {$spine_right - $spine_left}]
+    set channel [expr {$north_low - $south_top}]
+    set centre_line [expr {($north_low + $south_top) / 2}]
+    lappend notes [format "spine %.2f um from %.2f to %.2f, channel between slice rows %.2f um" \
+      $spine $spine_left $spine_right $channel]
+    if {$spine < 50.0 || $spine > 70.0} {
+      fail [format "the spine is %.2f um wide, outside 50 to 70 um" $spine]
+    }
+    if {$channel > 12.0} {
+      fail [format "the channel between the slice rows is %.2f um" $channel]
+    }
+
+    set spine_middle [expr {($spine_left + $spine_right) / 2}]
+    set lowest {}
+    set highest {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+        continue
+      }
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      set orient [expr {($x0 + $x1) / 2 < $spine_middle ? "R0" : "MY"}]
+      if {[$inst getOrient] ne $orient} {
+        fail "register file [memory_name $inst] is [$inst getOrient]; $orient faces its pins to the logic"
+      }
+      if {$x0 < $spine_left || $x1 > $spine_right} {
+        fail "register file [memory_name $inst] lies outside the spine"
+      }
+      lappend lowest $y0
+      lappend highest $y1
+    }
+    if {[llength $lowest] != 4} {
+      fail "the top holds [llength $lowest] register files, not 4"
+    } elseif {[tcl::mathfunc::min {*}$lowest] > $centre_line || [tcl::mathfunc::max {*}$highest] < $centre_line} {
+      fail "the register files don't straddle the centre line at $centre_line um"
+    }
+
+    foreach term [$block getBTerms] {
+      set name [$term getName]
+      if {[$term getSigType] in {POWER GROUND}} {
+        foreach bpin [$term getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M9"} {
+              fail "supply pin $name has a shape on [[$box getTechLayer] getName], not M9"
+            }
+          }
+        }
+        continue
+      }
+      set pin [pin_box $term]
+      if {$pin eq ""} {
+        fail "pin $name is not placed"
+        continue
+      }
+      lassign $pin layer x0 y0 x1 y1
+      if {$name eq "clk"} {
+        if {$x0 > $die_left + 10.0 || $y0 > $die_bottom + 10.0} {
+          fail "clk at $x0 $y0 is not at the southwest corner"
+        }
+      } elseif {[string match "in_*" $name]} {
+        if {abs($y1 - $die_top) > 1e-6 || $x0 < $spine_left || $x1 > $spine_right} {
+          fail "pin $name at $x0 $y0 is not on the north edge at the top of the spine"
+        }
+      } elseif {abs($y0 - $die_bottom) > 1e-6 || $x0 < $spine_left || $x1 > $spine_right} {
+        fail "pin $name at $x0 $y0 is not on the south edge at the foot of the spine"
+      }
+    }
+
+    # The slices' M6 straps reach the mesh only through the top's M7 straps and their vias.
+    foreach name [dict keys $slices] {
+      set box [box_microns [[dict get $slices $name] getBBox]]
+      foreach net {VDD VSS} {
+        set straps 0
+        set vias 0
+        foreach swire [[$block findNet $net] getSWires] {
+          foreach shape [$swire getWires] {
+            if {![overlaps [box_microns $shape] $box]} {
+              continue
+            }
+            if {[$shape isVia]} {
+              set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+              if {[[$via getBottomLayer] getName] eq "M6"} {
+                incr vias
+              }
+            } elseif {[[$shape getTechLayer] getName] eq "M7"} {
+              incr straps
+            }
+          }
+        }
+        if {$straps == 0 || $vias == 0} {
+          fail "$net has $straps M7 straps and $vias M6 vias over $name"
+        }
+      }
+    }
+  }
+}
+
+# constraints
+# Every object query of the SDC must find something, so the queries are counted while it is read.
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command ::checked_$command
+  proc ::$command {args} [string map [list COMMAND $command] {
+    set found [::checked_COMMAND {*}$args]
+    if {[llength $found] == 0} {
+      ::fail "the SDC's COMMAND $args matches nothing"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(SDC_FILE)
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename ::$command {}
+  rename ::checked_$command ::$command
+}
+
+estimate_parasitics -placement
+# Ports under a set_max_delay alone, such as asynchronous resets, have no input delay by intent.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+  fail "check_setup finds unconstrained endpoints, unclocked registers, loops or clock faults (listed above)"
+}
+lappend notes [format "slow corner worst setup slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# legal placement
+if {[string match "3_5*" [file tail $::env(FLOW_DB)]] || [string match "3_place*" [file tail $::env(FLOW_DB)]]} {
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations != 0} {
+    fail "check_placement finds $violations violations"
+  }
+} else {
+  lappend notes "cells are not legalized yet, so check_placement was not run"
+}
+
+# verdict
+foreach note $notes {
+  puts "check_floorplan: $note"
+}
+foreach failure $failures {
+  puts "check_floorplan: FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  puts "check_floorplan: $level FAILED with [llength $failures] findings"
+  exit 1
+}
+puts "check_floorplan: $level passed"

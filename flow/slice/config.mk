@@ -1,0 +1,62 @@
+project_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(project_root)/rtl
+
+export DESIGN_NAME = sjf_slice
+export DESIGN_NICKNAME = sjf_slice
+export PLATFORM = asap7
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_DIR)/sjf_pkg.sv \
+  $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
+  $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+export SDC_FILE = $(project_root)/constraints/sjf_slice.func.sdc
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# floorplan
+# The core is 146.34 um square, 2,710 sites by 542 rows, for 54% of cells and memories once routed.
+export DIE_AREA = 0 0 148.5 148.5
+export CORE_AREA = 1.08 1.08 147.42 147.42
+export MACRO_PLACEMENT_TCL = $(project_root)/flow/scripts/floorplan_slice.tcl
+export POST_FLOORPLAN_TCL = $(project_root)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(project_root)/flow/scripts/pdn_slice.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY_LB_ADDON = 0.2
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 0
+
+# clock tree
+# Timing repair after the tree waits for the port budgets to be read again against the built
+# tree, so the stock repair is skipped.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# abstract
+# Before the tree, the slice's clock net is one unbuffered net to every register, so a view
+# written from the placed slice puts about 1.9 ns on its clock pins. The view comes from the tree.
+export ABSTRACT_SOURCE = 4_cts

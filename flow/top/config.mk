@@ -1,0 +1,58 @@
+project_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(project_root)/rtl
+
+export DESIGN_NAME = sjf_top
+export DESIGN_NICKNAME = sjf_top
+export PLATFORM = asap7
+
+# sources
+# The slice comes from its abstract's Liberty, so its RTL stays out.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(RTL_DIR)/sjf_pkg.sv \
+  $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
+  $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export SDC_FILE = $(project_root)/constraints/sjf_top.func.sdc
+
+# slice abstract and memories
+SLICE_VIEWS ?= $(project_root)/build/slice/results/asap7/sjf_slice/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS)/sjf_slice.lef
+# The slice's memory wrappers are read with the common sources, so synthesis needs their
+# macros' views.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(SLICE_VIEWS)/sjf_slice_slow.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/sjf_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/sjf_slice_fast.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+
+# floorplan
+# Two 148.5 um slices and a 60 um spine set the core at 357.048 um (6,612 sites) by 298.89 um
+# (1,107 rows). The 1.9 um slot between the north and south slices is narrower than the two row
+# halos, so it holds no rows.
+export DIE_AREA = 0 0 359.208 301.05
+export CORE_AREA = 1.08 1.08 358.128 299.97
+export MACRO_PLACEMENT_TCL = $(project_root)/flow/scripts/floorplan_top.tcl
+export POST_FLOORPLAN_TCL = $(project_root)/flow/scripts/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(project_root)/flow/scripts/pdn_top.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY_LB_ADDON = 0.2
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100

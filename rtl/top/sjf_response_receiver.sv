@@ -1,0 +1,194 @@
+module sjf_response_receiver
+  import sjf_pkg::*;
+(
+  input  logic      clk,
+  input  logic      rst_n,
+  input  logic      scan_en,
+
+  // response link
+  input  logic      rsp_valid,
+  input  response_t rsp_data,
+  output logic      rsp_ready,
+
+  // the two oldest responses held
+  output logic      head_valid,
+  output logic      second_valid,
+  output response_t head,
+  output response_t second,
+  input  logic [1:0] take,
+
+  // result register, for the latency check
+  output logic      result_valid,
+  output response_t result,
+
+  output logic      empty
+);
+
+  localparam int DEPTH = QUEUE_DEPTH + LINK_SKID;
+  localparam int POINTER_W = $clog2(DEPTH);
+
+  if (DEPTH % 2 != 0) begin : g_depth_check
+    $error("response queue depth must be even");
+  end
+
+  logic result_valid_q;
+  response_t result_q;
+  logic ready_q;
+  response_t [DEPTH-1:0] entry_q;
+  logic [POINTER_W-1:0] read_q;
+  logic [DEPTH/2-1:0] even_row_q;
+  logic [DEPTH/2-1:0] odd_row_q;
+  logic odd_first_q;
+  logic [POINTER_W-1:0] write_q;
+  logic [POINTER_W:0] count_q;
+  logic head_valid_q;
+  logic second_valid_q;
+
+  logic [POINTER_W-1:0] read_second;
+  logic [POINTER_W-1:0] read_third;
+  logic [2:0][POINTER_W-1:0] read_option;
+  logic [2:0][POINTER_W:0] count_option;
+
+  function automatic logic [POINTER_W-1:0] advance(input logic [POINTER_W-1:0] pointer);
+    return (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // result register, loaded in every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      result_valid_q <= 1'b0;
+    else
+      result_valid_q <= rsp_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    result_q <= rsp_data;
+  end
+
+  // queue behind it, one clock gate per entry in place of a hold multiplexer
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    sjf_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(result_valid_q & (write_q == POINTER_W'(index))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    response_t stored_q;
+
+    always_ff @(posedge entry_clk) begin
+      stored_q <= result_q;
+    end
+
+    assign entry_q[index] = stored_q;
+  end
+
+  assign read_second = advance(read_q);
+  assign read_third = advance(read_second);
+
+  // Head and second always lie in different halves of the even and odd entries. Each
+  // half is read through a registered one-hot row select, kept for the read pointer
+  // that the late take picks.
+  always_comb begin
+    response_t even_word;
+    response_t odd_word;
+    even_word = '0;
+    odd_word = '0;
+    for (int row = 0; row < DEPTH / 2; row++) begin
+      if (even_row_q[row])
+        even_word = even_word | entry_q[2*row];
+      if (odd_row_q[row])
+        odd_word = odd_word | entry_q[2*row+1];
+    end
+    head = odd_first_q ? odd_word : even_word;
+    second = odd_first_q ? even_word : odd_word;
+  end
+
+  function automatic logic [DEPTH/2-1:0] even_row_of(input logic [POINTER_W-1:0] pointer);
+    logic [POINTER_W-2:0] row;
+    row = pointer[POINTER_W-1:1] + (POINTER_W-1)'(pointer[0]);
+    if (row == (POINTER_W-1)'(DEPTH / 2))
+      row = '0;
+    return (DEPTH/2)'(1) << row;
+  endfunction
+
+  function automatic logic [DEPTH/2-1:0] odd_row_of(input logic [POINTER_W-2:0] row);
+    return (DEPTH/2)'(1) << row;
+  endfunction
+
+  // The pointer, count, flags and row selects are formed for each take, and the late
+  // take only picks one of three.
+  always_comb begin
+    logic [POINTER_W:0] arrived;
+    arrived = count_q + {{POINTER_W{1'b0}}, result_valid_q};
+    for (int option = 0; option < 3; option++) begin
+      read_option[option] = (option == 0) ? read_q : (option == 1) ? read_second : read_third;
+      count_option[option] = arrived - (POINTER_W+1)'(option);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [POINTER_W-1:0] read;
+    logic [POINTER_W:0] count;
+    logic head_available;
+    logic second_available;
+    logic [DEPTH/2-1:0] even_row;
+    logic [DEPTH/2-1:0] odd_row;
+    read = '0;
+    count = '0;
+    head_available = 1'b0;
+    second_available = 1'b0;
+    even_row = '0;
+    odd_row = '0;
+    for (int option = 0; option < 3; option++) begin
+      // take is 0, 1 or 2, so its two bits are already a one-hot of the last two
+      if ((option == 0) ? (take == 2'd0) : take[option-1]) begin
+        read = read | read_option[option];
+        count = count | count_option[option];
+        head_available = head_available | (count_option[option] != '0);
+        second_available = second_available | (count_option[option] > (POINTER_W+1)'(1));
+        even_row = even_row | even_row_of(read_option[option]);
+        odd_row = odd_row | odd_row_of(read_option[option][POINTER_W-1:1]);
+      end
+    end
+    if (!rst_n) begin
+      read_q <= '0;
+      write_q <= '0;
+      count_q <= '0;
+      head_valid_q <= 1'b0;
+      second_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+      even_row_q <= (DEPTH/2)'(1);
+      odd_row_q <= (DEPTH/2)'(1);
+      odd_first_q <= 1'b0;
+    end else begin
+      if (result_valid_q)
+        write_q <= advance(write_q);
+      read_q <= read;
+      count_q <= count;
+      head_valid_q <= head_available;
+      second_valid_q <= second_available;
+      ready_q <= count_q + {{POINTER_W{1'b0}}, result_valid_q} <= (POINTER_W+1)'(QUEUE_DEPTH);
+      even_row_q <= even_row;
+      odd_row_q <= odd_row;
+      odd_first_q <= read[0];
+    end
+  end
+
+  assign rsp_ready = ready_q;
+  assign head_valid = head_valid_q;
+  assign second_valid = second_valid_q;
+  assign result_valid = result_valid_q;
+  assign result = result_q;
+  assign empty = ~result_valid_q & (count_q == '0);
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      a_no_overflow: assert (!(result_valid_q && count_q == (POINTER_W+1)'(DEPTH)));
+      a_take_held: assert ({{(POINTER_W-1){1'b0}}, take} <= count_q);
+    end
+  end
+
+endmodule

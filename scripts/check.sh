@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# the continuous-integration checks; each step passes when its command exits 0
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+missed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    missed+=("$name")
+    echo "   FAIL, last lines of $out/$name.log:"
+    tail -25 "$out/$name.log" | sed 's/^/   /'
+  fi
+  grep -E '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/   /'
+}
+
+step models python3 -m unittest discover -s model -p 'test_*.py'
+step floorplan-check-fails scripts/check_floorplan_selftest.sh
+step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench --out build/signoff-runs/top-ci
+step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench --out build/signoff-runs/slice-ci
+step slice-place make slice-global-place
+step slice-floorplan make slice-check
+step slice-early make early-slice
+step top-synth make top-synth-only
+step top-early make early-top
+
+echo
+echo "missed: ${missed[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,51 @@
+include = "signoff/sjf_top.limits.toml"
+design = "designs/sjf_top.json"
+patience = 4
+
+[files]
+synth = "build/top/results/asap7/sjf_top/base/1_2_yosys.v"
+odb = "build/top/results/asap7/sjf_top/base/6_final.odb"
+gds = "build/top/results/asap7/sjf_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "sjf_slice"
+lef = "build/slice/results/asap7/sjf_slice/base/sjf_slice.lef"
+gds = "build/slice/results/asap7/sjf_slice/base/6_final.gds"
+lib = { slow = "build/slice/views/sjf_slice_slow.lib", fast = "build/slice/views/sjf_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sjf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sjf_top.shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released by its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_port.*"]
+reason = "the test request and acknowledge levels cross through two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
