@@ -61,6 +61,7 @@
       "rtl/top/sjf_top.sv",
       "tb/sjf_fault_pkg.sv",
       "tb/sjf_ref_pkg.sv",
+      "tb/sjf_bench_pkg.sv",
       "tb/sjf_tb.sv"
     ],
     "inc": [],

@@ -85,13 +85,20 @@ module sjf_slice_insert
   assign filter_wdata = filter_rdata[fields.filter_bank] | filter_mask;
 
   // head word, new row in the key's lane
+  // lanes are picked by comparison, because Yosys's reading of a variable part-select in this
+  // place dropped the new lane's valid bit
   assign old_head = head_rdata[fields.bucket[10]];
-  assign old_lane = old_head[16*fields.bucket[1:0] +: 16];
   assign new_lane = {1'b1, 5'd0, count_q[ROW_W-1:0]};
 
   always_comb begin
+    old_lane = '0;
     head_wdata = old_head;
-    head_wdata[16*fields.bucket[1:0] +: 16] = new_lane;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (fields.bucket[1:0] == lane) begin
+        old_lane = old_head[16*lane +: 16];
+        head_wdata[16*lane +: 16] = new_lane;
+      end
+    end
   end
 
   // chain row, with the old head as successor
