@@ -46,19 +46,19 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2500 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out]
 
-# scan ports, chain 11 holds the ring flops
-set scan_core_ports [get_ports {scan_en scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+# scan ports, chain 8 holds the ring flops
+set scan_core_ports [get_ports {scan_en scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 set_input_delay {*}$core_clock -max 600 $scan_core_ports
 set_input_delay {*}$core_clock -min 0 $scan_core_ports
 
-set scan_core_outputs [get_ports {scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+set scan_core_outputs [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay {*}$core_clock -max 600 $scan_core_outputs
 set_output_delay {*}$core_clock -min 0 $scan_core_outputs
 
-set_input_delay {*}$ring_clock -max 2500 [get_ports {scan_in[11]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$ring_clock -max 2500 [get_ports {scan_out[11]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[11]}]
+set_input_delay {*}$ring_clock -max 2500 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_clock -max 2500 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 
 # clock crossings
 # clk and ring_clk are asynchronous, and every crossing goes through a two-flop synchronizer or

@@ -26,21 +26,21 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# core ports, scan chains 0 to 10 included
-set core_inputs [get_ports {rst_n req_valid[*] req_data[*] rsp_ready[*] test_grant scan_en scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
+# core ports, scan chains 0 to 7 included
+set core_inputs [get_ports {rst_n req_valid[*] req_data[*] rsp_ready[*] test_grant scan_en scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 set_input_delay {*}$core_clock -max 4500 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 
-set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_req test_done scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
+set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_req test_done scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay {*}$core_clock -max 4500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # ring ports, scan chain 11 included
-set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update scan_in[11]}]
+set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update scan_in[8]}]
 set_input_delay {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 
-set ring_outputs [get_ports {ring_out scan_out[11]}]
+set ring_outputs [get_ports {ring_out scan_out[8]}]
 set_output_delay {*}$ring_clock -max 4500 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 

@@ -50,8 +50,8 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out]
 
-# scan ports, chains 11, 23, 35, 47 and 63 hold the ring flops
-set ring_chains {11 23 35 47 63}
+# scan ports, chains 8, 17, 26, 35 and 63 hold the ring flops
+set ring_chains {8 17 26 35 63}
 set scan_core_inputs [get_ports scan_en]
 set scan_core_outputs {}
 set scan_ring_inputs {}

@@ -27,8 +27,8 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# scan chains 11, 23, 35, 47 and 63 hold the ring flops
-set ring_chains {11 23 35 47 63}
+# scan chains 8, 17, 26, 35 and 63 hold the ring flops
+set ring_chains {8 17 26 35 63}
 set core_inputs [get_ports {in_tvalid in_tdata[*] in_tkeep[*] in_tuser[*] out_tready scan_en}]
 set core_outputs [get_ports {in_tready out_tvalid out_tdata[*] out_tkeep[*]}]
 set ring_inputs [get_ports {ring_in ring_shift ring_update}]

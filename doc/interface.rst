@@ -287,8 +287,8 @@ Port               Dir   Width  Clock       Use
 ``ring_shift``     in    1      ring_clk    Shift enable
 ``ring_update``    in    1      ring_clk    Update strobe
 ``scan_en``        in    1      static      Scan enable
-``scan_in``        in    12     shift       Scan chain inputs
-``scan_out``       out   12     shift       Scan chain outputs
+``scan_in``        in    9      shift       Scan chain inputs
+``scan_out``       out   9      shift       Scan chain outputs
 =================  ====  =====  ==========  ===============================================
 
 From the first edge at which ``rst_n`` is low, the slice holds ``req_ready``, ``rsp_valid``, ``test_req`` and
@@ -432,10 +432,10 @@ Scan
 ----
 
 In scan shift, ``scan_en`` is high and both clock ports carry the 100 MHz shift clock. Each
-slice has twelve chains from its ``scan_in`` to its ``scan_out`` pins, and the top has sixteen
-of its own. Top chain ``c`` runs through ``u_slice_nw`` for ``c`` of 0 to 11, ``u_slice_ne`` for
-12 to 23, ``u_slice_se`` for 24 to 35, ``u_slice_sw`` for 36 to 47, and through the top's own
-flops for 48 to 63. Slice chain 11 and top chain 63 hold the flops clocked by ``ring_clk``, and
-every other chain holds flops clocked by ``clk``, so no chain mixes the two domains. No chain
-holds more than 400 flops. The reset synchronizers are not in any chain. In mission mode
-``scan_en`` is low and the chains have no effect.
+slice has nine chains from its ``scan_in`` to its ``scan_out`` pins, and the top has 28 of its
+own. Top chain ``c`` runs through ``u_slice_nw`` for ``c`` of 0 to 8, ``u_slice_ne`` for 9 to
+17, ``u_slice_se`` for 18 to 26, ``u_slice_sw`` for 27 to 35, and through the top's own flops
+for 36 to 63. Slice chain 8 and top chain 63 hold the flops clocked by ``ring_clk``, and every
+other chain holds flops clocked by ``clk``, so no chain mixes the two domains. No chain holds
+more than 400 flops. The reset synchronizers are not in any chain. In mission mode ``scan_en``
+is low and the chains have no effect.

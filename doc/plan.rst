@@ -156,5 +156,8 @@ Test
 
 Every memory is tested at speed by a March C- controller, one per slice and one in the top, run
 over the register ring as the interface describes. Scan replaces every flop but the reset
-synchronizers' first and second stages. Each slice has twelve chains that end on its pins, and
-the top stitches them with sixteen chains of its own into 64, each of 400 flops or fewer.
+synchronizers' first and second stages. Each slice has nine chains that end on its pins, and
+the top stitches them with 28 chains of its own into 64, each of 400 flops or fewer. The split
+follows the first synthesis: a slice has about 2,900 flops, of which about 60 are on
+``ring_clk``, and the top about 8,100, so eight core chains of about 355 flops and one ring chain
+serve a slice, and 27 core chains of about 300 flops and one ring chain serve the top.

@@ -10,7 +10,7 @@ package sjf_pkg;
   localparam int ROB_ENTRIES = 128;
   localparam int ROWS = 1024;
   localparam int ROW_W = 10;
-  localparam int SLICE_CHAINS = 12;
+  localparam int SLICE_CHAINS = 9;
   localparam int TOP_CHAINS = 64;
   localparam int RING_W = 16;
 

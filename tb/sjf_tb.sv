@@ -12,7 +12,7 @@ module sjf_tb;
   localparam int RING_RESET_MIN = 4;
   localparam int MAX_ERRORS = 20;
 
-  // "about 270 cycles" in the specification, taken with a quarter of margin
+  // the clear that follows a core reset takes about 270 cycles, given a quarter of margin
   localparam int READY_AFTER_RESET_LIMIT = 340;
 
   logic clk;
@@ -1114,7 +1114,7 @@ module sjf_tb;
     int choice;
     int count;
     if (!$value$plusargs("operations=%d", operations))
-      operations = 60;
+      operations = 90;
     set_traffic(10, 70, 3, 60);
     start_run(CORE_RESET_MIN + random_source::below(STREAM_TEST, 20), RING_RESET_MIN + random_source::below(STREAM_TEST, 4));
     stimulus::bucket_keys(random_source::next(STREAM_TEST), 40, chain);
@@ -1180,6 +1180,11 @@ module sjf_tb;
   initial begin
     clk = 1'b0;
     ring_clk = 1'b0;
+    // both resets fall before the first clock edge, so the reset synchronizers act at once
+    // whatever the registers started at
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.01;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     in_tvalid = 1'b0;

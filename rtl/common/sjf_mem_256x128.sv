@@ -1,5 +1,6 @@
 module sjf_mem_256x128 (
   input  logic         clk,
+  input  logic         rst_n,
 
   // functional port
   input  logic         ce,
@@ -42,9 +43,11 @@ module sjf_mem_256x128 (
   // read comparator
   assign bist_fail = bist_check & (rdata != {128{bist_expect}});
 
-  // the case equality keeps an unknown before reset from tripping it in four-state simulation
+  // checked once reset has acted; the case equality keeps an unknown from tripping it in
+  // four-state simulation
   always @(posedge clk) begin
-    assert (!(bist_en === 1'b1 && ce === 1'b1));
+    if (rst_n === 1'b1)
+      assert (!(bist_en === 1'b1 && ce === 1'b1));
   end
 
 endmodule

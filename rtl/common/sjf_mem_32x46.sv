@@ -1,5 +1,6 @@
 module sjf_mem_32x46 (
   input  logic        clk,
+  input  logic        rst_n,
 
   // functional port
   input  logic        ren,
@@ -49,9 +50,11 @@ module sjf_mem_32x46 (
   // read comparator
   assign bist_fail = bist_check & (rdata != {46{bist_expect}});
 
-  // the case equality keeps an unknown before reset from tripping it in four-state simulation
+  // checked once reset has acted; the case equality keeps an unknown from tripping it in
+  // four-state simulation
   always @(posedge clk) begin
-    assert (!(bist_en === 1'b1 && (ren === 1'b1 || wen === 1'b1)));
+    if (rst_n === 1'b1)
+      assert (!(bist_en === 1'b1 && (ren === 1'b1 || wen === 1'b1)));
   end
 
 endmodule

@@ -29,8 +29,8 @@ module sjf_slice
 
   // scan
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [SLICE_CHAINS-1:0] scan_in,
+  output logic [SLICE_CHAINS-1:0] scan_out
 );
 
   localparam int SLOT_W = $clog2(QUEUE_DEPTH);
@@ -472,6 +472,7 @@ module sjf_slice
   // memories, numbered as in the test status
   sjf_mem_256x64 u_filter_0 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(filter_ce[0]),
     .we(filter_we[0]),
     .addr(filter_addr[0]),
@@ -489,6 +490,7 @@ module sjf_slice
 
   sjf_mem_256x64 u_filter_1 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(filter_ce[1]),
     .we(filter_we[1]),
     .addr(filter_addr[1]),
@@ -506,6 +508,7 @@ module sjf_slice
 
   sjf_mem_256x64 u_head_0 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(head_ce[0]),
     .we(head_we[0]),
     .addr(head_addr[0]),
@@ -523,6 +526,7 @@ module sjf_slice
 
   sjf_mem_256x64 u_head_1 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(head_ce[1]),
     .we(head_we[1]),
     .addr(head_addr[1]),
@@ -540,6 +544,7 @@ module sjf_slice
 
   sjf_mem_256x128 u_chain_0 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(chain_ce[0]),
     .we(chain_we[0]),
     .addr(chain_addr[0]),
@@ -557,6 +562,7 @@ module sjf_slice
 
   sjf_mem_256x128 u_chain_1 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(chain_ce[1]),
     .we(chain_we[1]),
     .addr(chain_addr[1]),
@@ -574,6 +580,7 @@ module sjf_slice
 
   sjf_mem_256x128 u_chain_2 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(chain_ce[2]),
     .we(chain_we[2]),
     .addr(chain_addr[2]),
@@ -591,6 +598,7 @@ module sjf_slice
 
   sjf_mem_256x128 u_chain_3 (
     .clk(clk),
+    .rst_n(rst_n),
     .ce(chain_ce[3]),
     .we(chain_we[3]),
     .addr(chain_addr[3]),

@@ -55,27 +55,31 @@ module sjf_ingress (
   // compaction selects, key count and the compacted slices are formed here, one stage
   // ahead of their use; item i of a beat is its i-th valid lane
   always_comb begin
-    logic [2:0] preceding;
-    for (int lane = 0; lane < 4; lane++)
-      in_lanes[lane] = &in_tkeep[8*lane +: 8];
-    in_select = '0;
-    preceding = '0;
+    logic [3:0][2:0] preceding;
+    logic [2:0] count;
+    count = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      for (int item = 0; item <= lane; item++)
-        in_select[item][lane] = in_lanes[lane] & (preceding == 3'(item));
-      preceding = preceding + {2'd0, in_lanes[lane]};
+      in_lanes[lane] = &in_tkeep[8*lane +: 8];
+      preceding[lane] = count;
+      count = count + {2'd0, in_lanes[lane]};
     end
-    in_item_slice = '0;
     for (int item = 0; item < 4; item++) begin
-      for (int lane = item; lane < 4; lane++) begin
-        if (in_select[item][lane])
-          in_item_slice[item] = in_item_slice[item] | in_slice[lane];
+      logic [3:0] select;
+      logic [1:0] slice;
+      slice = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        select[lane] = (lane >= item) & in_lanes[lane] & (preceding[lane] == 3'(item));
+        if (select[lane])
+          slice = slice | in_slice[lane];
       end
+      in_select[item] = select;
+      in_item_slice[item] = slice;
     end
+    // a clear beat is one item, and a reserved beat or one without valid lanes none
     case (in_tuser)
       sjf_pkg::BEAT_CLEAR: in_count = 3'd1;
       2'd3: in_count = 3'd0;
-      default: in_count = preceding;
+      default: in_count = count;
     endcase
   end
 

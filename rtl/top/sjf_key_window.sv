@@ -60,6 +60,7 @@ module sjf_key_window
   logic [1:0] offset_q;
   logic [SLOTS-1:0][3:0] ends_q;
   view_t view_q;
+  logic [LANES-1:0][SOURCES-1:0] view_source;
 
   logic [LANES-1:0][31:0] item_key;
   logic [LANES-1:0][31:0] item_row;
@@ -90,8 +91,10 @@ module sjf_key_window
     item_key = '0;
     item_row = '0;
     for (int item = 0; item < LANES; item++) begin
+      logic [LANES-1:0] select;
+      select = beat_select[item];
       for (int lane = item; lane < LANES; lane++) begin
-        if (beat_select[item][lane]) begin
+        if (select[lane]) begin
           item_key[item] = item_key[item] | beat_data[64*lane +: 32];
           item_row[item] = item_row[item] | beat_data[64*lane + 32 +: 32];
         end
@@ -106,7 +109,7 @@ module sjf_key_window
     );
   end
 
-  // a clear beat is one item, and a reserved beat or one without valid lanes is dropped
+  // key count and slices come compacted from ingress
   assign item_count = beat_count;
   assign item_slice = beat_slice;
 
@@ -174,6 +177,8 @@ module sjf_key_window
       logic [1:0] lane;
       logic [1:0] new_lane;
       logic [3:0] held_end;
+      logic [LANES-1:0][1:0] held_slices;
+      logic [SOURCES-1:0] source;
       held_end = (used_q == 2'd0) ? 4'd0 : ends_q[used_q - 2'd1];
       source_slot = slot[SLOTS-1];
       lane = 2'(4'(index) - ends_q[SLOTS-2]);
@@ -185,17 +190,18 @@ module sjf_key_window
       end
       new_lane = 2'(4'(index) - held_end);
       stream_valid[index] = (filled != 2'd0) & (4'(index) < stream_end[filled - 2'd1]);
+      held_slices = slot_slice_q[source_slot];
+      source = '0;
       if (4'(index) < held_end) begin
         stream_kind[index] = slot_kind_q[source_slot];
-        stream_slice[index] = slot_slice_q[source_slot][lane];
-        stream_source[index] = '0;
-        stream_source[index][LANES*int'(source_slot) + int'(lane)] = 1'b1;
+        stream_slice[index] = held_slices[lane];
+        source[LANES*int'(source_slot) + int'(lane)] = 1'b1;
       end else begin
         stream_kind[index] = beat_kind;
         stream_slice[index] = item_slice[new_lane];
-        stream_source[index] = '0;
-        stream_source[index][LANES*int'(tail) + int'(new_lane)] = 1'b1;
+        source[LANES*int'(tail) + int'(new_lane)] = 1'b1;
       end
+      stream_source[index] = source;
     end
   end
 
@@ -203,6 +209,17 @@ module sjf_key_window
   always_comb begin
     for (int step = 0; step <= LANES; step++) begin
       logic [1:0] freed;
+      logic [SLOTS-1:0][3:0] ends;
+      logic [SLICES*LANES-1:0] first;
+      logic [SLICES*LANES-1:0] second;
+      logic [LANES-1:0] valid;
+      logic [LANES-1:0][1:0] kind;
+      logic [LANES-1:0][1:0] slice;
+      logic [LANES-1:0][SOURCES-1:0] source;
+      logic [LANES-1:0] probe;
+      logic [LANES-1:0] insert;
+      logic [LANES-1:0] like_first;
+      view_t view;
       freed = '0;
       offset_after[step] = offset_q + 2'(step);
       for (int index = 0; index < SLOTS; index++) begin
@@ -220,40 +237,47 @@ module sjf_key_window
       for (int index = 0; index < SLOTS; index++) begin
         logic [1:0] kept;
         kept = 2'(index) + freed;
-        ends_after[step][index] = (kept < 2'(SLOTS)) ? stream_end[kept] - 4'(step) : 4'd0;
+        ends[index] = (kept < 2'(SLOTS)) ? stream_end[kept] - 4'(step) : 4'd0;
       end
+      ends_after[step] = ends;
       for (int position = 0; position < LANES; position++) begin
-        view_after[step].valid[position] = stream_valid[step + position];
-        view_after[step].kind[position] = stream_kind[step + position];
-        view_after[step].slice[position] = stream_slice[step + position];
-        view_after[step].source[position] = stream_source[step + position];
+        valid[position] = stream_valid[step + position];
+        kind[position] = stream_kind[step + position];
+        slice[position] = stream_slice[step + position];
+        source[position] = stream_source[step + position];
+        probe[position] = stream_kind[step + position] == KIND_PROBE;
+        insert[position] = stream_kind[step + position] == KIND_INSERT;
+        like_first[position] = (stream_kind[step + position] == stream_kind[step])
+                             & (stream_kind[step + position] != KIND_CLEAR);
       end
-      for (int position = 0; position < LANES; position++) begin
-        view_after[step].probe[position] = stream_kind[step + position] == KIND_PROBE;
-        view_after[step].insert[position] = stream_kind[step + position] == KIND_INSERT;
-        view_after[step].like_first[position] = (stream_kind[step + position] == stream_kind[step])
-                                              & (stream_kind[step + position] != KIND_CLEAR);
-      end
-      view_after[step].same[0] = stream_slice[step] == stream_slice[step + 1];
-      view_after[step].same[1] = stream_slice[step] == stream_slice[step + 2];
-      view_after[step].same[2] = stream_slice[step + 1] == stream_slice[step + 2];
-      view_after[step].same[3] = stream_slice[step] == stream_slice[step + 3];
-      view_after[step].same[4] = stream_slice[step + 1] == stream_slice[step + 3];
-      view_after[step].same[5] = stream_slice[step + 2] == stream_slice[step + 3];
+      view.valid = valid;
+      view.kind = kind;
+      view.slice = slice;
+      view.source = source;
+      view.probe = probe;
+      view.insert = insert;
+      view.like_first = like_first;
+      view.same[0] = stream_slice[step] == stream_slice[step + 1];
+      view.same[1] = stream_slice[step] == stream_slice[step + 2];
+      view.same[2] = stream_slice[step + 1] == stream_slice[step + 2];
+      view.same[3] = stream_slice[step] == stream_slice[step + 3];
+      view.same[4] = stream_slice[step + 1] == stream_slice[step + 3];
+      view.same[5] = stream_slice[step + 2] == stream_slice[step + 3];
 
       // first and second key of each slice in the window, for the dispatch data selects
-      view_after[step].first = '0;
-      view_after[step].second = '0;
+      first = '0;
+      second = '0;
       for (int position = 0; position < LANES; position++) begin
         logic [1:0] earlier;
         earlier = '0;
         for (int older = 0; older < position; older++)
           earlier = earlier + {1'b0, stream_slice[step + older] == stream_slice[step + position]};
-        if (earlier == 2'd0)
-          view_after[step].first[stream_slice[step + position]][position] = 1'b1;
-        if (earlier == 2'd1)
-          view_after[step].second[stream_slice[step + position]][position] = 1'b1;
+        first[LANES*int'(stream_slice[step + position]) + position] = earlier == 2'd0;
+        second[LANES*int'(stream_slice[step + position]) + position] = earlier == 2'd1;
       end
+      view.first = first;
+      view.second = second;
+      view_after[step] = view;
     end
   end
 
@@ -301,20 +325,36 @@ module sjf_key_window
   end
 
   // key data through the registered one-hot sources
+  assign view_source = view_q.source;
+
   always_comb begin
     for (int position = 0; position < LANES; position++) begin
-      position_key[position] = '0;
-      position_row[position] = '0;
-      position_hash[position] = '0;
+      logic [SOURCES-1:0] source;
+      logic [31:0] key;
+      logic [31:0] row;
+      logic [LINK_HASH_W-1:0] hash;
+      source = view_source[position];
+      key = '0;
+      row = '0;
+      hash = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
+        logic [LANES-1:0][31:0] keys;
+        logic [LANES-1:0][31:0] rows;
+        logic [LANES-1:0][LINK_HASH_W-1:0] hashes;
+        keys = slot_key_q[slot];
+        rows = slot_row_q[slot];
+        hashes = slot_hash_q[slot];
         for (int lane = 0; lane < LANES; lane++) begin
-          if (view_q.source[position][LANES*slot + lane]) begin
-            position_key[position] = position_key[position] | slot_key_q[slot][lane];
-            position_row[position] = position_row[position] | slot_row_q[slot][lane];
-            position_hash[position] = position_hash[position] | slot_hash_q[slot][lane];
+          if (source[LANES*slot + lane]) begin
+            key = key | keys[lane];
+            row = row | rows[lane];
+            hash = hash | hashes[lane];
           end
         end
       end
+      position_key[position] = key;
+      position_row[position] = row;
+      position_hash[position] = hash;
     end
   end
 

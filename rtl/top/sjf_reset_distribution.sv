@@ -13,9 +13,6 @@ module sjf_reset_distribution
   output logic [SLICES-1:0] slice_ring_rst_n
 );
 
-  (* keep *) logic [SLICES-1:0] slice_rst_n_q;
-  (* keep *) logic [SLICES-1:0] slice_ring_rst_n_q;
-
   sjf_reset_sync u_core_reset_sync (
     .clk(clk),
     .arst_n(rst_n),
@@ -37,16 +34,20 @@ module sjf_reset_distribution
     .rst_n(ring_sync_rst_n)
   );
 
-  // one register per slice, placed near its pins, so synthesis must not merge them
-  always_ff @(posedge clk) begin
-    slice_rst_n_q <= {SLICES{core_rst_n}};
-  end
+  // one synchronizer per slice, placed near its pins, so that a slice is held in reset from the
+  // moment the port falls, whatever its registers started at
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    sjf_reset_sync u_core (
+      .clk(clk),
+      .arst_n(rst_n),
+      .rst_n(slice_rst_n[slice])
+    );
 
-  always_ff @(posedge ring_clk) begin
-    slice_ring_rst_n_q <= {SLICES{ring_sync_rst_n}};
+    sjf_reset_sync u_ring (
+      .clk(ring_clk),
+      .arst_n(ring_rst_n),
+      .rst_n(slice_ring_rst_n[slice])
+    );
   end
-
-  assign slice_rst_n = slice_rst_n_q;
-  assign slice_ring_rst_n = slice_ring_rst_n_q;
 
 endmodule

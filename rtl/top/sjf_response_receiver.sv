@@ -145,12 +145,16 @@ module sjf_response_receiver
     for (int option = 0; option < 3; option++) begin
       // take is 0, 1 or 2, so its two bits are already a one-hot of the last two
       if ((option == 0) ? (take == 2'd0) : take[option-1]) begin
-        read = read | read_option[option];
-        count = count | count_option[option];
-        head_available = head_available | (count_option[option] != '0);
-        second_available = second_available | (count_option[option] > (POINTER_W+1)'(1));
-        even_row = even_row | even_row_of(read_option[option]);
-        odd_row = odd_row | odd_row_of(read_option[option][POINTER_W-1:1]);
+        logic [POINTER_W-1:0] pointer;
+        logic [POINTER_W:0] held;
+        pointer = read_option[option];
+        held = count_option[option];
+        read = read | pointer;
+        count = count | held;
+        head_available = head_available | (held != '0);
+        second_available = second_available | (held > (POINTER_W+1)'(1));
+        even_row = even_row | even_row_of(pointer);
+        odd_row = odd_row | odd_row_of(pointer[POINTER_W-1:1]);
       end
     end
     if (!rst_n) begin

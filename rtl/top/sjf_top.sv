@@ -247,6 +247,7 @@ module sjf_top
   // reorder buffer
   sjf_mem_32x46 u_rob_0 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .ren(rob_ren[0]),
     .raddr(rob_raddr[0]),
     .rdata(rob_rdata[0]),
@@ -266,6 +267,7 @@ module sjf_top
 
   sjf_mem_32x46 u_rob_1 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .ren(rob_ren[1]),
     .raddr(rob_raddr[1]),
     .rdata(rob_rdata[1]),
@@ -285,6 +287,7 @@ module sjf_top
 
   sjf_mem_32x46 u_rob_2 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .ren(rob_ren[2]),
     .raddr(rob_raddr[2]),
     .rdata(rob_rdata[2]),
@@ -304,6 +307,7 @@ module sjf_top
 
   sjf_mem_32x46 u_rob_3 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .ren(rob_ren[3]),
     .raddr(rob_raddr[3]),
     .rdata(rob_rdata[3]),
@@ -517,8 +521,8 @@ module sjf_top
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:0]),
-    .scan_out(scan_out[11:0])
+    .scan_in(scan_in[8:0]),
+    .scan_out(scan_out[8:0])
   );
 
   sjf_slice u_slice_ne (
@@ -540,8 +544,8 @@ module sjf_top
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:12]),
-    .scan_out(scan_out[23:12])
+    .scan_in(scan_in[17:9]),
+    .scan_out(scan_out[17:9])
   );
 
   sjf_slice u_slice_se (
@@ -563,8 +567,8 @@ module sjf_top
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .scan_en(scan_en),
-    .scan_in(scan_in[35:24]),
-    .scan_out(scan_out[35:24])
+    .scan_in(scan_in[26:18]),
+    .scan_out(scan_out[26:18])
   );
 
   sjf_slice u_slice_sw (
@@ -586,14 +590,14 @@ module sjf_top
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:36]),
-    .scan_out(scan_out[47:36])
+    .scan_in(scan_in[35:27]),
+    .scan_out(scan_out[35:27])
   );
 
   assign ring_out = ring_link[SLICES];
 
   // the top's own chains are stitched by the flow after synthesis
-  assign scan_out[63:48] = '0;
+  assign scan_out[63:36] = '0;
 
   // reject latency, traced for one lone probe per slice at a time; this logic feeds
   // the assertion alone and is dropped by synthesis

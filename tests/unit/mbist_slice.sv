@@ -48,6 +48,7 @@ module mbist_slice (
 
   sjf_mem_256x64 u_filter_0 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -65,6 +66,7 @@ module mbist_slice (
 
   sjf_mem_256x64 u_filter_1 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -82,6 +84,7 @@ module mbist_slice (
 
   sjf_mem_256x64 u_head_0 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -99,6 +102,7 @@ module mbist_slice (
 
   sjf_mem_256x64 u_head_1 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -116,6 +120,7 @@ module mbist_slice (
 
   sjf_mem_256x128 u_chain_0 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -133,6 +138,7 @@ module mbist_slice (
 
   sjf_mem_256x128 u_chain_1 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -150,6 +156,7 @@ module mbist_slice (
 
   sjf_mem_256x128 u_chain_2 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),
@@ -167,6 +174,7 @@ module mbist_slice (
 
   sjf_mem_256x128 u_chain_3 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(1'b0),
     .we(1'b0),
     .addr(8'd0),

@@ -62,6 +62,7 @@ module mbist_tb;
 
   sjf_mem_32x46 u_rob_0 (
     .clk(clk),
+    .rst_n(1'b1),
     .ren(1'b0),
     .raddr(5'd0),
     .rdata(),
@@ -81,6 +82,7 @@ module mbist_tb;
 
   sjf_mem_32x46 u_rob_1 (
     .clk(clk),
+    .rst_n(1'b1),
     .ren(1'b0),
     .raddr(5'd0),
     .rdata(),
@@ -100,6 +102,7 @@ module mbist_tb;
 
   sjf_mem_32x46 u_rob_2 (
     .clk(clk),
+    .rst_n(1'b1),
     .ren(1'b0),
     .raddr(5'd0),
     .rdata(),
@@ -119,6 +122,7 @@ module mbist_tb;
 
   sjf_mem_32x46 u_rob_3 (
     .clk(clk),
+    .rst_n(1'b1),
     .ren(1'b0),
     .raddr(5'd0),
     .rdata(),

@@ -33,6 +33,7 @@ module mem_tb;
 
   sjf_mem_256x64 u_filter_0 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(ce),
     .we(we),
     .addr(addr),
@@ -50,6 +51,7 @@ module mem_tb;
 
   sjf_mem_256x128 u_chain_3 (
     .clk(clk),
+    .rst_n(1'b1),
     .ce(ce),
     .we(we),
     .addr(addr),
@@ -79,6 +81,7 @@ module mem_tb;
 
   sjf_mem_32x46 u_rob_2 (
     .clk(clk),
+    .rst_n(1'b1),
     .ren(ren),
     .raddr(raddr),
     .rdata(rob_rdata),

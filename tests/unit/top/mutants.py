@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Shows that every check of the top's unit bench can fail: each entry changes one line of
-a copy of the top's RTL, and the named bench run must then fail with the expected message."""
+a copy of the top's RTL (or none, where the bench itself forces the fault), and the named
+bench run must then fail with the expected message."""
 
 import pathlib
 import shutil
@@ -43,7 +44,13 @@ MUTANTS = [
     ("grant_skips_drain", "sjf_test_control.sv",
      "assign start_tests = (state_q == DRAIN) & (pending != '0) & pipeline_empty;",
      "assign start_tests = (state_q == DRAIN) & (pending != '0);",
-     "+test=test", "a_bist_on_empty"),
+     "+test=test", "grant with requests in flight"),
+    # unchanged RTL, with a memory test forced to start under traffic; the run goes past
+    # the memory wrapper's own check so that the top's checks are seen too
+    ("bist_forced_busy", None, None, None,
+     "+test=stream +force_bist +verilator+error+limit+50", "a_bist_on_empty"),
+    ("bist_forced_access", None, None, None,
+     "+test=stream +force_bist +verilator+error+limit+50", "a_rob_bist_alone"),
     ("output_data_not_held", "sjf_output_stage.sv",
      "    if (advance) begin\n      if (buffer_count_q != 2'd0) begin\n        data_q",
      "    if (1'b1) begin\n      if (buffer_count_q != 2'd0) begin\n        data_q",
@@ -74,11 +81,12 @@ def run(name, filename, original, replacement, arguments, expected):
     if work.exists():
         shutil.rmtree(work)
     shutil.copytree(ROOT / "rtl" / "top", work / "top")
-    target = work / "top" / filename
-    text = target.read_text()
-    if text.count(original) != 1:
-        return f"change does not apply ({text.count(original)} matches)"
-    target.write_text(text.replace(original, replacement))
+    if filename is not None:
+        target = work / "top" / filename
+        text = target.read_text()
+        if text.count(original) != 1:
+            return f"change does not apply ({text.count(original)} matches)"
+        target.write_text(text.replace(original, replacement))
     files = [str(ROOT / path) for path in SOURCES]
     files += sorted(str(path) for path in (ROOT / "rtl" / "common").glob("*.sv"))
     files += [str(ROOT / "tests/unit/top/model/sjf_slice.sv")]

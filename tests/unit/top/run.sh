@@ -1,5 +1,6 @@
 #!/bin/sh
-# Builds the top's unit bench with Verilator and runs each test; exits non-zero on any failure.
+# Builds the top's unit bench with Verilator and runs the given runs, or the standard
+# set; exits non-zero on any failure.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="$root/build/unit_top"
@@ -12,6 +13,11 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   tests/unit/ICGx1_ASAP7_75t_R.sv rtl/common/*.sv \
   tests/unit/top/model/sjf_slice.sv rtl/top/*.sv tests/unit/top/sjf_top_tb.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+
+if [ $# -eq 0 ]; then
+  set -- "+test=stream" "+test=stream +valid=60 +ready=40" "+test=stream +ready=10 +model_walk=30" \
+         "+test=throughput" "+test=test" "+test=reset"
+fi
 
 status=0
 for run in "$@"; do
