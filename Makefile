@@ -5,7 +5,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help check model bench model-test early-slice early-top signoff-ci
+.PHONY: help check model bench model-test early-slice early-slice-ci early-top signoff-ci
 
 help:
 	@echo "make check         the continuous-integration checks"
@@ -30,7 +30,10 @@ signoff-ci:
 	signoff run signoff/sjf_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/slice-ci
 
 early-slice:
-	signoff run signoff/sjf_slice.toml --early $(slice_results)/3_place.odb --out $(SIGNOFF_OUT)/slice-early
+	signoff run signoff/sjf_slice.toml --early $(slice_results)/3_place.odb -j 4 --out $(SIGNOFF_OUT)/slice-early
+
+early-slice-ci:
+	signoff run signoff/sjf_slice.toml --early $(slice_results)/3_3_place_gp.odb -j 4 --out $(SIGNOFF_OUT)/slice-early
 
 early-top:
-	signoff run signoff/sjf_top.toml --early $(top_results)/1_synth.v --out $(SIGNOFF_OUT)/top-early
+	signoff run signoff/sjf_top.toml --early $(top_results)/1_2_yosys.v -j 4 --out $(SIGNOFF_OUT)/top-early

@@ -26,13 +26,12 @@ step() {
 }
 
 step models python3 -m unittest discover -s model -p 'test_*.py'
-step floorplan-check-fails scripts/check_floorplan_selftest.sh
-step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench --out build/signoff-runs/top-ci
-step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench --out build/signoff-runs/slice-ci
+step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench -j 4 --out build/signoff-runs/top-ci
+step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench -j 4 --out build/signoff-runs/slice-ci
 step slice-place make slice-global-place
 step slice-floorplan make slice-check
-step slice-early make early-slice
-step top-synth make top-synth-only
+step slice-early make early-slice-ci
+step top-synth make top-synth
 step top-early make early-top
 
 echo

@@ -965,16 +965,24 @@ module sjf_tb;
     stimulus::queue_probe(keys, 0);
     drain("probes after a memory test");
 
-    // a stuck bit in a reorder-buffer bank
+    // a stuck bit in a reorder-buffer bank, then in the bank of the other number, so that
+    // every bit of the bank field and of the address field is seen both ways
     bank = random_source::below(STREAM_TEST, 4);
     address = random_source::below(STREAM_TEST, 32);
     value = random_source::below(STREAM_TEST, 2);
-    plant_fault("", $sformatf("u_rob_%0d", bank), address, random_source::below(STREAM_TEST, 46), value);
-    run_memory_test(ALL_NODES, status);
-    remove_fault();
-    ring_status::check_fault(status, NODE_TOP, bank, address, "top memory fault");
-    for (int node = 0; node < NODE_TOP; node++)
-      ring_status::check_pass(status, node, "slices beside a top memory fault");
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        bank = 3 - bank;
+        address = 31 - address;
+        value = !value;
+      end
+      plant_fault("", $sformatf("u_rob_%0d", bank), address, random_source::below(STREAM_TEST, 46), value);
+      run_memory_test(ALL_NODES, status);
+      remove_fault();
+      ring_status::check_fault(status, NODE_TOP, bank, address, "top memory fault");
+      for (int node = 0; node < NODE_TOP; node++)
+        ring_status::check_pass(status, node, "slices beside a top memory fault");
+    end
 
     // a stuck bit in a slice memory, of each stuck value
     for (int round = 0; round < 2; round++) begin
