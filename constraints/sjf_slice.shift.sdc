@@ -35,7 +35,7 @@ set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_req test
 set_output_delay {*}$core_clock -max 4500 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
-# ring ports, scan chain 11 included
+# ring ports, scan chain 8 included
 set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update scan_in[8]}]
 set_input_delay {*}$ring_clock -max 4500 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs

@@ -88,7 +88,8 @@
   "model": "model/sjf_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -47,9 +47,10 @@ slice-cts: slice-place
 slice-abstract: slice-cts
 	$(slice_orfs) do-generate_abstract CORNERS=slow
 	$(slice_orfs) do-generate_abstract CORNERS=fast
+	$(slice_orfs) do-generate_abstract CORNERS=typ
 	mkdir -p $(flow_build)/slice/views
 	cp $(slice_results)/sjf_slice.lef $(slice_results)/sjf_slice_slow.lib $(slice_results)/sjf_slice_fast.lib \
-	  $(flow_build)/slice/views/
+	  $(slice_results)/sjf_slice_typ.lib $(flow_build)/slice/views/
 
 # top
 top-synth: slice-abstract

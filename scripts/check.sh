@@ -26,7 +26,7 @@ step() {
 }
 
 step models python3 -m unittest discover -s model -p 'test_*.py'
-step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench -j 4 --out build/signoff-runs/top-ci
+step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff-runs/top-ci
 step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench -j 4 --out build/signoff-runs/slice-ci
 step slice-place make slice-global-place
 step slice-floorplan make slice-check

@@ -21,9 +21,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "sjf_slice"
-lef = "build/slice/results/asap7/sjf_slice/base/sjf_slice.lef"
+lef = "build/slice/views/sjf_slice.lef"
 gds = "build/slice/results/asap7/sjf_slice/base/6_final.gds"
-lib = { slow = "build/slice/views/sjf_slice_slow.lib", fast = "build/slice/views/sjf_slice_fast.lib" }
+lib = { slow = "build/slice/views/sjf_slice_slow.lib", typical = "build/slice/views/sjf_slice_typ.lib", fast = "build/slice/views/sjf_slice_fast.lib" }
 
 [[mode]]
 name = "func"

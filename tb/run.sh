@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
-# Builds the top-level bench with the Verilator options of sign-off and runs each plusargs entry.
-#   tb/run.sh                      every run below
-#   tb/run.sh "+test=resets"       the runs given
-# RTL_FILES overrides the design's file list, which otherwise comes from DESIGN_JSON.
+# usage: tb/run.sh [plusargs entry ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -38,7 +35,13 @@ else
   echo "run.sh: neither RTL_FILES nor $design_json gives the design's files" >&2
   exit 1
 fi
+# Kit cells such as the clock gate have models that sign-off writes from the Liberty files, so the
+# newest models.sv of a sign-off bench build stands in for the macro models when there is one.
 models=(tb/models/*.sv)
+cells=$(ls -t build/signoff/sjf_top/bench/models.sv build/bench/signoff-*/bench/models.sv 2>/dev/null | head -1 || true)
+if [[ -n $cells && -z ${RTL_FILES:-} ]]; then
+  models=("$cells")
+fi
 
 # build
 mkdir -p "$out"

@@ -386,15 +386,31 @@ if {$level eq "sjf_top"} {
 }
 
 # constraints
-# Every object query of the SDC must find something, so the queries are counted while it is read.
+# Every name and pattern that the SDC queries must find something, so each query is repeated per
+# pattern while the SDC is read.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command ::checked_$command
   proc ::$command {args} [string map [list COMMAND $command] {
-    set found [::checked_COMMAND {*}$args]
-    if {[llength $found] == 0} {
-      ::fail "the SDC's COMMAND $args matches nothing"
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-filter -of_objects -hsc}} {
+        lappend options $word [lindex $args [incr index]]
+      } elseif {[string match "-*" $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
     }
-    return $found
+    if {"-of_objects" ni $options} {
+      foreach pattern $patterns {
+        if {[llength [::checked_COMMAND -quiet {*}$options $pattern]] == 0} {
+          ::fail "the SDC's COMMAND $pattern matches nothing"
+        }
+      }
+    }
+    return [::checked_COMMAND {*}$args]
   }]
 }
 read_sdc $::env(SDC_FILE)
@@ -405,9 +421,97 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 estimate_parasitics -placement
 # Ports under a set_max_delay alone, such as asynchronous resets, have no input delay by intent.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-  fail "check_setup finds unconstrained endpoints, unclocked registers, loops or clock faults (listed above)"
+if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+  fail "check_setup finds unclocked registers, loops or clock faults (listed above)"
 }
+
+# Until the chains are stitched, a slice's scan pins are tied or open inside it, so its view has
+# no arc to them, and the top's scan ports wired to them have no path. Those, and outputs tied to
+# a constant, may stay unconstrained. Every other output needs a finite slack both ways, and every
+# other input a finite setup slack, since an asynchronous reset has no hold check.
+proc port_source {term} {
+  set driver [expr {[$term getNet] ne "NULL" ? [[$term getNet] getFirstOutput] : "NULL"}]
+  while {$driver ne "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $driver
+}
+
+proc port_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks {*}[port_sinks [[[$iterm getInst] findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc unstitched {iterm} {
+  return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "sjf_slice" &&
+    [string match "scan_*" [[$iterm getMTerm] getName]]}]
+}
+
+set unstitched 0
+set unconstrained {}
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  set port [get_ports $name]
+  if {[$term getIoType] eq "OUTPUT"} {
+    if {[get_property $port slack_max] ne "INF" && [get_property $port slack_min] ne "INF"} {
+      continue
+    }
+    set driver [port_source $term]
+    if {$driver ne "NULL" && [string match "TIE*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {[unstitched $driver]} {
+      incr unstitched
+      continue
+    }
+  } else {
+    if {[get_property $port slack_max] ne "INF"} {
+      continue
+    }
+    set sinks [expr {[$term getNet] ne "NULL" ? [port_sinks [$term getNet]] : {}}]
+    if {[llength $sinks] > 0 && [llength [lmap sink $sinks {expr {[unstitched $sink] ? [continue] : $sink}}]] == 0} {
+      incr unstitched
+      continue
+    }
+  }
+  lappend unconstrained $name
+}
+if {[llength $unconstrained] > 0} {
+  fail "[llength $unconstrained] ports are unconstrained, such as [lrange $unconstrained 0 4]"
+}
+if {$unstitched > 0} {
+  lappend notes "$unstitched scan ports wait for the slices' chains and have no path yet"
+}
+
+set report_file [file join $::env(OBJECTS_DIR) check_floorplan_unconstrained.txt]
+check_setup -verbose -unconstrained_endpoints > $report_file
+set stream [open $report_file]
+set inner {}
+foreach line [split [read $stream] "\n"] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match "Warning:*" $name] && [$block findBTerm $name] eq "NULL"} {
+    lappend inner $name
+  }
+}
+close $stream
+if {[llength $inner] > 0} {
+  fail "[llength $inner] register or macro pins are unconstrained endpoints, such as [lrange $inner 0 4]"
+}
+
 lappend notes [format "slow corner worst setup slack %.1f ps, total negative slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 

@@ -1,8 +1,19 @@
-# Expands bus ranges such as req_data[116:0] into bit names, lowest bit first.
+# Expands bus ranges such as req_data[116:0] into bit names, lowest bit first, and bus[*] into
+# every bit of that bus in the design.
 proc expand_pin_names {entries} {
   set names {}
   foreach entry $entries {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $entry -> bus high low]} {
+    if {[regexp {^(\w+)\[\*\]$} $entry -> bus]} {
+      set bits {}
+      foreach term [[ord::get_db_block] getBTerms] {
+        if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [$term getName] -> bit]} {
+          lappend bits $bit
+        }
+      }
+      foreach bit [lsort -integer $bits] {
+        lappend names "$bus\[$bit\]"
+      }
+    } elseif {[regexp {^(\w+)\[(\d+):(\d+)\]$} $entry -> bus high low]} {
       for {set bit $low} {$bit <= $high} {incr bit} {
         lappend names "$bus\[$bit\]"
       }

@@ -68,7 +68,7 @@ set pins [expand_pin_names {
   req_valid[1] req_ready[1] req_data[233:117]
   rst_n test_req test_grant test_done
   ring_clk ring_rst_n ring_in ring_out ring_shift ring_update
-  scan_en scan_in[11:0] scan_out[11:0]
+  scan_en scan_in[*] scan_out[*]
 }]
 check_pin_order $pins
 set end [place_edge_pins west 2.0 $pins {M4 3}]
