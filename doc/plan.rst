@@ -161,3 +161,63 @@ the top stitches them with 28 chains of its own into 64, each of 400 flops or fe
 follows the first synthesis: a slice has about 2,900 flops, of which about 60 are on
 ``ring_clk``, and the top about 8,100, so eight core chains of about 355 flops and one ring chain
 serve a slice, and 27 core chains of about 300 flops and one ring chain serve the top.
+
+Budgets
+-------
+
+========================  ===============================================================
+Item                      Budget
+========================  ===============================================================
+Core clock                833 ps at SS, 0.63 V, 100 C, with 25 ps setup and 8 ps hold
+                          uncertainty, 5% derates, and 10% on the typical-only memories
+Ring clock                5 ns, asynchronous to the core clock; scan shift 10 ns
+Top ports                 ``in_*`` inputs 375 ps; ``out_*`` and ``in_tready`` 415 ps;
+                          ring ports 2.0 ns; every port 4 ns in shift
+Crossings                 At most one core period of wire between the two domains
+Reject latency            Seven cycles from dispatch register to result register, six
+                          as built
+Throughput                At least 3.0 probe rows per cycle with a tenth matching
+Clock                     Insertion at most 595 ps, skew at most 100 ps, both levels
+SLVT cells                At most 28% of all cells
+Static IR drop            0.4% inside a slice and 1.6% at the top
+Utilization               54% on the routed slice
+Scan                      At most 64 chains of at most 400 flops
+========================  ===============================================================
+
+Slice ports
+~~~~~~~~~~~
+
+Every slice link is registered at both ends, so a link path runs from a flop in one level to a
+flop in the other within one core cycle. After the 25 ps of setup uncertainty the cycle leaves
+808 ps. The slice's budgets count from the mean clock arrival at its registers.
+
+=========================================  =========  =========  ============================
+Ports                                      Max (ps)   Min (ps)   Left inside the slice (ps)
+=========================================  =========  =========  ============================
+``req_*``, ``rsp_*``, ``test_*``           500        0          308
+``rst_n``                                  300        0          508
+Ring ports, scan chain 8                   2,500      0          2,475 of the 5 ns ring cycle
+Scan chains 0 to 7 in mission mode         600        0          about 208
+Every port in scan shift                   4,500      0          5,475 of the 10 ns cycle
+=========================================  =========  =========  ============================
+
+The slice needs its 308 ps only from a pin to its input register or from its output register to
+a pin. The top's 500 ps covers a spine flop's clock-to-output of about 65 ps, up to 90 um of
+buffered wire to the slice pin (about 80 ps), up to 100 ps of clock offset between the
+northeast slice and the spine, which the skew limit bounds, and about 30 ps of setup, so about
+275 ps is used and over 200 ps kept in reserve. For requests the late northeast clock helps
+setup and costs hold. The minimum of 0 leaves hold to each level, and the top adds delay on the
+northeast request wires as its own skew requires. The top registers each slice's reset beside
+its pins, so 300 ps is enough outside. The ring ports' 2.0 ns at the top, about 250 ps of wire
+across the die and 100 ps of skew fit in 2.5 ns. These budgets are confirmed or corrected by
+flat timing of both levels on extracted parasitics, which has not run yet.
+
+Sizes
+~~~~~
+
+The slice outline was first set from synthesis: 2,095 um2 of cells, 209 um2 for the scan swap,
+371 um2 for five buffers on each of the 848 macro inputs, 15% of repair growth, 20 um2 of clock
+tree and 70 um2 of taps, about 3,110 um2 in all. With the 8,427 um2 of macros at 54% this needs
+21,365 um2, so the core is 146.34 um square and the slice 148.5 um square. Two slices, the
+60 um spine and the margins give a die of 359.2 by 301.1 um. The slice reads 51.5% at placement,
+and its outline is set again at RTL freeze from the routed cell area.

@@ -19,7 +19,8 @@ top_results = $(flow_build)/top/results/asap7/sjf_top/base
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-check \
-  slice-cts slice-clean top-synth top-floorplan top-global-place top-place top-check top-clean \
+  slice-cts slice-clean slice-images top-synth top-floorplan top-global-place top-place top-check \
+  top-clean top-images \
   flow-global-place flow-place
 
 # slice
@@ -68,6 +69,19 @@ top-place: top-floorplan
 top-check:
 	$(top_orfs) $(check_floorplan) \
 	  FLOW_DB=$(firstword $(wildcard $(top_results)/3_place.odb $(top_results)/3_3_place_gp.odb) missing.odb)
+
+# Layout pictures of the floorplan and the placed design, drawn offscreen.
+layout_image = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit $(flow_dir)/scripts/layout_image.tcl
+
+slice-images:
+	mkdir -p $(flow_build)/slice/images
+	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(slice_results)/$(stage).odb \
+	  FLOW_IMAGE=$(flow_build)/slice/images/$(stage).png $(layout_image) && ) true
+
+top-images:
+	mkdir -p $(flow_build)/top/images
+	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(top_results)/$(stage).odb \
+	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
 
 # The flow doesn't see edits to the hook scripts, so a changed script needs a clean level.
 slice-clean:

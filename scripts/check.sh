@@ -27,10 +27,10 @@ step() {
 
 step models python3 -m unittest discover -s model -p 'test_*.py'
 step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff-runs/top-ci
-step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench -j 4 --out build/signoff-runs/slice-ci
-step slice-place make slice-global-place
+step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench,mutants -j 6 --out build/signoff-runs/slice-ci
+step slice-place make slice-place
 step slice-floorplan make slice-check
-step slice-early make early-slice-ci
+step slice-early make early-slice
 step top-synth make top-synth
 step top-early make early-top
 

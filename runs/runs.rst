@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something. Figures at placement are at the slow corner (SS,
+0.63 V, 100 C) with ideal clocks, 5% derates and 25 ps of setup uncertainty, on estimated wire
+parasitics. They rest on the typical-only views of the memories and, at the top, on the slice's
+abstract, so they are estimates. Hold, global-route overflow and DRC are not measured before
+routing, and the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - place-1
+     - RTL of 6a3b2bd
+     - sjf_slice
+     - detailed placement
+     - 0 (worst slack +27.0)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,212 cells at synthesis, 51.5% utilization
+   * - place-1
+     - uncommitted top RTL before 9319d63
+     - sjf_top
+     - detailed placement
+     - -126.3
+     - -26,116
+     - not run
+     - not run
+     - not run
+     - 40,170 cells at synthesis
+   * - place-2
+     - RTL of ce0d946
+     - sjf_slice
+     - clock tree (stock)
+     - +27.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 18,212 cells at synthesis; 2,607 um2 of cells and 8,427 um2 of macros in a 146.34 um square core, 51.5%
+   * - place-2
+     - RTL of ce0d946
+     - sjf_top
+     - detailed placement
+     - +23.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 40,057 cells at synthesis (8,040 flops); core 357.05 x 298.89 um
+
+Records
+-------
+
+.. toctree::
+
+   place-1
+   place-2
+   bench-1

@@ -9,21 +9,28 @@ over a register ring, and scan.
 
 ![sjf_top after placement](runs/images/sjf_top_place.png)
 
-The design is **not signed off**. It has reached placement at both levels; routing, GDS and the
-full sign-off run are still to come. The table below says what has been measured so far.
+The design is **not signed off**. Both levels have reached placement with positive setup slack;
+routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-| Target | Limit | Result | Where measured |
+Figures at placement are estimates: ideal clocks, estimated wires, typical-only memory views.
+
+| Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 833 ps, setup WNS >= 0 | see runs/runs.rst | placement, not sign-off |
-| Probe rows per cycle, a tenth matching | >= 3.0 | see runs/runs.rst | testbench workload run |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles | RTL assertion in every bench run |
-| Insertion delay and skew, both levels | <= 595 ps, <= 100 ps | not measured | no clock tree yet |
-| SLVT share of cells | <= 28% | not measured | |
-| Static IR drop per rail | 2% (0.4% slice, 1.6% top) | not measured | |
-| Slice utilization, routed | 54% | not measured | |
-| Scan chains | <= 64 of <= 400 flops | not stitched | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +27.0 ps, top +23.1 ps setup slack at placement; hold not repaired | place-2, RTL of ce0d946 |
+| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run); 3.73 in the cycle model | bench-1, e8e362b |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles under the stated condition; RTL assertions in every bench run | bench-1, e8e362b |
+| Mutants caught, all and control | 85%, 70% | top 86.7%, 70%; slice 90%, 90% | bench-1, e8e362b |
+| Insertion delay and skew, both levels | <= 595 ps, <= 100 ps | open: no clock tree at the top | |
+| SLVT share of cells | <= 28% | open: 23.7% (slice) and 12.9% (top) at synthesis only | place-2 |
+| Static IR drop per rail | 2% (0.4% slice, 1.6% top) | open: not routed | |
+| Slice utilization, routed | 54% | open: 51.5% at placement | place-2 |
+| Scan chains | <= 64 of <= 400 flops | open: flops swapped, chains not stitched | place-2 |
+| Cells, planned | about 98,000 | 112,905 at synthesis (slice 18,212, top 40,057) | place-2 |
+
+Open items are listed in signoff/pending. Nothing is signed off yet: no level has been routed
+or run through the whole `signoff` command.
 
 ## Using it
 
