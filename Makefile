@@ -5,7 +5,7 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help check model bench model-test early-slice early-slice-ci early-top signoff-ci
+.PHONY: help check model model-faults bench model-test early-slice early-slice-ci early-top signoff-ci
 
 help:
 	@echo "make check         the continuous-integration checks"
@@ -18,6 +18,9 @@ check:
 
 model:
 	model/murphi/run.sh
+
+model-faults:
+	model/murphi/run.sh faults
 
 bench:
 	tb/run.sh
