@@ -63,9 +63,9 @@ Run             Slices  Ports  Tags  ``QUEUE_DEPTH``  What it is for
 ==============  ======  =====  ====  ===============  ===============================================
 
 With four tags no port can hold more than four requests, so in ``links`` the queue room checks
-cannot fail. They are exercised by ``links_deep``. One slice with six tags is the smallest run
-found in which a request queue of ``QUEUE_DEPTH + 3`` overflows. ``QUEUE_DEPTH`` of 1 is below
-the range the design accepts and is used only to keep that run small.
+cannot fail. They are exercised by ``links_deep``, in which one port can hold more requests than
+a request queue of ``QUEUE_DEPTH + 3`` entries takes. ``QUEUE_DEPTH`` of 1 is below the range
+the design accepts and is used only to keep that run small.
 
 The model reports an error in each of these cases.
 
@@ -118,14 +118,16 @@ Requests              At most three issued and unanswered at a time
 
 The keys are chosen so that every sharing case occurs.
 
-=====  ===========  =========  =================================================
-Key    Filter bits  Head lane  Shares
-=====  ===========  =========  =================================================
-0      0, 1         0          Filter and head word with 1, bucket with 2
-1      1, 2         1          Filter and head word with 0 and 2
-2      0, 2         0          Bucket with 0, and passes the filter once 0 and 1
-                               are built
-=====  ===========  =========  =================================================
+=====  ===========  =========  =======================================================
+Key    Filter bits  Head lane  Notes
+=====  ===========  =========  =======================================================
+0      0, 1         0          Shares its bucket with 2
+1      1, 2         1
+2      0, 2         0          Shares its bucket with 0, and passes the filter once 0
+                               and 1 are built
+=====  ===========  =========  =======================================================
+
+All three keys share the filter word and the head word, and each pair shares a filter bit.
 
 A probe reads the filter in one cycle and uses the word in the next. A passed probe then reads
 its head lane and each chain row in turn, two cycles for each read. An insert reads the filter
@@ -178,9 +180,9 @@ threads.
 ==============  ==========  =======  ===============
 Run             States      Seconds  Result
 ==============  ==========  =======  ===============
-``links``       10,041,956  135      No error found
-``links_deep``  2,979,627   31       No error found
-``insert``      5,890,970   52       No error found
+``links``       10,041,956  131      No error found
+``links_deep``  2,979,627   29       No error found
+``insert``      5,890,970   49       No error found
 ==============  ==========  =======  ===============
 
 Compiling the generated C takes about a minute for each link run and twenty seconds for the
@@ -243,24 +245,23 @@ What the models leave out
 Planted faults
 --------------
 
-Each fault below is a small edit of a model, made by ``run.sh faults`` on a copy. Every one is
-found in seconds, apart from the deadlock of ``links_capture_on_ready``, which takes about forty
-seconds. Each trace below is the shortest that one run found, and is the basis of a testbench case.
-With two threads the search order varies, so another run may report another trace of the same
-fault.
-Cycle numbers count clock edges from reset, and a beat accepted in cycle n is dispatched at the
-next edge.
+Each fault below is a small edit of a model, made by ``run.sh faults`` on a copy. The faults are
+checked with one thread, so the search order is fixed and every run reports the same trace. Each
+is found within a few seconds, apart from the deadlock of ``links_capture_on_ready``, which
+takes about forty. The search is breadth-first, so each trace is one of the shortest to its
+error. Each is the basis of a testbench case. Cycle n is the cycle after clock edge n from reset,
+and a beat accepted in cycle n is dispatched at the next edge.
 
 =================================  ====================================  ============================================================
 Fault                              Found by                              Change and trace
 =================================  ====================================  ============================================================
 ``links_request_room``             request queue overflow in a slice     The request queue has ``QUEUE_DEPTH + 3`` entries. In
-                                                                         ``links_deep``, clear beats in cycles 1, 2, 7, 8, 9 and 10
+                                                                         ``links_deep``, clear beats in cycles 1, 3, 4, 5, 6 and 7
                                                                          while the first clear runs. Port 0's queue overflows at edge
-                                                                         13.
+                                                                         10.
 ``links_response_room``            response entries overflow in the top  The top has ``QUEUE_DEPTH + 1`` response entries. In
-                                                                         ``links_deep``, probe beats of one key in cycle 1 and of two
-                                                                         keys in cycles 2, 3 and 7. The merge stalls in cycles 10 to
+                                                                         ``links_deep``, probe beats of two keys in cycles 1 and 2
+                                                                         and of one key in cycle 3. The merge stalls in cycles 10 to
                                                                          15 and one port's responses overflow at edge 15.
 ``links_capture_on_ready``         deadlock                              The top captures a response only while its ready is high.
                                                                          Insert beats of two keys to slice 0 in cycles 1 and 3. The
@@ -268,22 +269,21 @@ Fault                              Found by                              Change 
                                                                          responses still on the link, one is lost and the oldest
                                                                          entry never retires.
 ``links_hold_until_ready``         response with no outstanding request  The slice holds a response until it sees ready. A probe beat
-                                                                         of two keys to slice 1 in cycle 1. A response is sent twice
+                                                                         of one key to slice 0 in cycle 1. Its response is sent twice
                                                                          and the top captures it a second time.
 ``links_early_grant``              test granted with requests in flight  Test control grants once the ingress is empty. A probe beat
-                                                                         of two keys to slice 0 in cycle 1 and a test request in
-                                                                         cycle 2. The test is granted at edge 3 with both probes on
-                                                                         their links.
-``links_no_kind_drain``            probe and insert in flight together   Dispatch does not wait on a change of kind. Probe beats to
-                                   in one slice                          slices 0 and 1 in cycle 1 and to slice 1 in cycle 2, then
-                                                                         two inserts to slice 0 in cycle 3.
+                                                                         of two keys to slice 0 and a test request in cycle 1. The
+                                                                         test is granted at edge 3 with both probes on their links.
+``links_no_kind_drain``            probe and insert in flight together   Dispatch does not wait on a change of kind. An insert beat
+                                   in one slice                          to slices 0 and 1 in cycle 1, then a probe beat of two keys
+                                                                         to slice 0 in cycle 2.
 ``links_insert_on_any_port``       insert or clear on port 1             Inserts choose a port like probes. One beat of two inserts
                                                                          to slice 0, and the second goes to port 1.
 ``links_merge_reads_head``         response tag differs from the         The merge retires two entries of one port in a cycle but
-                                   retiring entry                        reads only its head response. A probe to slice 1 in cycle 1
-                                                                         and two more in cycle 2. After a merge stall in cycle 10 the
-                                                                         first two, both on port 0, retire in one cycle and the
-                                                                         second takes the first one's response.
+                                   retiring entry                        reads only its head response. A beat of two inserts to slice
+                                                                         0 in cycle 1 and a merge stall in cycles 11 to 13. Both
+                                                                         entries retire in one cycle and the second takes the first
+                                                                         one's response.
 ``insert_overlap``                 two read-modify-writes of one word    The next insert reads in the last one's write cycle, on
                                    overlap                               memories taken as dual-port. Inserts of key 0 in cycles 0
                                                                          and 1, and the second reads the filter word in the first
@@ -293,28 +293,28 @@ Fault                              Found by                              Change 
                                                                          before key 0's bits are written and writes it back without
                                                                          them.
 ``insert_no_compare``              probe did not return the most recent  The walk takes the first row of the bucket without comparing
-                                   row of its key                        keys. An insert of key 1, a probe of key 0 on port 1 in
-                                                                         cycle 1 and an insert of key 2. The probe passes on the bits
-                                                                         of 1 and 2, finds key 2's row in the shared bucket and must
+                                   row of its key                        keys. Inserts of keys 0 and 1 in cycles 0 and 1, and a probe
+                                                                         of key 2 on port 0 in cycle 2. The probe passes on the bits
+                                                                         of 0 and 1, finds key 0's row in the shared bucket and must
                                                                          miss.
 ``insert_bad_link``                walk reached a row that was never     A new row links to the next free row instead of the old
-                                   written                               head. An insert of key 0, a probe of key 0 on port 0 in
-                                                                         cycle 4, then inserts of keys 2 and 1. Key 2's row in the
-                                                                         shared bucket links to a row not yet written, and the probe
-                                                                         follows it.
+                                   written                               head. Inserts of keys 1 and 0 in cycles 0 and 1, and a probe
+                                                                         of key 2 on port 0 in cycle 2. The probe passes, reads key
+                                                                         0's row in the shared bucket and follows its link to a row
+                                                                         not yet written.
 ``insert_drop_writes``             dropped insert changed the table      A dropped insert still sets its filter bits. Inserts of key
-                                                                         2 in cycles 0, 4 and 5 and of key 0 in cycle 6. The fourth
-                                                                         insert is dropped and sets key 0's bits.
-``insert_early_drop``              insert dropped when the slice was     The slice drops one row early. A probe of key 0 on port 1,
-                                   not full, or kept when it was         then inserts of keys 1, 1 and 0 in cycles 1, 2 and 4. The
-                                                                         third insert, which should take the last row, is dropped.
-``insert_clear_keeps_flag``        table not empty after a clear         A clear leaves the overflow flag set. Four inserts into
-                                                                         three rows, with probes of keys 1 and 0 among them, then a
-                                                                         clear in cycle 9.
+                                                                         0 in cycles 0, 1 and 2 and of key 1 in cycle 5. The fourth
+                                                                         insert is dropped and sets key 1's bits.
+``insert_early_drop``              insert dropped when the slice was     The slice drops one row early. Inserts of key 0 in cycles 0,
+                                   not full, or kept when it was         1 and 2. The third, which should take the last row, is
+                                                                         dropped.
+``insert_clear_keeps_flag``        table not empty after a clear         A clear leaves the overflow flag set. Inserts of key 0 in
+                                                                         cycles 0, 1, 2 and 6, of which the fourth is dropped, then a
+                                                                         clear in cycle 7.
 ``insert_clear_early``             insert write blocked by a clear       A clear starts without waiting for port 0. An insert of key
                                                                          0 in cycle 0 and a clear in cycle 1.
-``insert_clear_waits_for_port_1``  deadlock                              A clear waits for port 1 to be empty. Inserts of keys 1 and
-                                                                         2 in cycles 0 and 1, a clear in cycle 2, then a probe of key
-                                                                         0 on port 1 in cycle 4. The clear waits for port 1, and the
-                                                                         probe waits for the clear.
+``insert_clear_waits_for_port_1``  deadlock                              A clear waits for port 1 to be empty. An insert of key 0 in
+                                                                         cycle 0, a clear in cycle 1 and a probe of key 1 on port 1
+                                                                         in cycle 2. The clear waits for port 1, and the probe waits
+                                                                         for the clear.
 =================================  ====================================  ============================================================
