@@ -5,7 +5,13 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # mission mode holds every scan flop on its functional input
-set_case_analysis 0 [get_ports scan_en]
+# Place and route leave scan_en free, so that hold repair also covers the shift paths. Paths from
+# scan_en itself are then left to the shift mode, because in mission mode it never toggles.
+if {[info exists ::env(SJF_SCAN_FREE)]} {
+  set_false_path -from [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -18,7 +24,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view leaves the clock ports undriven, because the model would count the driver into
+# every arc and the parent drives the pins with its own tree.
+if {[info exists ::env(SJF_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -79,7 +79,15 @@ In scan shift both clock ports carry the 100 MHz shift clock, and no chain mixes
 No clock is divided or generated.
 
 The top's tree starts at ``clk`` in the southwest corner, runs a trunk to the spine centre, and
-feeds the top's flops and the four slices' clock pins there. The northeast slice is the farthest
+feeds the top's flops and the four slices' clock pins there. The trunk is a row of BUFx12f
+buffers placed by the flow's clock hook, the first at the foot of the spine, since no rows lie
+under the southwest slice, and the rest at most 50 um apart up the spine to just south of the
+reorder buffer. The tree builder then works from the net that the last buffer drives, and from
+the nets behind each clock gate. Each slice's tree starts at its own ``clk`` and ``ring_clk``
+pins. At both levels the memories' clock pins are taken off before the tree is built, and each then
+gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest register
+leaf. The tree builder would otherwise give them a macro tree of their own, clocked well apart
+from the registers they exchange data with. The northeast slice is the farthest
 and sees the clock last, and the dispatch and merge flops in the spine see it first. So requests
 into that slice gain setup time and lose hold margin, and its responses lose setup time. The
 insertion delay must stay within 595 ps and the skew within 100 ps over the flops of both
@@ -157,7 +165,12 @@ Test
 Every memory is tested at speed by a March C- controller, one per slice and one in the top, run
 over the register ring as the interface describes. Scan replaces every flop but the reset
 synchronizers' first and second stages. Each slice has nine chains that end on its pins, and
-the top stitches them with 28 chains of its own into 64, each of 400 flops or fewer. The split
+the top stitches them with 28 chains of its own into 64, each of 400 flops or fewer. The flow
+links the chains after global placement. The flops of one clock are cut into stripes square to
+the die edge that holds the scan pins, one stripe for each chain, and each stripe into two
+lanes. A chain runs out from that edge along one lane and back along the other, so both of its
+ends lie near its pins. No chain ends on a synchronizer's first stage. The
+slices' chains pass through the top unchanged, on ``scan_in`` and ``scan_out`` bits 0 to 35. The split
 follows the first synthesis: a slice has about 2,900 flops, of which about 60 are on
 ``ring_clk``, and the top about 8,100, so eight core chains of about 355 flops and one ring chain
 serve a slice, and 27 core chains of about 300 flops and one ring chain serve the top.

@@ -11,16 +11,18 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
 
 slice_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/slice/config.mk WORK_HOME=$(flow_build)/slice
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
-  SLICE_VIEWS=$(slice_results)
+  SLICE_VIEWS=$(slice_views)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 top_results = $(flow_build)/top/results/asap7/sjf_top/base
+slice_views = $(flow_build)/slice/views
+top_views = $(flow_build)/top/views
 
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-abstract slice-check \
-  slice-cts slice-clean slice-images top-synth top-floorplan top-global-place top-place top-check \
-  top-clean top-images \
+.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
+  slice-route slice-final slice-views slice-clean slice-images top-synth top-floorplan \
+  top-global-place top-place top-cts top-route top-final top-views top-check top-clean top-images \
   flow-global-place flow-place
 
 # slice
@@ -43,18 +45,25 @@ slice-check:
 slice-cts: slice-place
 	$(slice_orfs) cts
 
-# Each corner's timing view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output.
-slice-abstract: slice-cts
-	$(slice_orfs) do-generate_abstract CORNERS=slow
-	$(slice_orfs) do-generate_abstract CORNERS=fast
-	$(slice_orfs) do-generate_abstract CORNERS=typ
-	mkdir -p $(flow_build)/slice/views
-	cp $(slice_results)/sjf_slice.lef $(slice_results)/sjf_slice_slow.lib $(slice_results)/sjf_slice_fast.lib \
-	  $(slice_results)/sjf_slice_typ.lib $(flow_build)/slice/views/
+slice-route: slice-cts
+	$(slice_orfs) route
+
+slice-final: slice-route
+	$(slice_orfs) finish
+
+# Each corner's timing view is written in a session of its own, because with several corners
+# loaded the fast view takes the slow clock-to-output.
+slice-views: slice-final
+	$(foreach corner,slow fast typ,$(slice_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
+	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	$(slice_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
+	  RUN_LOG_NAME_STEM=view_abstract
+	cp constraints/sjf_slice.func.sdc constraints/sjf_slice.shift.sdc $(slice_views)/
+
+view_run = run RUN_SCRIPT=$(flow_dir)/scripts/timing_view.tcl
 
 # top
-top-synth: slice-abstract
+top-synth: slice-views
 	$(top_orfs) synth
 
 top-floorplan: top-synth
@@ -66,6 +75,23 @@ top-global-place: top-floorplan
 top-place: top-floorplan
 	$(top_orfs) place
 
+top-cts: top-place
+	$(top_orfs) cts
+
+top-route: top-cts
+	$(top_orfs) route
+
+top-final: top-route
+	$(top_orfs) finish
+
+# hand-off views of the top, each corner in a session of its own
+top-views: top-final
+	$(foreach corner,slow fast typ,$(top_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(top_views) \
+	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	$(top_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(top_views) \
+	  RUN_LOG_NAME_STEM=view_abstract
+	cp constraints/sjf_top.func.sdc constraints/sjf_top.shift.sdc $(top_views)/
+
 top-check:
 	$(top_orfs) $(check_floorplan) \
 	  FLOW_DB=$(firstword $(wildcard $(top_results)/3_place.odb $(top_results)/3_3_place_gp.odb) missing.odb)
@@ -75,12 +101,12 @@ layout_image = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1
 
 slice-images:
 	mkdir -p $(flow_build)/slice/images
-	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(slice_results)/$(stage).odb \
+	$(foreach stage,2_floorplan 3_place 6_final,FLOW_DB=$(slice_results)/$(stage).odb \
 	  FLOW_IMAGE=$(flow_build)/slice/images/$(stage).png $(layout_image) && ) true
 
 top-images:
 	mkdir -p $(flow_build)/top/images
-	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(top_results)/$(stage).odb \
+	$(foreach stage,2_floorplan 3_place 6_final,FLOW_DB=$(top_results)/$(stage).odb \
 	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
 
 # The flow doesn't see edits to the hook scripts, so a changed script needs a clean level.

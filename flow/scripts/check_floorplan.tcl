@@ -152,6 +152,130 @@ foreach inst [$block getInsts] {
 }
 lappend notes "$scan_flops scan flops, [llength $synchronizer_flops] reset synchronizer flops"
 
+# scan chains
+# Each chain is followed from its scan_out port back through the SI pins to its scan_in port. A
+# chain may pass through a slice, whose own length then counts.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc chain_source {net} {
+  set driver [expr {$net ne "NULL" ? [$net getFirstOutput] : "NULL"}]
+  while {$driver ne "NULL" && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [expr {$net ne "NULL" ? [$net getFirstOutput] : "NULL"}]
+  }
+  if {$driver ne "NULL"} {
+    return [list pin $driver]
+  }
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    return [list port [[lindex [$net getBTerms] 0] getName]]
+  }
+  return {none {}}
+}
+
+set block_chain_lengths [dict create]
+if {[info exists ::env(SCAN_BLOCK_CHAINS)] && [file exists $::env(SCAN_BLOCK_CHAINS)]} {
+  set listing [open $::env(SCAN_BLOCK_CHAINS)]
+  while {[gets $listing line] >= 0} {
+    if {[regexp {^chain (\d+) \S+ \S+ \S+ (\d+)$} $line -> number length]} {
+      dict set block_chain_lengths $number $length
+    }
+  }
+  close $listing
+}
+
+set chains 0
+set chained 0
+set longest 0
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$term getName] -> number]} {
+    continue
+  }
+  incr chains
+  set length 0
+  set clocks {}
+  lassign [chain_source [$term getNet]] kind source
+  set last ""
+  while {1} {
+    if {$kind eq "none"} {
+      fail "chain $number is broken after $length flops"
+      break
+    }
+    if {$kind eq "port"} {
+      if {$source ne "scan_in\[$number\]"} {
+        fail "chain $number starts at $source"
+      }
+      break
+    }
+    set inst [$source getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      regexp {\[(\d+)\]} [[$source getMTerm] getName] -> inner
+      if {![dict exists $block_chain_lengths $inner]} {
+        fail "chain $number passes through [$inst getName] with no known length"
+        break
+      }
+      incr length [dict get $block_chain_lengths $inner]
+      lassign [chain_source [[$inst findITerm "scan_in\[$inner\]"] getNet]] kind source
+      continue
+    }
+    if {![string match "SDFH*" $master_name] || [[$source getMTerm] getName] ne "QN"} {
+      fail "chain $number reaches [$inst getName] ($master_name)"
+      break
+    }
+    if {$last eq ""} {
+      set last [$inst getName]
+    }
+    incr length
+    incr chained
+    lappend clocks [clock_port [$inst findITerm CLK]]
+    if {$length > 10000} {
+      fail "chain $number does not end"
+      break
+    }
+    lassign [chain_source [[$inst findITerm SI] getNet]] kind source
+  }
+  set longest [expr {max($longest, $length)}]
+  if {$length > 400} {
+    fail "chain $number holds $length flops, more than 400"
+  }
+  if {[llength [lsort -unique $clocks]] > 1} {
+    fail "chain $number mixes the clocks [lsort -unique $clocks]"
+  }
+  if {[regexp {_sync\.first_q} $last]} {
+    fail "chain $number ends on the synchronizer stage $last"
+  }
+}
+if {$chains > 64} {
+  fail "$chains chains, more than 64"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops are on a chain"
+}
+lappend notes "$chains scan chains, the longest of $longest flops"
+
 # routing layers
 set tech [[ord::get_db] getTech]
 set top_layer [expr {$level eq "sjf_slice" ? "M6" : "M7"}]

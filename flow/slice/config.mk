@@ -11,6 +11,10 @@ export VERILOG_FILES = $(RTL_DIR)/sjf_pkg.sv \
   $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
   $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
 export SDC_FILE = $(project_root)/constraints/sjf_slice.func.sdc
+# The stage scripts lose SDC_FILE after synthesis, and the tree's hook reads the constraints again.
+export FLOW_SDC = $(SDC_FILE)
+export PROJECT_FLOW = $(project_root)/flow
+export SJF_SCAN_FREE = 1
 
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -23,7 +27,7 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-# typical, for the abstract's third view only
+# typical, for the third timing view only
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
@@ -44,7 +48,9 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(project_root)/flow/scripts/pdn_slice.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+# Chains 0 to 7 hold the core clock's flops and chain 8 the ring clock's.
+export SCAN_CHAINS = clk:0-7 ring_clk:8
+export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -55,10 +61,7 @@ export SKIP_REPORT_METRICS = 0
 
 # clock tree
 # Timing repair after the tree waits for the port budgets to be read again against the built
-# tree, so the stock repair is skipped.
+# tree, so the stock repair is skipped and the hook repairs.
+export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_slice.tcl
+export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# abstract
-# Before the tree, the slice's clock net is one unbuffered net to every register, so a view
-# written from the placed slice puts about 1.9 ns on its clock pins. The view comes from the tree.
-export ABSTRACT_SOURCE = 4_cts

@@ -12,9 +12,13 @@ export VERILOG_FILES = $(RTL_DIR)/sjf_pkg.sv \
   $(sort $(wildcard $(RTL_DIR)/common/*.sv)) \
   $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 export SDC_FILE = $(project_root)/constraints/sjf_top.func.sdc
+# The stage scripts lose SDC_FILE after synthesis, and the tree's hook reads the constraints again.
+export FLOW_SDC = $(SDC_FILE)
+export PROJECT_FLOW = $(project_root)/flow
+export SJF_SCAN_FREE = 1
 
-# slice abstract and memories
-SLICE_VIEWS ?= $(project_root)/build/slice/results/asap7/sjf_slice/base
+# slice views and memories
+SLICE_VIEWS ?= $(project_root)/build/slice/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS)/sjf_slice.lef
 # The slice's memory wrappers are read with the common sources, so synthesis needs their
 # macros' views.
@@ -28,6 +32,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
   $(SLICE_VIEWS)/sjf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
   $(SLICE_VIEWS)/sjf_slice_fast.lib
+# typical, for the third timing view only
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
+  $(SLICE_VIEWS)/sjf_slice_typ.lib
 
 # synthesis
 export CORNER = WC
@@ -49,10 +56,25 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(project_root)/flow/scripts/pdn_top.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
+# The slices' 36 chains pass straight through, chains 36 to 62 hold the top's core clock flops
+# and chain 63 its ring clock flops.
+export SCAN_CHAINS = clk:36-62 ring_clk:63
+export SCAN_BLOCK_CHAINS = $(SLICE_VIEWS)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.2
 export HOLD_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
+
+# clock tree
+# The hook builds the trunk, and the tree builder works from the trunk's end. Timing repair
+# waits for the port budgets to be read again against the built tree.
+export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_top.tcl
+export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the power grid analysis.
+export PRE_FINAL_REPORT_TCL = $(project_root)/flow/scripts/upper_layers.tcl

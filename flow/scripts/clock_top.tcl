@@ -1,0 +1,89 @@
+# The core clock enters at the southwest corner. A trunk of placed buffers carries it to the
+# spine, then north up the spine to its centre, and the tree builder builds the tree from the net
+# that the trunk's last buffer drives. That tree feeds the top's registers and the four slices'
+# clock pins, and the reorder buffer's banks join its leaves afterwards.
+
+# clock wire estimate
+# The tree routes on M4 to M7, while the platform's clock figure is near M2's resistance.
+set_wire_rc -clock -layer M5
+
+source $::env(PROJECT_FLOW)/scripts/memory_clocks.tcl
+detach_memory_clocks
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# spine and centre from the placed slices and banks
+set south_west [[$block findInst u_slice_sw] getBBox]
+set south_east [[$block findInst u_slice_se] getBBox]
+set spine_x [expr {([$south_west xMax] + [$south_east xMin]) / 2}]
+set centre_y [expr {([$south_west yMax] + [[[$block findInst u_slice_nw] getBBox] yMin]) / 2}]
+set lowest_bank ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_32x46"} {
+    set bottom [[$inst getBBox] yMin]
+    if {$lowest_bank eq "" || $bottom < $lowest_bank} {
+      set lowest_bank $bottom
+    }
+  }
+}
+if {$lowest_bank eq ""} {
+  utl::error FLW 961 "clock trunk: no reorder buffer bank found"
+}
+
+# trunk stops, at most 50 um apart
+# The first stands at the foot of the spine, since no rows lie under the southwest slice. The
+# last stands just south of the banks at the spine centre.
+set step [ord::microns_to_dbu 50]
+set foot_y [expr {[$core yMin] + [ord::microns_to_dbu 2]}]
+set end_y [expr {$lowest_bank - [ord::microns_to_dbu 4]}]
+set stops [list [list [expr {[$south_west xMax] + [ord::microns_to_dbu 3]}] $foot_y]]
+set rise [expr {$end_y - $foot_y}]
+set count [expr {int(ceil(double($rise) / $step))}]
+for {set index 0} {$index <= $count} {incr index} {
+  lappend stops [list $spine_x [expr {$foot_y + $rise * $index / $count}]]
+}
+
+# The root net keeps the clock port; every sink moves to the tap net at the trunk's end.
+set clock_port [$block findBTerm clk]
+set root [$clock_port getNet]
+set tap [odb::dbNet_create $block clock_trunk_tap]
+$tap setSigType CLOCK
+foreach iterm [$root getITerms] {
+  $iterm disconnect
+  $iterm connect $tap
+}
+
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set input $root
+set index 0
+foreach stop $stops {
+  lassign $stop x y
+  set buffer [odb::dbInst_create $block $master clock_trunk_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  if {$index == [llength $stops] - 1} {
+    set output $tap
+  } else {
+    set output [odb::dbNet_create $block clock_trunk_$index]
+    $output setSigType CLOCK
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set input $output
+  incr index
+}
+utl::info FLW 962 "clock trunk: $index buffers from the clock port to\
+ ([ord::dbu_to_microns $spine_x], [ord::dbu_to_microns $end_y]) um"
+global_connect
+
+# The tree builder works only on the listed nets, so the nets behind clock gates and the ring
+# clock's net are listed with the tap.
+set tree_nets [list clock_trunk_tap [[[$block findBTerm ring_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -balance_levels]
+utl::info FLW 963 "clock trunk: the tree is built on [llength $tree_nets] nets"

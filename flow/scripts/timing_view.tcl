@@ -1,0 +1,23 @@
+# Writes the routed slice's timing view for the one corner in CORNERS. Each corner is written in
+# a session of its own, because with several corners loaded the fast view takes the slow
+# clock-to-output delays.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The view's constraints leave the clock ports undriven and scan_en free.
+set ::env(SJF_TIMING_VIEW) 1
+set ::env(SJF_SCAN_FREE) 1
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The model carries the clock's delay inside the slice, and the parent adds its own tree.
+set_clock_latency -source 0 [all_clocks]
+
+set corner [lindex $::env(CORNERS) 0]
+set views $::env(VIEWS_DIR)
+file mkdir $views
+write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+report_checks -path_delay min_max -format end -group_path_count 5
