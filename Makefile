@@ -5,16 +5,26 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help check model model-faults bench model-test early-slice early-slice-ci early-top signoff-ci
+.PHONY: help check model model-faults bench model-test early-slice early-slice-ci early-top signoff-ci \
+  signoff handoff
 
 help:
 	@echo "make check         the continuous-integration checks"
 	@echo "make model         the Murphi protocol models (outside CI)"
 	@echo "make bench         the testbench runs on the RTL, without sign-off"
 	@echo "make slice-place   the slice through placement; see flow/flow.mk for every stage"
+	@echo "make handoff       both levels to GDS, with their views in build/*/views"
+	@echo "make signoff       both levels to GDS, then sign-off and the project's own checks"
 
 check:
 	scripts/check.sh
+
+# Both levels to GDS with the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and
+# the constraints of both modes.
+handoff: top-views slice-images top-images
+
+signoff: handoff
+	scripts/signoff.sh
 
 model:
 	model/murphi/run.sh

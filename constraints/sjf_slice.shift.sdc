@@ -49,6 +49,9 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # synchronizer inputs, since the shift clocks of the two ports need not be one net
 set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The core reset may arrive 4.5 ns into the shift cycle, and still crosses to the ring clock's
+# synchronizer as in mission mode, so that crossing is bounded by the shift cycle.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
 # no hold relation exists between the two clock ports
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -83,7 +83,10 @@ feeds the top's flops and the four slices' clock pins there. The trunk is a row 
 buffers placed by the flow's clock hook, the first at the foot of the spine, since no rows lie
 under the southwest slice, and the rest at most 50 um apart up the spine to just south of the
 reorder buffer. The tree builder then works from the net that the last buffer drives, and from
-the nets behind each clock gate. Each slice's tree starts at its own ``clk`` and ``ring_clk``
+the nets behind each clock gate. The slices' clock pins are not on that tree. Each has a buffer
+of its own beside it in the spine, fed from the net ahead of the trunk's last buffer, because a
+slice's registers sit a whole slice tree below its pin. The top's registers, one tree below the
+tap, then see the edge about when the slices' registers do. Each slice's tree starts at its own ``clk`` and ``ring_clk``
 pins. At both levels the memories' clock pins are taken off before the tree is built, and each then
 gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest register
 leaf. The tree builder would otherwise give them a macro tree of their own, clocked well apart

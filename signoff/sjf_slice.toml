@@ -20,6 +20,23 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
+# port 1 carries probes only
+[[allow]]
+what = "unread_input"
+names = ["req_data[158]", "req_data[159]", "req_data[160]", "req_data[161]", "req_data[162]", "req_data[163]", "req_data[164]", "req_data[165]", "req_data[166]", "req_data[167]", "req_data[168]", "req_data[169]", "req_data[170]", "req_data[171]", "req_data[172]", "req_data[173]", "req_data[174]", "req_data[175]", "req_data[176]", "req_data[177]", "req_data[178]", "req_data[179]", "req_data[180]", "req_data[181]", "req_data[182]", "req_data[183]", "req_data[184]", "req_data[185]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[189]"]
+reason = "bits 72 to 41 of a port 1 request are the build row of an insert, and port 1 treats every request as a probe"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[53]"]
+reason = "bit 10 of a port 1 response is the dropped flag of an insert, and port 1 carries no inserts"
+
+# directed cases at the slice's own pins
+[[extra_bench]]
+top = "sjf_slice_cases_tb"
+files = ["tb/sjf_fault_pkg.sv", "tb/sjf_ref_pkg.sv", "tb/sjf_slice_cases_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sjf_slice.func.sdc"]
@@ -30,14 +47,20 @@ sdc = ["constraints/sjf_slice.shift.sdc"]
 
 [[crossing]]
 scheme = "reset"
-from = ["ring_rst_n"]
+from = ["rst_n"]
+to = ["u_test_port.u_core_reset_sync.first_q"]
 modes = ["func"]
-reason = "the ring reset is synchronous to ring_clk at the slice pin; it clears only ring-domain registers"
+reason = "the core reset, synchronous to clk at the slice pin, reaches the ring side of the test handshake through a two-flop synchronizer on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test_port.*", "u_overflow_sync.*"]
-reason = "test request and acknowledge levels and the overflow flag cross through two-flop synchronizers"
+from = ["u_test_port.request_q", "u_test_port.acknowledge_q", "u_insert.overflow"]
+reason = "the test request and acknowledge levels and the overflow flag cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_test_port.result_*"]
+reason = "the test result is held from before the acknowledge rises until the next request, and the ring side captures it only once the synchronized acknowledge is high"
 
 [[inserted]]
 hold = { scan_en = 0 }

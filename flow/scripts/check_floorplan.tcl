@@ -334,8 +334,10 @@ if {$level eq "sjf_slice"} {
       set bottom [tcl::mathfunc::min {*}[lmap inst $insts {lindex [box_microns [$inst getBBox]] 1}]]
       set top [tcl::mathfunc::max {*}[lmap inst $insts {lindex [box_microns [$inst getBBox]] 3}]]
       set right [lindex [box_microns [[lindex $insts 0] getBBox]] 2]
-      if {$core_top - $top > 0.5 || abs($top - $bottom - 84.0) > 0.01} {
-        fail "column {$found} spans $bottom to $top um, not 84 um flush with the north core edge at $core_top um"
+      # a stacked pair stands 0.192 um apart
+      set span [expr {84.0 + 0.192 * ([llength $insts] - 1)}]
+      if {$core_top - $top > 0.5 || abs($top - $bottom - $span) > 0.01} {
+        fail "column {$found} spans $bottom to $top um, not $span um flush with the north core edge at $core_top um"
       }
       set gap [expr {$left - $previous_right}]
       if {$gap > 12.0 + 1e-6 || $gap < 2 * $halo_x} {

@@ -44,14 +44,20 @@ for {set index 0} {$index <= $count} {incr index} {
   lappend stops [list $spine_x [expr {$foot_y + $rise * $index / $count}]]
 }
 
-# The root net keeps the clock port; every sink moves to the tap net at the trunk's end.
+# The root net keeps the clock port; every sink but the slices moves to the tap net at the
+# trunk's end.
 set clock_port [$block findBTerm clk]
 set root [$clock_port getNet]
 set tap [odb::dbNet_create $block clock_trunk_tap]
 $tap setSigType CLOCK
+set slice_pins {}
 foreach iterm [$root getITerms] {
   $iterm disconnect
-  $iterm connect $tap
+  if {[[[$iterm getInst] getMaster] getName] eq "sjf_slice"} {
+    lappend slice_pins $iterm
+  } else {
+    $iterm connect $tap
+  }
 }
 
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -61,7 +67,7 @@ foreach stop $stops {
   lassign $stop x y
   set buffer [odb::dbInst_create $block $master clock_trunk_$index]
   $buffer setLocation $x $y
-  $buffer setPlacementStatus FIRM
+  $buffer setPlacementStatus PLACED
   if {$index == [llength $stops] - 1} {
     set output $tap
   } else {
@@ -75,6 +81,38 @@ foreach stop $stops {
 }
 utl::info FLW 962 "clock trunk: $index buffers from the clock port to\
  ([ord::dbu_to_microns $spine_x], [ord::dbu_to_microns $end_y]) um"
+
+# slice branches
+# A slice's registers lie its own tree deep below its clock pin, so each slice pin is fed by a
+# buffer of its own beside it, from the net ahead of the trunk's last buffer, and the tree below
+# the tap then lands the top's registers about when the slices' registers see the edge.
+set branch [[[$block findInst clock_trunk_[expr {$index - 1}]] findITerm A] getNet]
+foreach iterm $slice_pins {
+  set slice [$iterm getInst]
+  set name [$slice getName]
+  set buffer [odb::dbInst_create $block $master clock_slice_$name]
+  set net [odb::dbNet_create $block clock_slice_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # in the spine, level with the pin
+  set pin_box [$iterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set slice_box [$slice getBBox]
+  if {[$slice_box xMax] <= $spine_x} {
+    set buffer_x [expr {[$slice_box xMax] + [ord::microns_to_dbu 3]}]
+  } else {
+    set buffer_x [expr {[$slice_box xMin] - [ord::microns_to_dbu 3] - [$master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 964 "clock trunk: [llength $slice_pins] slice clock pins on branches of their own"
+if {[llength $slice_pins] != 4} {
+  utl::error FLW 965 "clock trunk: expected four slice clock pins, found [llength $slice_pins]"
+}
 global_connect
 
 # The tree builder works only on the listed nets, so the nets behind clock gates and the ring
@@ -85,5 +123,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets -balance_levels]
+# The names go over as one plain string, since the list form would escape the brackets in them.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
+  -balance_levels]
 utl::info FLW 963 "clock trunk: the tree is built on [llength $tree_nets] nets"

@@ -38,16 +38,19 @@ set columns {
 }
 set row_bottom [microns_to_grid [expr {$core_top - 84.0}] 0.048]
 
+# A stacked pair stands 0.192 um apart, because the upper macro's lowest pin lies 0.048 um above
+# its edge, and its wire would break the M4 spacing to the lower macro's blockage.
+set stack_gap 0.192
 set x [expr {$core_left + $channel}]
 foreach column $columns {
   set column_x [microns_to_grid $x 0.054]
-  set y $row_bottom
+  set y [expr {$row_bottom - $stack_gap * ([llength $column] - 1)}]
   foreach name $column {
     set inst [find_memory $name]
     $inst setOrient R0
     $inst setLocation [ord::microns_to_dbu $column_x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]] + $stack_gap}]
   }
   set x [expr {$column_x + $column_width + $channel}]
 }

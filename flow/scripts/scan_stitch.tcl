@@ -256,8 +256,16 @@ dict for {port numbers} $chains_of {
 
     # A synchronizer's first stage never ends a chain, so scan_out never reads a flop that may
     # be metastable.
-    if {[regexp {_sync\.first_q} [[lindex $chain end] getName]]} {
-      set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+    set last [llength $chain]
+    while {$last > 0 && [regexp {_sync\.first_q} [[lindex $chain [expr {$last - 1}]] getName]]} {
+      incr last -1
+    }
+    if {$last == 0} {
+      utl::error FLW 943 "scan_stitch: chain $number holds only synchronizer first stages"
+    }
+    if {$last < [llength $chain]} {
+      set moved [lindex $chain [expr {$last - 1}]]
+      set chain [concat [lreplace $chain [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
     }
 
     set net [scan_input_net $block "scan_in\[$number\]"]
@@ -304,7 +312,12 @@ if {[info exists ::env(SCAN_BLOCK_CHAINS)]} {
     set net [$term getNet]
     set pin ""
     for {set depth 0} {$depth < 8 && $net ne "NULL" && $pin eq ""} {incr depth} {
-      set loads [$net getITerms]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
       if {[llength $loads] != 1} {
         utl::error FLW 941 "scan_stitch: scan_in\[$number\] fans out to [llength $loads] pins"
       }

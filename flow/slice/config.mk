@@ -56,6 +56,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY_LB_ADDON = 0.2
 export HOLD_SLACK_MARGIN = 20
+# Repair leaves a tenth of each slew and capacitance limit in hand, since the fast corner's
+# limits are tighter and nothing repairs after routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 0
 
@@ -65,3 +69,5 @@ export SKIP_REPORT_METRICS = 0
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_slice.tcl
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair keeps 15 ps in hand for the loss from routing, since nothing repairs after it.
+export SETUP_SLACK_MARGIN = 15

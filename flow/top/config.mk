@@ -66,6 +66,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.2
 export HOLD_SLACK_MARGIN = 20
+# Repair leaves a tenth of each slew and capacitance limit in hand, since the fast corner's
+# limits are tighter and nothing repairs after routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # clock tree
