@@ -26,6 +26,23 @@ handoff: top-views slice-images top-images
 signoff: handoff
 	scripts/signoff.sh
 
+# scan shift through every chain, and no unknown control output after reset
+.PHONY: gate gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
+
+gate-scan-slice:
+	tests/gate/scan_shift.sh slice $(slice_results)
+
+gate-scan-top:
+	SLICE_LEF=$(slice_views)/sjf_slice.lef tests/gate/scan_shift.sh top $(top_results) $(slice_results)
+
+gate-four-state-slice:
+	tests/gate/four_state.sh slice $(slice_results)/6_final.v
+
+gate-four-state-top:
+	tests/gate/four_state.sh top $(top_results)/6_final.v $(slice_results)/6_final.v
+
+gate: gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
+
 model:
 	model/murphi/run.sh
 

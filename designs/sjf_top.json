@@ -77,10 +77,10 @@
       "+test=crossing +seed=6",
       "+test=memtest +seed=7",
       "+test=memtest_traffic +seed=8",
+      "+test=cases +seed=9",
       "+test=random +seed=21",
       "+test=random +seed=22 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random +seed=23",
-      "+test=random +seed=24"
+      "+test=random +seed=23"
     ]
   },
   "spec": "doc/interface.rst",

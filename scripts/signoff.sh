@@ -21,15 +21,12 @@ step() {
   grep -E '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/   /'
 }
 
-slice_results=build/slice/results/asap7/sjf_slice/base
-top_results=build/top/results/asap7/sjf_top/base
-
 step signoff-slice signoff run signoff/sjf_slice.toml -j 8
 step signoff-top signoff run signoff/sjf_top.toml -j 8
-step scan-shift-slice tests/gate/scan_shift.sh slice "$slice_results"
-step scan-shift-top tests/gate/scan_shift.sh top "$top_results" "$slice_results"
-step four-state-slice tests/gate/four_state.sh slice "$slice_results/6_final.v"
-step four-state-top tests/gate/four_state.sh top "$top_results/6_final.v" "$slice_results/6_final.v"
+step scan-shift-slice make gate-scan-slice
+step scan-shift-top make gate-scan-top
+step four-state-slice make gate-four-state-slice
+step four-state-top make gate-four-state-top
 step flat-timing scripts/flat_timing.sh slow fast
 step targets scripts/targets/run.sh
 

@@ -9,10 +9,12 @@ package sjf_bench_pkg;
 
   localparam int NODE_TOP = 4;
 
+  // pause is the number of idle cycles before the beat is offered
   typedef struct {
     logic [1:0] kind;
     logic [255:0] data;
     logic [31:0] keep;
+    int pause;
   } beat_t;
 
   typedef struct {
@@ -45,8 +47,10 @@ package sjf_bench_pkg;
     static logic [31:0] built_keys [$];
     static logic [31:0] next_probe_row;
     static logic [31:0] next_build_row;
+    static int next_pause;
 
     static function void init();
+      next_pause = 0;
       send_queue.delete();
       built_keys.delete();
       next_probe_row = {8'(random_source::next(STREAM_TEST)), 24'd0};
@@ -83,6 +87,8 @@ package sjf_bench_pkg;
       while (index < keys.size()) begin
         beat.kind = kind;
         beat.keep = '0;
+        beat.pause = next_pause;
+        next_pause = 0;
         for (int lane = 0; lane < 4; lane++) begin
           if (index < keys.size() && !random_source::chance(STREAM_TEST, hole_percent)) begin
             beat.data[64 * lane +: 64] = {rows[index], keys[index]};
@@ -122,6 +128,8 @@ package sjf_bench_pkg;
       int valid_lane;
       beat.kind = KIND_CLEAR;
       beat.keep = '0;
+      beat.pause = next_pause;
+      next_pause = 0;
       for (int lane = 0; lane < 4; lane++)
         beat.data[64 * lane +: 64] = filler_lane();
       valid_lane = random_source::below(STREAM_TEST, 4);
@@ -133,6 +141,8 @@ package sjf_bench_pkg;
     static function void queue_reserved();
       beat_t beat;
       beat.kind = KIND_RESERVED;
+      beat.pause = next_pause;
+      next_pause = 0;
       for (int lane = 0; lane < 4; lane++) begin
         beat.data[64 * lane +: 64] = filler_lane();
         beat.keep[8 * lane +: 8] = random_source::chance(STREAM_TEST, 50) ? 8'hFF : invalid_keep_byte();
@@ -202,16 +212,35 @@ package sjf_bench_pkg;
 
     // count keys of one slice and bucket, the first of them given
     static function void bucket_keys(logic [31:0] first, int count, ref logic [31:0] keys [$]);
+      matching_keys(SIGNATURE_BUCKET, first, count, keys);
+    endfunction
+
+    // count keys with the signature of the first, which is given
+    static function void matching_keys(int kind, logic [31:0] first, int count, ref logic [31:0] keys [$]);
       logic [31:0] vectors [$];
       logic [31:0] key;
       bit used [logic [31:0]];
-      reference::null_space(SIGNATURE_BUCKET, vectors);
+      reference::null_space(kind, vectors);
       keys.delete();
       keys.push_back(first);
       used[first] = 1'b1;
       while (keys.size() < count) begin
         key = first ^ null_combination(vectors);
         if (!used.exists(key)) begin
+          used[key] = 1'b1;
+          keys.push_back(key);
+        end
+      end
+    endfunction
+
+    // count unbuilt keys of one slice
+    static function void slice_keys(int slice, int count, ref logic [31:0] keys [$]);
+      logic [31:0] key;
+      bit used [logic [31:0]];
+      keys.delete();
+      while (keys.size() < count) begin
+        key = random_source::next(STREAM_TEST);
+        if (reference::slice_of(key) == slice && !reference::built(key) && !used.exists(key)) begin
           used[key] = 1'b1;
           keys.push_back(key);
         end

@@ -12,6 +12,8 @@ package sjf_ref_pkg;
   // signatures searched for by the bench
   localparam int SIGNATURE_BUCKET = 0;
   localparam int SIGNATURE_SHARED_WORDS = 1;
+  localparam int SIGNATURE_FILTER_WORD = 2;
+  localparam int SIGNATURE_WORD_BUCKET = 3;
 
   // Random streams, one per bench process, so that the draws of one process do not depend on the
   // order in which the simulator runs the others.
@@ -101,10 +103,37 @@ package sjf_ref_pkg;
       return {key[1:0] ^ bits[1:0], bits[10:2], bits[45:37]};
     endfunction
 
+    // {slice, filter bank and word}
+    static function logic [10:0] filter_word_of(logic [31:0] key);
+      logic [45:0] bits;
+      bits = hash(key);
+      return {key[1:0] ^ bits[1:0], bits[10:2]};
+    endfunction
+
+    // {slice, filter bank and word, bucket}
+    static function logic [21:0] word_bucket_of(logic [31:0] key);
+      logic [45:0] bits;
+      bits = hash(key);
+      return {key[1:0] ^ bits[1:0], bits[10:2], bits[45:35]};
+    endfunction
+
+    static function logic [63:0] filter_bits_of(logic [31:0] key);
+      logic [45:0] bits;
+      logic [63:0] word;
+      bits = hash(key);
+      word = '0;
+      for (int i = 0; i < 4; i++)
+        word = word | (64'd1 << bits[11 + 6 * i +: 6]);
+      return word;
+    endfunction
+
     static function logic [63:0] signature(logic [31:0] key, int kind);
-      if (kind == SIGNATURE_BUCKET)
-        return 64'(bucket_of(key));
-      return 64'(shared_words_of(key));
+      case (kind)
+        SIGNATURE_BUCKET: return 64'(bucket_of(key));
+        SIGNATURE_SHARED_WORDS: return 64'(shared_words_of(key));
+        SIGNATURE_FILTER_WORD: return 64'(filter_word_of(key));
+        default: return 64'(word_bucket_of(key));
+      endcase
     endfunction
 
     // The hash is linear over GF(2), so keys with equal signatures differ by a vector of the null

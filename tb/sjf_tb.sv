@@ -67,6 +67,7 @@ module sjf_tb;
   real clk_high_ns;
   real clk_low_ns;
   real ring_start_ns;
+  realtime clock_start_ns;
   int watchdog_us;
   bit trace;
 
@@ -85,6 +86,13 @@ module sjf_tb;
   int longest_ready_low;
   bit test_clear_armed;
   bit test_clear_seen;
+
+  // edge times of the last accepted beat and of in_tready around a timed request
+  realtime taken_time;
+  bit watch_ready;
+  realtime watch_since;
+  realtime ready_fall_time;
+  realtime ready_rise_time;
 
   // output
   int ready_percent;
@@ -126,6 +134,7 @@ module sjf_tb;
 
   // clocks
   task automatic run_clock();
+    clock_start_ns = $realtime;
     forever begin
       #(clk_low_ns) clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -176,11 +185,23 @@ module sjf_tb;
       if (rst_n_seen && checks_on)
         scoreboard::accept_beat(offered, cycle);
       offering = 1'b0;
+      taken_time = $realtime;
+    end
+
+    if (watch_ready && $realtime > watch_since) begin
+      if (!in_tready_seen && ready_fall_time < 0.0)
+        ready_fall_time = $realtime;
+      if (in_tready_seen && ready_fall_time >= 0.0 && ready_rise_time < 0.0)
+        ready_rise_time = $realtime;
     end
 
     if (!offering && stimulus::send_queue.size() != 0 && !random_source::chance(STREAM_INGRESS, gap_percent)) begin
-      offered = stimulus::send_queue.pop_front();
-      offering = 1'b1;
+      if (stimulus::send_queue[0].pause > 0) begin
+        stimulus::send_queue[0].pause--;
+      end else begin
+        offered = stimulus::send_queue.pop_front();
+        offering = 1'b1;
+      end
     end
 
     in_tvalid_next = offering;
@@ -1001,6 +1022,26 @@ module sjf_tb;
           ring_status::check_pass(status, node, "levels beside a slice memory fault");
     end
 
+    // the two reorder-buffer banks not yet faulted, then each slice memory in all four slices
+    // at once, so that every comparator and every node's result fields name a fault
+    for (int round = 1; round <= 2; round++) begin
+      address = 1 + random_source::below(STREAM_TEST, 31);
+      plant_fault("", $sformatf("u_rob_%0d", bank ^ round), address, random_source::below(STREAM_TEST, 46), round[0]);
+      run_memory_test(5'b10000, status);
+      remove_fault();
+      ring_status::check_fault(status, NODE_TOP, bank ^ round, address, "top memory fault");
+    end
+    for (int memory = 0; memory < 8; memory++) begin
+      width = memory < 4 ? 64 : 128;
+      address = 1 + random_source::below(STREAM_TEST, 255);
+      plant_fault("", ring_status::memory_name(memory), address, random_source::below(STREAM_TEST, width), memory[0]);
+      run_memory_test(ALL_NODES, status);
+      remove_fault();
+      for (int node = 0; node < NODE_TOP; node++)
+        ring_status::check_fault(status, node, memory, address, "the same memory fault in every slice");
+      ring_status::check_pass(status, NODE_TOP, "top beside faults in every slice");
+    end
+
     // a second request while a slice test runs is ignored
     slice_index = random_source::below(STREAM_TEST, 4);
     ring_shift_in(ring_status::test_command(1 << slice_index), shifted);
@@ -1184,6 +1225,517 @@ module sjf_tb;
     read_flags_when_idle("end of the random mix");
   endtask
 
+  // directed cases
+
+  // time of the n-th rising edge of clk after t
+  function automatic realtime edge_after(realtime t, int n);
+    longint k;
+    realtime first;
+    first = clock_start_ns + clk_low_ns;
+    k = 0;
+    if (t > first)
+      k = longint'($rtoi((t - first) / period_ns));
+    while (first + real'(k) * period_ns <= t + 0.0001)
+      k++;
+    while (k > 0 && first + real'(k - 1) * period_ns > t + 0.0001)
+      k--;
+    return first + real'(k + longint'(n) - 1) * period_ns;
+  endfunction
+
+  function automatic real edge_distance(realtime t);
+    real ahead;
+    real behind;
+    ahead = edge_after(t, 1) - t;
+    behind = period_ns - ahead;
+    return ahead < behind ? ahead : behind;
+  endfunction
+
+  // number of clk edges in (from, to]
+  function automatic int edges_between(realtime from, realtime to);
+    return $rtoi((to - edge_after(from, 1)) / period_ns + 0.5) + 1;
+  endfunction
+
+  function automatic beat_t take_last_beat();
+    return stimulus::send_queue.pop_back();
+  endfunction
+
+  // Edges after the request's ring edge at which in_tready is first seen low, measured on an
+  // idle engine by the first timed request of a run.
+  int request_fall_edges;
+  int idle_test_low_cycles;
+
+  // Shifts in a test request of node_mask and places its update so that the request flop in the
+  // ring domain rises at a ring edge well clear of every clk edge. A beat, when given, is offered
+  // so that it is taken offset edges before the last edge at which in_tready is still high.
+  task automatic timed_request(int node_mask, bit with_beat, beat_t beat, int offset, int ring_wait,
+                               output int fall_index, output int low_cycles, output logic [79:0] status);
+    logic [79:0] shifted;
+    realtime shift_end;
+    realtime update_time;
+    realtime request_edge;
+    realtime take_edge;
+    realtime push_time;
+    int wait_cycles;
+    ring_shift_in(ring_status::test_command(node_mask), shifted);
+    shift_end = $realtime;
+
+    // the request flop is loaded at the second ring rising edge after the update rises
+    wait_cycles = ring_wait;
+    while (edge_distance(shift_end + real'(wait_cycles) * ring_period_ns + 1.5 * ring_period_ns) < 0.005)
+      wait_cycles++;
+    update_time = shift_end + real'(wait_cycles) * ring_period_ns;
+    request_edge = update_time + 1.5 * ring_period_ns;
+    take_edge = edge_after(request_edge, request_fall_edges - 1 - offset);
+    push_time = take_edge - 1.7 * period_ns;
+    if (with_beat && push_time < $realtime + 0.001)
+      report::error($sformatf("timed request: the beat cannot be placed %0d edges ahead of the request", offset));
+
+    watch_since = update_time;
+    ready_fall_time = -1.0;
+    ready_rise_time = -1.0;
+    watch_ready = 1'b1;
+    fork
+      begin
+        // edges are waited for, not times, so that the update follows the falling edge
+        repeat (wait_cycles)
+          @(negedge ring_clk);
+        ring_update = 1'b1;
+        arm_test_clear();
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+      end
+      begin
+        if (with_beat && push_time >= $realtime + 0.001) begin
+          #(push_time - $realtime);
+          stimulus::send_queue.push_back(beat);
+        end
+      end
+    join
+    wait_tests(node_mask, 30, status);
+    wait_ready(6000, "after a timed test request");
+    if (!test_clear_seen)
+      report::error("timed request: in_tready was not held low through the test and the table clear after it");
+    test_clear_armed = 1'b0;
+    watch_ready = 1'b0;
+
+    fall_index = ready_fall_time < 0.0 ? -1 : edges_between(request_edge, ready_fall_time);
+    low_cycles = ready_rise_time < 0.0 ? -1 : $rtoi((ready_rise_time - ready_fall_time) / period_ns + 0.5);
+    if (with_beat && (taken_time < take_edge - 0.001 || taken_time > take_edge + 0.001))
+      report::error($sformatf("timed request: the beat was taken at %0.3f ns, not at the edge of %0.3f ns",
+                              taken_time, take_edge));
+  endtask
+
+  // S3: a beat accepted just before a test request is still in the ingress stage, hash lanes or
+  // dispatch when the request arrives, and test control must wait for it
+  task automatic case_request_behind_beat();
+    logic [79:0] status;
+    logic [31:0] keys [$];
+    logic [31:0] probes [$];
+    logic [31:0] spare [$];
+    beat_t beat;
+    beat_t none;
+    int fall_index;
+    int low_cycles;
+    int node_mask;
+    longint pairs_before;
+    none.kind = KIND_PROBE;
+    none.data = '0;
+    none.keep = '0;
+    none.pause = 0;
+
+    // calibration on an idle engine
+    drain("ahead of the calibration request");
+    request_fall_edges = 0;
+    timed_request(ALL_NODES, 1'b0, none, 0, 0, fall_index, low_cycles, status);
+    ring_status::check_pass_all(status, ALL_NODES, "calibration request on an idle engine");
+    request_fall_edges = fall_index;
+    idle_test_low_cycles = low_cycles;
+    $display("case request_behind_beat: in_tready first seen low at edge %0d after the request's ring edge, low for %0d cycles",
+             fall_index, low_cycles);
+    if (fall_index < 3 || fall_index > 12)
+      report::error($sformatf("calibration: in_tready fell at edge %0d after the request's ring edge", fall_index));
+
+    // the beat is taken at the last edge with in_tready high, then one to five edges earlier; the
+    // first round is the early-grant trace, two probes of slice 0 taken with the request
+    for (int offset = 0; offset <= 5; offset++) begin
+      if (offset == 0)
+        stimulus::slice_keys(0, 2, keys);
+      else
+        stimulus::random_keys(4, keys);
+      stimulus::slice_keys(random_source::below(STREAM_TEST, 4), 4, spare);
+      foreach (spare[i])
+        keys.push_back(spare[i]);
+      stimulus::queue_build(keys, 0);
+      drain("build ahead of a request behind a beat");
+      probes = keys;
+      while (probes.size() > (offset == 0 ? 2 : 4))
+        void'(probes.pop_back());
+      stimulus::queue_probe(probes, 0);
+      beat = take_last_beat();
+      node_mask = offset == 0 ? 5'b10001 : 5'b10000 | (1 << (offset % 4));
+      pairs_before = scoreboard::pairs_checked;
+      timed_request(node_mask, 1'b1, beat, offset, 0, fall_index, low_cycles, status);
+      ring_status::check_pass_all(status, node_mask, $sformatf("test requested %0d edges after a probe beat", offset));
+      if (fall_index != request_fall_edges)
+        report::error($sformatf("request behind a beat: in_tready fell at edge %0d, calibrated at %0d", fall_index,
+                                request_fall_edges));
+      drain("pairs of the beat ahead of the test");
+      if (scoreboard::pairs_checked - pairs_before != probes.size())
+        report::error($sformatf("request behind a beat, offset %0d: %0d pairs where the beat's %0d probes all match",
+                                offset, scoreboard::pairs_checked - pairs_before, probes.size()));
+      $display("case request_behind_beat offset %0d: beat taken at %0.3f ns, in_tready low for %0d cycles, %0d pairs",
+               offset, taken_time, low_cycles, scoreboard::pairs_checked - pairs_before);
+      stimulus::queue_probe(keys, 0);
+      drain("probes after the test, on an empty table");
+    end
+  endtask
+
+  // A clear is answered after its last write, so a test requested while a clear runs is granted
+  // only after the clear. in_tready then stays low for most of a clear longer than on an idle engine.
+  task automatic case_request_behind_clear();
+    logic [79:0] status;
+    logic [31:0] keys [$];
+    beat_t beat;
+    int fall_index;
+    int low_cycles;
+    stimulus::random_keys(16, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build ahead of a request behind a clear");
+    stimulus::queue_clear();
+    beat = take_last_beat();
+    timed_request(ALL_NODES, 1'b1, beat, 24, 8, fall_index, low_cycles, status);
+    ring_status::check_pass_all(status, ALL_NODES, "test requested while a clear runs");
+    $display("case request_behind_clear: clear taken 24 edges ahead, in_tready low for %0d cycles against %0d on an idle engine",
+             low_cycles, idle_test_low_cycles);
+    if (low_cycles < idle_test_low_cycles + 200)
+      report::error($sformatf("test requested 24 cycles after a clear: in_tready low for %0d cycles, idle engine %0d; the test did not wait for the clear",
+                              low_cycles, idle_test_low_cycles));
+    stimulus::queue_probe(keys, 0);
+    drain("probes after the clear and the test");
+  endtask
+
+  // A request withdrawn by a ring reset while test control drains leaves the table as it was.
+  // The idle bit must stay low while a pair waits in the output register.
+  task automatic case_withdrawn_request();
+    logic [79:0] status;
+    logic [79:0] shifted;
+    logic [31:0] keys [$];
+    logic [31:0] one [$];
+    stimulus::random_keys(16, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build ahead of a withdrawn request");
+
+    set_traffic(0, 0, 0, 1);
+    one.push_back(keys[0]);
+    stimulus::queue_probe(one, 0);
+    repeat (200)
+      @(posedge clk);
+    if (!out_tvalid)
+      report::error("withdrawn request: no pair waits in the output register");
+    read_status(status);
+    if (ring_status::idle(status))
+      report::error("the top status shows idle while a pair waits in the output register");
+
+    stimulus::queue_probe(keys, 0);
+    repeat (100)
+      @(posedge clk);
+    ring_access(ring_status::test_command(5'b10000), shifted);
+    ring_access('0, shifted);
+    ring_access('0, status);
+    if (!ring_status::requested(status, NODE_TOP))
+      report::error($sformatf("withdrawn request: top status %h does not show the request", ring_status::bits(status, NODE_TOP)));
+    if (in_tready)
+      report::error("withdrawn request: in_tready is high while a test request drains the engine");
+    ring_reset(RING_RESET_MIN);
+    repeat (8)
+      @(negedge ring_clk);
+    set_traffic(0, 100, 0, 1);
+    drain("traffic after the withdrawn request");
+    read_status(status);
+    ring_status::check_no_test_state(status, "after a withdrawn request");
+    if (!ring_status::idle(status))
+      report::error("the top status does not show idle on a drained engine");
+    stimulus::queue_probe(keys, 0);
+    drain("probes of the table kept over a withdrawn request");
+  endtask
+
+  // counterexample traces of the link model, at the design's sizes
+  task automatic case_link_traces();
+    logic [31:0] keys [$];
+    logic [31:0] group [$];
+    logic [31:0] more [$];
+    logic [31:0] one [$];
+    longint pairs_before;
+
+    // links_request_room: clear beats in cycles 1, 3, 4, 5, 6 and 7
+    stimulus::queue_clear();
+    stimulus::next_pause = 1;
+    stimulus::queue_clear();
+    repeat (4)
+      stimulus::queue_clear();
+    stimulus::random_keys(12, keys);
+    stimulus::queue_build(keys, 0);
+    stimulus::queue_probe(keys, 0);
+    drain("trace links_request_room");
+
+    // links_response_room: probes of two, two and one keys of slice 0 while the output stalls
+    stimulus::queue_clear();
+    stimulus::slice_keys(0, 40, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build for links_response_room");
+    set_traffic(0, 0, 0, 1);
+    for (int index = 0; index < 40; index += 5) begin
+      for (int first = 0; first < 5; first += 2) begin
+        group.delete();
+        for (int i = first; i < first + 2 && i < 5; i++)
+          group.push_back(keys[index + i]);
+        stimulus::queue_probe(group, 0);
+      end
+    end
+    repeat (300)
+      @(posedge clk);
+    set_traffic(0, 100, 0, 1);
+    drain("trace links_response_room");
+
+    // links_capture_on_ready: a full output stage of three one-pair beats, every probe retired,
+    // then inserts of slice 0 in cycles 1 and 3
+    stimulus::slice_keys(0, 12, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build for links_capture_on_ready");
+    set_traffic(0, 0, 0, 1);
+    for (int round = 0; round < 3; round++) begin
+      group.delete();
+      group.push_back(keys[round]);
+      stimulus::next_pause = 30;
+      stimulus::queue_probe(group, 0);
+    end
+    repeat (150)
+      @(posedge clk);
+    stimulus::slice_keys(0, 4, more);
+    group.delete();
+    group.push_back(more[0]);
+    group.push_back(more[1]);
+    stimulus::queue_build(group, 0);
+    group.delete();
+    group.push_back(more[2]);
+    group.push_back(more[3]);
+    stimulus::next_pause = 1;
+    stimulus::queue_build(group, 0);
+    repeat (120)
+      @(posedge clk);
+    set_traffic(0, 100, 0, 1);
+    stimulus::queue_probe(more, 0);
+    drain("trace links_capture_on_ready");
+
+    // the same with enough inserts behind the full output stage to fill the top's response
+    // entries, the slice's response queue and its request queue, so that an insert must wait
+    // for a free response entry
+    stimulus::slice_keys(0, 12, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build for the full response queues");
+    set_traffic(0, 0, 0, 1);
+    for (int round = 0; round < 3; round++) begin
+      group.delete();
+      group.push_back(keys[round]);
+      stimulus::next_pause = 30;
+      stimulus::queue_probe(group, 0);
+    end
+    repeat (150)
+      @(posedge clk);
+    stimulus::slice_keys(0, 32, more);
+    stimulus::queue_build(more, 0);
+    repeat (300)
+      @(posedge clk);
+    set_traffic(0, 100, 0, 1);
+    stimulus::queue_probe(more, 0);
+    drain("inserts behind full response queues");
+
+    // links_hold_until_ready: one probe of slice 0 gives exactly one pair
+    one.delete();
+    one.push_back(keys[0]);
+    pairs_before = scoreboard::pairs_checked;
+    stimulus::queue_probe(one, 0);
+    drain("trace links_hold_until_ready");
+    if (scoreboard::pairs_checked - pairs_before != 1)
+      report::error($sformatf("one probe gave %0d pairs", scoreboard::pairs_checked - pairs_before));
+
+    // links_no_kind_drain: a build of slices 0 and 1, then at once a probe of two keys of slice 0
+    stimulus::slice_keys(0, 2, group);
+    stimulus::slice_keys(1, 1, more);
+    stimulus::queue_build(group, 0);
+    drain("build for links_no_kind_drain");
+    one.delete();
+    one.push_back(group[0]);
+    one.push_back(more[0]);
+    stimulus::queue_build(one, 0);
+    stimulus::queue_probe(group, 0);
+    drain("trace links_no_kind_drain");
+
+    // links_insert_on_any_port: one beat of inserts to slice 0, a key twice
+    stimulus::slice_keys(0, 2, group);
+    one.delete();
+    one.push_back(group[0]);
+    one.push_back(group[1]);
+    one.push_back(group[0]);
+    stimulus::queue_build(one, 0);
+    stimulus::queue_probe(group, 0);
+    drain("trace links_insert_on_any_port");
+
+    // links_merge_reads_head: several responses of each port of slice 0 retire together
+    stimulus::slice_keys(0, 16, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build for links_merge_reads_head");
+    set_traffic(0, 0, 0, 1);
+    stimulus::queue_probe(keys, 0);
+    repeat (80)
+      @(posedge clk);
+    set_traffic(0, 100, 0, 1);
+    drain("trace links_merge_reads_head");
+  endtask
+
+  // counterexample traces of the insert model, at the design's sizes
+  task automatic case_insert_traces();
+    logic [31:0] keys [$];
+    logic [31:0] one [$];
+    logic [31:0] word_keys [$];
+    logic [31:0] bucket_keys [$];
+    logic [31:0] fillers [$];
+    logic [31:0] full [$];
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] base;
+    logic [31:0] shadow;
+    logic [63:0] bits;
+    bit found;
+    int slice;
+
+    // insert_overlap and insert_lost_bit: keys sharing filter and head words, one beat and then
+    // one beat a cycle
+    stimulus::queue_clear();
+    for (int round = 0; round < 8; round++) begin
+      stimulus::shared_word_pair(first, second);
+      keys.delete();
+      keys.push_back(first);
+      keys.push_back(second);
+      keys.push_back(first);
+      if (round % 2 == 0) begin
+        stimulus::queue_build(keys, 0);
+      end else begin
+        foreach (keys[i]) begin
+          one.delete();
+          one.push_back(keys[i]);
+          stimulus::queue_build(one, 0);
+        end
+      end
+      keys.pop_back();
+      stimulus::queue_probe(keys, 0);
+    end
+    drain("traces insert_overlap and insert_lost_bit");
+
+    // insert_no_compare and insert_bad_link: a key that passes the filter on the bits of keys of
+    // its word and shares a bucket with one of them, over chain rows left by an earlier build
+    base = random_source::next(STREAM_TEST);
+    slice = reference::slice_of(base);
+    stimulus::matching_keys(SIGNATURE_WORD_BUCKET, base, 48, bucket_keys);
+    found = 1'b0;
+    for (int size = 40; size <= 160 && !found; size += 40) begin
+      stimulus::matching_keys(SIGNATURE_FILTER_WORD, base, size, word_keys);
+      word_keys.delete(0);
+      for (int i = word_keys.size() - 1; i >= 0; i--)
+        if (reference::bucket_of(word_keys[i]) == reference::bucket_of(base))
+          word_keys.delete(i);
+      bits = reference::filter_bits_of(base);
+      foreach (word_keys[i])
+        bits = bits | reference::filter_bits_of(word_keys[i]);
+      for (int i = 1; i < bucket_keys.size() && !found; i++) begin
+        if ((reference::filter_bits_of(bucket_keys[i]) & ~bits) == 64'd0) begin
+          shadow = bucket_keys[i];
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found) begin
+      report::error("no key of the bucket passes the filter of the built word");
+    end else begin
+      stimulus::queue_clear();
+      stimulus::slice_keys(slice, word_keys.size() + 1, fillers);
+      for (int i = fillers.size() - 1; i >= 0; i--)
+        if (fillers[i] == shadow || fillers[i] == base)
+          fillers.delete(i);
+      while (fillers.size() < word_keys.size() + 1)
+        fillers.push_back(fillers[0]);
+      fillers.push_back(shadow);
+      stimulus::queue_build(fillers, 0);
+      drain("chain rows ahead of insert_bad_link");
+      stimulus::queue_clear();
+      keys = word_keys;
+      keys.push_back(base);
+      stimulus::queue_build(keys, 0);
+      keys.delete();
+      keys.push_back(shadow);
+      keys.push_back(base);
+      keys.push_back(shadow);
+      stimulus::queue_probe(keys, 0);
+      drain("traces insert_no_compare and insert_bad_link");
+      $display("case insert traces: key %h passes the filter on %0d keys of its word and shares the bucket of %h",
+               shadow, word_keys.size(), base);
+    end
+
+    // insert_early_drop and insert_drop_writes: slice 0 filled to its last row, then dropped
+    // inserts of a built key and of a new key
+    stimulus::queue_clear();
+    stimulus::slice_keys(0, ROWS_PER_SLICE, full);
+    stimulus::queue_build(full, 0);
+    drain("slice 0 filled to its last row");
+    read_flags_when_idle("slice 0 filled to its last row");
+    one.delete();
+    one.push_back(full[ROWS_PER_SLICE - 1]);
+    one.push_back(full[0]);
+    stimulus::queue_probe(one, 0);
+    drain("probe of the last row of slice 0");
+    stimulus::slice_keys(0, 1, keys);
+    one.delete();
+    one.push_back(full[5]);
+    one.push_back(keys[0]);
+    stimulus::queue_build(one, 0);
+    drain("dropped inserts");
+    read_flags_when_idle("dropped inserts");
+    one.push_back(full[ROWS_PER_SLICE - 1]);
+    stimulus::queue_probe(one, 0);
+    drain("trace insert_drop_writes");
+
+    // insert_clear_keeps_flag: a clear after the overflow clears the flag
+    stimulus::queue_clear();
+    stimulus::random_keys(4, keys);
+    stimulus::queue_build(keys, 0);
+    drain("build after a clear of an overflowed slice");
+    read_flags_when_idle("trace insert_clear_keeps_flag");
+    stimulus::queue_probe(keys, 0);
+
+    // insert_clear_early: an insert and a clear in the next cycle, then probes
+    stimulus::random_keys(4, keys);
+    stimulus::queue_build(keys, 0);
+    stimulus::queue_clear();
+    stimulus::queue_probe(keys, 0);
+    stimulus::queue_build(keys, 0);
+    stimulus::queue_probe(keys, 0);
+    drain("trace insert_clear_early");
+  endtask
+
+  task automatic test_cases();
+    logic [79:0] status;
+    set_traffic(0, 100, 0, 1);
+    start_run(CORE_RESET_MIN + 5, RING_RESET_MIN + 1);
+    stimulus::queue_clear();
+    case_link_traces();
+    read_status(status);
+    case_insert_traces();
+    case_request_behind_beat();
+    case_request_behind_clear();
+    case_withdrawn_request();
+    read_flags_when_idle("end of the directed cases");
+  endtask
+
   // main
   initial begin
     clk = 1'b0;
@@ -1215,6 +1767,7 @@ module sjf_tb;
     in_beat_next.kind = KIND_PROBE;
     in_beat_next.data = '0;
     in_beat_next.keep = '0;
+    in_beat_next.pause = 0;
     out_tready_next = 1'b0;
     checks_on = 1'b0;
     finishing = 1'b0;
@@ -1222,6 +1775,12 @@ module sjf_tb;
     offered.kind = KIND_PROBE;
     offered.data = '0;
     offered.keep = '0;
+    offered.pause = 0;
+    taken_time = 0.0;
+    watch_ready = 1'b0;
+    watch_since = 0.0;
+    ready_fall_time = -1.0;
+    ready_rise_time = -1.0;
     edges_since_release = 0;
     ready_seen_since_release = 1'b0;
     expect_ready_after_reset = 1'b1;
@@ -1285,6 +1844,7 @@ module sjf_tb;
       "memtest": test_memtest();
       "memtest_traffic": test_memtest_traffic();
       "random": test_random();
+      "cases": test_cases();
       default: report::error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
