@@ -15,6 +15,7 @@ help:
 	@echo "make slice-place   the slice through placement; see flow/flow.mk for every stage"
 	@echo "make handoff       both levels to GDS, with their views in build/*/views"
 	@echo "make signoff       both levels to GDS, then sign-off and the project's own checks"
+	@echo "make targets       the project's own target checks on the final databases"
 
 check:
 	scripts/check.sh
@@ -42,6 +43,16 @@ gate-four-state-top:
 	tests/gate/four_state.sh top $(top_results)/6_final.v $(slice_results)/6_final.v
 
 gate: gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
+
+# the targets that sign-off doesn't measure, on the final databases and the sign-off reports;
+# flat timing runs as one of them
+.PHONY: targets flat-timing
+
+targets:
+	scripts/targets/run.sh
+
+flat-timing:
+	scripts/flat_timing.sh slow fast
 
 model:
 	model/murphi/run.sh

@@ -27,8 +27,7 @@ step scan-shift-slice make gate-scan-slice
 step scan-shift-top make gate-scan-top
 step four-state-slice make gate-four-state-slice
 step four-state-top make gate-four-state-top
-step flat-timing scripts/flat_timing.sh slow fast
-step targets scripts/targets/run.sh
+step targets make targets
 
 echo
 echo "missed: ${failed[*]:-none}"
