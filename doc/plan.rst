@@ -79,9 +79,9 @@ In scan shift both clock ports carry the 100 MHz shift clock, and no chain mixes
 No clock is divided or generated.
 
 The top's tree starts at ``clk`` in the southwest corner, runs a trunk to the spine centre, and
-feeds the top's flops and the four slices' clock pins there. The trunk is a row of BUFx12f
+feeds the top's flops and the four slices' clock pins there. The trunk is a row of SLVT BUFx16f
 buffers placed by the flow's clock hook, the first at the foot of the spine, since no rows lie
-under the southwest slice, and the rest at most 50 um apart up the spine to just south of the
+under the southwest slice, and the rest at most 75 um apart up the spine to just south of the
 reorder buffer. The tree builder then works from the net that the last buffer drives, and from
 the nets behind each clock gate. The slices' clock pins are not on that tree. Each has a buffer
 of its own beside it in the spine, fed from the net ahead of the trunk's last buffer, because a

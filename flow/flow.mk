@@ -10,10 +10,15 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=base
 
 slice_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/slice/config.mk WORK_HOME=$(flow_build)/slice
+slice_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
+  WORK_HOME=$(flow_build)/slice
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
   SLICE_VIEWS=$(slice_views)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
+# the routed slice after the ECO repair, from which its views and sign-off are taken
+slice_final = $(flow_build)/slice/results/asap7/sjf_slice/eco
 top_results = $(flow_build)/top/results/asap7/sjf_top/base
 slice_views = $(flow_build)/slice/views
 top_views = $(flow_build)/top/views
@@ -21,7 +26,7 @@ top_views = $(flow_build)/top/views
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
-  slice-route slice-final slice-views slice-clean slice-images top-synth top-floorplan \
+  slice-route slice-final slice-eco slice-views slice-clean slice-images top-synth top-floorplan \
   top-global-place top-place top-cts top-route top-final top-views top-check top-clean top-images \
   flow-global-place flow-place
 
@@ -51,12 +56,19 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(slice_orfs) finish
 
+# The last setup and hold misses are repaired on the routed database, with only the changed nets
+# routed again, into the ECO variant, which then takes the flow's final report and GDS steps.
+slice-eco: slice-final
+	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(slice_results) \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(slice_eco_orfs) do-6_final.sdc do-6_report do-gds
+
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded the fast view takes the slow clock-to-output.
-slice-views: slice-final
-	$(foreach corner,slow fast typ,$(slice_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
+slice-views: slice-eco
+	$(foreach corner,slow fast typ,$(slice_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
 	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
-	$(slice_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
+	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_slice.func.sdc constraints/sjf_slice.shift.sdc $(slice_views)/
 
@@ -101,7 +113,9 @@ layout_image = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1
 
 slice-images:
 	mkdir -p $(flow_build)/slice/images
-	$(foreach stage,2_floorplan 3_place 6_final,FLOW_DB=$(slice_results)/$(stage).odb \
+	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(slice_results)/$(stage).odb \
+	  FLOW_IMAGE=$(flow_build)/slice/images/$(stage).png $(layout_image) && ) true
+	$(foreach stage,6_final,FLOW_DB=$(slice_final)/$(stage).odb \
 	  FLOW_IMAGE=$(flow_build)/slice/images/$(stage).png $(layout_image) && ) true
 
 top-images:

@@ -60,6 +60,16 @@ routing, and the table says so.
      - not run
      - not run
      - 40,057 cells at synthesis (8,040 flops); core 357.05 x 298.89 um
+   * - route-1
+     - flow of cff3ac7, RTL of 26be29a
+     - sjf_slice
+     - GDS, full sign-off
+     - -8.9 (func, SS)
+     - -9.4
+     - +3.9 ps at FF
+     - 0
+     - 2 (M4 spacing at stacked macros)
+     - 2,827 um2 of cells, 53.2%
 
 Records
 -------
@@ -69,3 +79,5 @@ Records
    place-1
    place-2
    bench-1
+   bench-2
+   route-1

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 top_results=${TOP_RESULTS:-build/top/results/asap7/sjf_top/base}
-slice_results=${SLICE_RESULTS:-build/slice/results/asap7/sjf_slice/base}
+slice_results=${SLICE_RESULTS:-build/slice/results/asap7/sjf_slice/eco}
 out=${FLAT_OUT:-build/flat_timing}
 corners=("$@")
 [[ ${#corners[@]} -eq 0 ]] && corners=(slow fast)

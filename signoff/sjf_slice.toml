@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/slice/results/asap7/sjf_slice/base/1_2_yosys.v"
-odb = "build/slice/results/asap7/sjf_slice/base/6_final.odb"
-gds = "build/slice/results/asap7/sjf_slice/base/6_final.gds"
+odb = "build/slice/results/asap7/sjf_slice/eco/6_final.odb"
+gds = "build/slice/results/asap7/sjf_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

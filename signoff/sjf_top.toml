@@ -22,7 +22,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "sjf_slice"
 lef = "build/slice/views/sjf_slice.lef"
-gds = "build/slice/results/asap7/sjf_slice/base/6_final.gds"
+gds = "build/slice/views/sjf_slice.gds"
 lib = { slow = "build/slice/views/sjf_slice_slow.lib", typical = "build/slice/views/sjf_slice_typ.lib", fast = "build/slice/views/sjf_slice_fast.lib" }
 
 [[mode]]

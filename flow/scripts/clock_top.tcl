@@ -31,10 +31,10 @@ if {$lowest_bank eq ""} {
   utl::error FLW 961 "clock trunk: no reorder buffer bank found"
 }
 
-# trunk stops, at most 50 um apart
+# trunk stops, at most 75 um apart
 # The first stands at the foot of the spine, since no rows lie under the southwest slice. The
 # last stands just south of the banks at the spine centre.
-set step [ord::microns_to_dbu 50]
+set step [ord::microns_to_dbu 75]
 set foot_y [expr {[$core yMin] + [ord::microns_to_dbu 2]}]
 set end_y [expr {$lowest_bank - [ord::microns_to_dbu 4]}]
 set stops [list [list [expr {[$south_west xMax] + [ord::microns_to_dbu 3]}] $foot_y]]
@@ -60,7 +60,9 @@ foreach iterm [$root getITerms] {
   }
 }
 
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# SLVT buffers, since the trunk is the first part of a 595 ps insertion budget shared with the
+# slices' trees
+set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set input $root
 set index 0
 foreach stop $stops {
@@ -110,6 +112,7 @@ foreach iterm $slice_pins {
   $buffer setPlacementStatus PLACED
 }
 utl::info FLW 964 "clock trunk: [llength $slice_pins] slice clock pins on branches of their own"
+
 if {[llength $slice_pins] != 4} {
   utl::error FLW 965 "clock trunk: expected four slice clock pins, found [llength $slice_pins]"
 }

@@ -89,7 +89,11 @@ proc attach_memory_clocks {} {
     set leaf_buffer [[lindex $best 1] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
 
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] memory_clock_buffer_$index]
+    # A BUFx6f of the leaf's threshold drives the one macro pin. A leaf's full-size buffer drew
+    # the worst supply drop of the slice at the memories' channels.
+    set threshold [regsub {^.*_ASAP7_75t_} [[$leaf_buffer getMaster] getName] ""]
+    set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$threshold]
+    set buffer [odb::dbInst_create $block $master memory_clock_buffer_$index]
     set net [odb::dbNet_create $block memory_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
@@ -99,7 +103,7 @@ proc attach_memory_clocks {} {
     # west of the pin, clear of the macro's halo
     set macro_box [[$iterm getInst] getBBox]
     set buffer_x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ?
-      [$macro_box xMin] - [ord::microns_to_dbu 2.0] - [[$leaf_buffer getMaster] getWidth] :
+      [$macro_box xMin] - [ord::microns_to_dbu 2.0] - [$master getWidth] :
       [$macro_box xMax] + [ord::microns_to_dbu 2.0]}]
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED

@@ -69,5 +69,9 @@ export SKIP_REPORT_METRICS = 0
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_slice.tcl
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Setup repair keeps 15 ps in hand for the loss from routing, since nothing repairs after it.
+# Setup repair keeps 15 ps in hand for the loss from routing.
 export SETUP_SLACK_MARGIN = 15
+
+# ECO repair on the routed database
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

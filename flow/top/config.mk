@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY_LB_ADDON = 0.2
-export HOLD_SLACK_MARGIN = 20
+# The top's 8,000 shift links each take a hold buffer at a 20 ps margin, which runs the
+# repair out of buffers, so the top keeps 10 ps.
+export HOLD_SLACK_MARGIN = 10
 # Repair leaves a tenth of each slew and capacitance limit in hand, since the fast corner's
 # limits are tighter and nothing repairs after routing.
 export SLEW_MARGIN = 10

@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 here=scripts/targets
 
-slice_results=build/slice/results/asap7/sjf_slice/base
+slice_results=build/slice/results/asap7/sjf_slice/eco
 top_results=build/top/results/asap7/sjf_top/base
 export SLICE_NETLIST=${SLICE_NETLIST:-$slice_results/6_final.v}
 export TOP_NETLIST=${TOP_NETLIST:-$top_results/6_final.v}

@@ -1,6 +1,6 @@
 set target 54.0
 set tolerance 1.0
-set odb_file [expr {[info exists ::env(SLICE_ODB)] ? $::env(SLICE_ODB) : "build/slice/results/asap7/sjf_slice/base/6_final.odb"}]
+set odb_file [expr {[info exists ::env(SLICE_ODB)] ? $::env(SLICE_ODB) : "build/slice/results/asap7/sjf_slice/eco/6_final.odb"}]
 
 proc verdict {word message} {
   puts "$word slice_utilization: $message"

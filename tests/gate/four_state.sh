@@ -28,7 +28,7 @@ fail() {
 netlists=("$netlist")
 defines=()
 if [[ $level == top ]]; then
-  slice_results=build/slice/results/asap7/sjf_slice/base
+  slice_results=build/slice/results/asap7/sjf_slice/eco
   if [[ -z $slice_netlist ]]; then
     for candidate in "$slice_results/6_final.v" "$slice_results/1_2_yosys.v"; do
       if [[ -f $candidate ]]; then

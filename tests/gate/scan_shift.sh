@@ -12,7 +12,7 @@ slice_source=${3:+$(realpath -m "$3")}
 gate_out=${GATE_OUT:+$(realpath -m "$GATE_OUT")}
 cd "$(dirname "$0")/../.."
 root=$PWD
-slice_source=${slice_source:-$root/build/slice/results/asap7/sjf_slice/base}
+slice_source=${slice_source:-$root/build/slice/results/asap7/sjf_slice/eco}
 case $level in
   slice) design=sjf_slice ;;
   top) design=sjf_top ;;
