@@ -1,6 +1,7 @@
-# Timing repair on the routed database, with the extracted parasitics of both corners. Only the
-# nets whose pins change or move are routed again, and the result goes to the ECO variant as its
-# filled database, from which the flow's final report and GDS steps go on.
+# Timing repair on the routed database, with the extracted parasitics of both corners, by
+# threshold swaps alone. A swap keeps each cell's footprint and pins, so the wires, the fill and
+# the parasitics stay valid and nothing is routed again. Incremental repair with new buffers was
+# tried first and stopped (RSZ-0074), because the routed database keeps no global routes.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
@@ -10,76 +11,88 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
 
-set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
-# cells as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-if {[info exists ::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  source $::env(PLATFORM_DIR)/fastroute.tcl
-}
-global_route -start_incremental
-
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Returns the cell of another threshold with the same footprint, or "" when the kit has none.
+proc threshold_twin {inst threshold} {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem current]} {
+    return ""
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {$current eq $threshold} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */$stem$threshold]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
 }
 
-# wires of the nets whose pins changed or moved
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {[sta::sta_to_db_inst $inst] eq "NULL"} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$pin is_driver] && ![$master isSequential] && ![$master isBlock]} {
+      lappend cells $inst
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  return [lsort -unique $cells]
+}
+
+# setup: the cells of each failing path to SLVT, worst paths first
+set swapped_up 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}] \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach path_end $ends {
+    foreach inst [path_cells $path_end] {
+      set twin [threshold_twin $inst SL]
+      if {$twin ne ""} {
+        replace_cell [get_full_name $inst] [get_full_name $twin]
+        incr swapped_up
+      }
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# hold: the first cell of each failing path that has a slower twin goes to RVT
+set swapped_down 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach path_end $ends {
+    foreach inst [path_cells $path_end] {
+      set master_name [[[sta::sta_to_db_inst $inst] getMaster] getName]
+      if {[string match *_SL $master_name] || [string match *_L $master_name]} {
+        set twin [threshold_twin $inst R]
+        if {$twin ne ""} {
+          replace_cell [get_full_name $inst] [get_full_name $twin]
+          incr swapped_down
+          break
+        }
+      }
+    }
   }
 }
-utl::info FLW 971 "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
- [dict size $touched] nets routed again"
+utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RVT for hold"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# the final report's constraints are copied from the routing stage's
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt

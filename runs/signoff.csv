@@ -1,0 +1,15 @@
+name,figure,value
+sjf_slice,bench_probe_rows_per_cycle,3.37
+sjf_slice,cell_area_um2,2830.18
+sjf_slice,core_area_um2,21415.4
+sjf_slice,die_area_um2,22052.2
+sjf_slice,excepted_endpoints,65
+sjf_slice,exceptions,11
+sjf_slice,hold_slack_ns,-0.000735
+sjf_slice,max_delays_ns,10.833
+sjf_slice,period_ns,0.833
+sjf_slice,power_mw,59.5889
+sjf_slice,setup_slack_ns,0.012826
+sjf_slice,synth_cells,18204
+sjf_slice,timed_endpoints,13392
+sjf_slice,wire_length_um,169145
