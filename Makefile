@@ -34,13 +34,13 @@ gate-scan-slice:
 	tests/gate/scan_shift.sh slice $(slice_final)
 
 gate-scan-top:
-	SLICE_LEF=$(slice_views)/sjf_slice.lef tests/gate/scan_shift.sh top $(top_results) $(slice_final)
+	SLICE_LEF=$(slice_views)/sjf_slice.lef tests/gate/scan_shift.sh top $(top_final) $(slice_final)
 
 gate-four-state-slice:
 	tests/gate/four_state.sh slice $(slice_final)/6_final.v
 
 gate-four-state-top:
-	tests/gate/four_state.sh top $(top_results)/6_final.v $(slice_final)/6_final.v
+	tests/gate/four_state.sh top $(top_final)/6_final.v $(slice_final)/6_final.v
 
 gate: gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
 

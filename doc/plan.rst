@@ -235,5 +235,21 @@ The slice outline was first set from synthesis: 2,095 um2 of cells, 209 um2 for 
 371 um2 for five buffers on each of the 848 macro inputs, 15% of repair growth, 20 um2 of clock
 tree and 70 um2 of taps, about 3,110 um2 in all. With the 8,427 um2 of macros at 54% this needs
 21,365 um2, so the core is 146.34 um square and the slice 148.5 um square. Two slices, the
-60 um spine and the margins give a die of 359.2 by 301.1 um. The slice reads 51.5% at placement,
-and its outline is set again at RTL freeze from the routed cell area.
+60 um spine and the margins give a die of 359.2 by 301.1 um. The slice reads 51.5% at placement.
+
+The RTL is frozen as of the first full pass. Its routed slice (run route-2) holds 2,970 um2 of
+cells, taps and buffers included, beside the 8,427 um2 of macros, 53.2% of the present core. At
+54% that area sets the frozen slice outline:
+
+==================  ======================  =====================  ============
+Outline             Core (um)               Die (um)               Die area
+==================  ======================  =====================  ============
+Slice               145.26 x 145.26         147.42 x 147.42        21,733 um2
+Die, four slices    357.05 x 298.89 (core)  359.21 x 301.05        108,139 um2
+==================  ======================  =====================  ============
+
+The die keeps its size, because the spine between the slices needs its 60 um of width for the
+top's 8,000 flops and the reorder buffer, so the 1.08 um that each slice gives up widens the
+spine and the slot between the slice rows. The first pass was built on the 148.5 um slice, and
+the flow takes the frozen outline from the next pass on. From the freeze on, an RTL change needs
+a reason from a report, a review or a failing test.

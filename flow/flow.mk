@@ -15,11 +15,15 @@ slice_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_T
   WORK_HOME=$(flow_build)/slice
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
   SLICE_VIEWS=$(slice_views)
+top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/top/config.mk \
+  WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 # the routed slice after the ECO repair, from which its views and sign-off are taken
 slice_final = $(flow_build)/slice/results/asap7/sjf_slice/eco
 top_results = $(flow_build)/top/results/asap7/sjf_top/base
+top_final = $(flow_build)/top/results/asap7/sjf_top/eco
 slice_views = $(flow_build)/slice/views
 top_views = $(flow_build)/top/views
 
@@ -27,7 +31,7 @@ check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
   slice-route slice-final slice-eco slice-views slice-clean slice-images top-synth top-floorplan \
-  top-global-place top-place top-cts top-route top-final top-views top-check top-clean top-images \
+  top-global-place top-place top-cts top-route top-final top-eco top-views top-check top-clean top-images \
   flow-global-place flow-place
 
 # slice
@@ -96,11 +100,16 @@ top-route: top-cts
 top-final: top-route
 	$(top_orfs) finish
 
+top-eco: top-final
+	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	$(top_eco_orfs) do-6_final.sdc do-6_report do-gds
+
 # hand-off views of the top, each corner in a session of its own
-top-views: top-final
-	$(foreach corner,slow fast typ,$(top_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(top_views) \
+top-views: top-eco
+	$(foreach corner,slow fast typ,$(top_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(top_views) \
 	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
-	$(top_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(top_views) \
+	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(top_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_top.func.sdc constraints/sjf_top.shift.sdc $(top_views)/
 
@@ -120,7 +129,9 @@ slice-images:
 
 top-images:
 	mkdir -p $(flow_build)/top/images
-	$(foreach stage,2_floorplan 3_place 6_final,FLOW_DB=$(top_results)/$(stage).odb \
+	$(foreach stage,2_floorplan 3_place,FLOW_DB=$(top_results)/$(stage).odb \
+	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
+	$(foreach stage,6_final,FLOW_DB=$(top_final)/$(stage).odb \
 	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
 
 # The flow doesn't see edits to the hook scripts, so a changed script needs a clean level.

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_results=${TOP_RESULTS:-build/top/results/asap7/sjf_top/base}
+top_results=${TOP_RESULTS:-build/top/results/asap7/sjf_top/eco}
 slice_results=${SLICE_RESULTS:-build/slice/results/asap7/sjf_slice/eco}
 out=${FLAT_OUT:-build/flat_timing}
 corners=("$@")

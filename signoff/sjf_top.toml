@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/results/asap7/sjf_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/sjf_top/base/6_final.odb"
-gds = "build/top/results/asap7/sjf_top/base/6_final.gds"
+odb = "build/top/results/asap7/sjf_top/eco/6_final.odb"
+gds = "build/top/results/asap7/sjf_top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_32x46"

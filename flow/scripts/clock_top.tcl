@@ -73,7 +73,7 @@ foreach stop $stops {
   if {$index == [llength $stops] - 1} {
     set output $tap
   } else {
-    set output [odb::dbNet_create $block clock_trunk_$index]
+    set output [odb::dbNet_create $block clock_trunk_net_$index]
     $output setSigType CLOCK
   }
   [$buffer findITerm A] connect $input
@@ -93,7 +93,7 @@ foreach iterm $slice_pins {
   set slice [$iterm getInst]
   set name [$slice getName]
   set buffer [odb::dbInst_create $block $master clock_slice_$name]
-  set net [odb::dbNet_create $block clock_slice_$name]
+  set net [odb::dbNet_create $block clock_slice_net_$name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net

@@ -5,6 +5,15 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
+
+# A net that shares its name with an instance cannot be written as Verilog, so it is renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    utl::info FLW 972 "eco: net [$net getName] renamed [$net getName]_net"
+    $net rename [$net getName]_net
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
@@ -87,7 +96,34 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
-utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RVT for hold"
+# slew: the driver of each net over its slew limit to SLVT, whose output is stronger
+set swapped_slew 0
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators
+}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$driver instance]
+    set twin [threshold_twin $inst SL]
+    if {$twin ne ""} {
+      replace_cell [get_full_name $inst] [get_full_name $twin]
+      incr swapped_slew
+    }
+  }
+}
+utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RVT for hold,\
+ $swapped_slew to SLVT for slew"
 
 report_worst_slack -max
 report_worst_slack -min

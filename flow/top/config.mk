@@ -25,6 +25,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(SLICE_VIEWS
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(SLICE_VIEWS)/sjf_slice_slow.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export GDS_ALLOW_EMPTY = fake.*
+# the routed slice's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/sjf_slice.gds
 
 # corners
 export CORNERS = slow fast
@@ -84,3 +86,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # final report
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis.
 export PRE_FINAL_REPORT_TCL = $(project_root)/flow/scripts/upper_layers.tcl
+
+# ECO repair on the routed database
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5

@@ -3,7 +3,7 @@ set -uo pipefail
 here=$(dirname "$0")
 
 slice_odb=${SLICE_ODB:-build/slice/results/asap7/sjf_slice/eco/6_final.odb}
-top_odb=${TOP_ODB:-build/top/results/asap7/sjf_top/base/6_final.odb}
+top_odb=${TOP_ODB:-build/top/results/asap7/sjf_top/eco/6_final.odb}
 
 failed=0
 summary=()

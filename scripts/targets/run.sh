@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 here=scripts/targets
 
 slice_results=build/slice/results/asap7/sjf_slice/eco
-top_results=build/top/results/asap7/sjf_top/base
+top_results=build/top/results/asap7/sjf_top/eco
 export SLICE_NETLIST=${SLICE_NETLIST:-$slice_results/6_final.v}
 export TOP_NETLIST=${TOP_NETLIST:-$top_results/6_final.v}
 export SLICE_ODB=${SLICE_ODB:-$slice_results/6_final.odb}

@@ -39,7 +39,7 @@ def share(tally):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slice", default="build/slice/results/asap7/sjf_slice/eco/6_final.v")
-    parser.add_argument("--top", default="build/top/results/asap7/sjf_top/base/6_final.v")
+    parser.add_argument("--top", default="build/top/results/asap7/sjf_top/eco/6_final.v")
     arguments = parser.parse_args()
 
     try:
