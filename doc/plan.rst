@@ -225,8 +225,22 @@ northeast slice and the spine, which the skew limit bounds, and about 30 ps of s
 setup and costs hold. The minimum of 0 leaves hold to each level, and the top adds delay on the
 northeast request wires as its own skew requires. The top registers each slice's reset beside
 its pins, so 300 ps is enough outside. The ring ports' 2.0 ns at the top, about 250 ps of wire
-across the die and 100 ps of skew fit in 2.5 ns. These budgets are confirmed or corrected by
-flat timing of both levels on extracted parasitics, which has not run yet.
+across the die and 100 ps of skew fit in 2.5 ns. Flat timing of both levels on extracted parasitics (run route-2, own script, every slice copy
+with its own parasitics) confirms the link and ring budgets at both corners, with these
+exceptions, which the next pass takes as corrected budgets:
+
+=====================================  ===================  =====================
+Ports                                  Budget (ps)          Used outside (ps)
+=====================================  ===================  =====================
+``rst_n``, maximum                     300                  up to 332 (SS)
+``test_req``, maximum                  500                  up to 508 (SS)
+Scan chains 0 to 7 in mission mode     600                  up to 620 (SS)
+``req_data`` and ``rsp_data``, minimum 0                    down to -13 (FF)
+=====================================  ===================  =====================
+
+The corrected budgets are 350 ps for ``rst_n``, 520 ps for ``test_req``, 650 ps for the chain
+ports in mission mode, and a minimum of -15 ps on the link data, which the slice meets with
+15 ps more hold margin at its link registers.
 
 Sizes
 ~~~~~

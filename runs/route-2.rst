@@ -56,3 +56,65 @@ simulation passed (``make gate-scan-slice gate-four-state-slice``).
 The layout shows the logic gathered along the west edge, where the link pins are, and under the
 memory row, with the southeast quarter of the core holding little but fill. The slice outline
 is set again from this pass's routed area (see the plan's Sizes section).
+
+The top
+-------
+
+The top was placed and routed on the slice's route-2 views before the slice's ECO, which swaps
+thresholds inside the slice and leaves its pins and blockages as they were. Global routing had
+no overflow and detailed routing closed with no violations. The flow's final report read
+-15.75 ps of setup on 27 endpoints from the key window into the dispatch registers. While it
+finished, the flow started the top again from synthesis, because the slice's views had been
+written anew; that run was stopped, and the routed database was taken through the final report
+and GDS by hand (``do-finish do-gds``). Its chain list matched the chains traced in the routed
+database flop for flop.
+
+The first sign-off of the routed top found seven clock nets without parasitics::
+
+    fail SS: 7 of 51164 loaded nets have no or partial parasitics (unrouted or open?):
+      clock_trunk_1, clock_slice_u_slice_nw, clock_trunk_2, clock_trunk_0, ...
+
+Each trunk and slice-branch net had the name of the buffer that drives it, which a Verilog
+netlist cannot hold, so the net was lost when the netlist was read. The clock hook now names
+them apart, and the ECO stage renames any such net. The ECO then swapped 106 cells to SLVT for
+setup and 2 net drivers for slew, which took the flow's setup from -15.75 ps to +0.01 ps.
+
+The whole ``signoff run signoff/sjf_top.toml -j 8 --record`` on the ECO variant passed
+placement, grid, structure, design, equivalence, coverage, macros, bench, parasitics, corners,
+power, LVS, routing, constraints, exceptions, SDC, gate-level simulation and RTL checks. Its
+misses:
+
+====================================  =======================================================
+Check                                 Figure
+====================================  =======================================================
+Setup, ``func``, SS                   -1.8 ps on 4 endpoints, ``out_tready`` into ``u_output``
+Slew at FF                            33 pins, worst 334.6 ps against 320 ps (``net6174``,
+                                      107 loads)
+Port register skew, SS                691 of 870 over 41.7 ps from the mean, worst +59.6 ps
+IR drop, VDD and VSS                  7.68% and 7.36% against 1.6%
+Crossings                             seven crossings with no entry in the configuration
+====================================  =======================================================
+
+The crossings were the synchronized core reset into the slices and into the top's own test
+handshake, and the tag-error and idle flags into their synchronizers. The configuration now
+lists them by scheme, and ``signoff run signoff/sjf_top.toml --only crossings`` passes all
+seven items on the same database.
+
+The largest miss is the IR drop. The reorder-buffer banks drop 53.8 mV, and the slices 23 mV at
+their centres, with 7,844 of 123,899 supply pins below 1.6%. The grid is fed over 14 M9 straps
+25 um apart, and the banks join it only through the M4 to M5 vias of their halo grid.
+
+Flat timing (``make flat-timing``, both levels' ECO netlists and every slice copy's parasitics)
+gives -20.0 ps of setup at the slow corner through the slice pins and +9.3 ps of hold, and
++121.6 ps and +3.9 ps at the fast corner. The insertion delay over the flops of both levels is
+499.8 ps, within 595 ps, but the skew is 138.1 ps: the top's registers see the clock from
+361.7 to 499.8 ps and the slices' from 381.5 to 451.2 ps. The late top registers are those
+behind the clock gates of the ingress and the key window at the north end of the spine, whose
+gated trees were built apart from the tap's tree and add about 100 ps. Hanging the gates on a
+tree of their own from the trunk was tried on the placed top and did not help, since that tree
+was as deep as the one it replaced. The stock tree builder, given the whole clock, balanced the
+gated branches to within 53 ps, but at 740 ps of insertion.
+
+The scan shift simulation flushed all 64 chains of the routed top, and the four-state
+simulation passed. A first four-state run, started while sign-off ran beside it, ended with an
+empty log and failed; run again on its own it passed.

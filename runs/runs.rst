@@ -70,6 +70,26 @@ routing, and the table says so.
      - 0
      - 2 (M4 spacing at stacked macros)
      - 2,827 um2 of cells, 53.2%
+   * - route-2
+     - flow of 981a458, ECO of fb72109, RTL of 26be29a
+     - sjf_slice
+     - GDS after ECO, full sign-off
+     - +12.8 (func, SS)
+     - 0
+     - -0.7 ps at FF, one scan input
+     - 0
+     - 0
+     - 2,830 um2 of cells, 53.2%
+   * - route-2
+     - flow of 981a458, ECO of f18b338, RTL of 26be29a
+     - sjf_top
+     - GDS after ECO, full sign-off
+     - -1.8 (func, SS)
+     - -6.0
+     - +3.1 ps at FF
+     - 0
+     - 0
+     - 40,057 cells at synthesis; IR drop 7.7%
 
 Records
 -------
@@ -81,3 +101,4 @@ Records
    bench-1
    bench-2
    route-1
+   route-2

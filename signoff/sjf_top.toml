@@ -41,8 +41,25 @@ reason = "each reset is asserted asynchronously and released by its two-flop res
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test_port.*"]
-reason = "the test request and acknowledge levels cross through two-flop synchronizers"
+from = ["u_reset.u_core_reset_sync.rst_n"]
+to = ["u_test_port.u_core_reset_sync.first_q"]
+reason = "the synchronized core reset reaches the ring side of the top's test handshake through a two-flop synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset.u_core_reset_sync.rst_n"]
+to = ["u_slice_*.rst_n"]
+reason = "each slice takes the synchronized core reset on clk, and inside the slice it reaches ring_clk only through the slice's own two-flop synchronizer, which the slice's sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_test_port.request_q", "u_test_port.acknowledge_q", "u_merge.tag_error", "u_test_control.idle"]
+reason = "the test request and acknowledge levels, the tag error flag and the idle flag cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_test_port.result_*"]
+reason = "the test result is held from before the acknowledge rises until the next request, and the ring side captures it only once the synchronized acknowledge is high"
 
 [[inserted]]
 hold = { scan_en = 0 }
