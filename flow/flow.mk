@@ -30,7 +30,7 @@ top_views = $(flow_build)/top/views
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
-  slice-route slice-final slice-eco slice-views slice-clean slice-images top-synth top-floorplan \
+  slice-route slice-final slice-eco slice-views slice-interface top-synth-ci slice-clean slice-images top-synth top-floorplan \
   top-global-place top-place top-cts top-route top-final top-eco top-views top-check top-clean top-images \
   flow-global-place flow-place
 
@@ -77,6 +77,16 @@ slice-views: slice-eco
 	cp constraints/sjf_slice.func.sdc constraints/sjf_slice.shift.sdc $(slice_views)/
 
 view_run = run RUN_SCRIPT=$(flow_dir)/scripts/timing_view.tcl
+
+# The top's synthesis in the continuous-integration checks reads the placed slice's interface,
+# because the routed slice's views take the whole slice flow.
+slice-interface: slice-place
+	$(foreach corner,slow fast,$(slice_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/interface_view.tcl \
+	  CORNERS=$(corner) VIEWS_DIR=$(flow_build)/slice/interface RUN_LOG_NAME_STEM=interface_$(corner) && ) true
+
+top-synth-ci: slice-interface
+	$(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
+	  SLICE_VIEWS=$(flow_build)/slice/interface synth
 
 # top
 top-synth: slice-views

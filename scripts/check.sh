@@ -33,7 +33,7 @@ step slice-floorplan make slice-check
 step slice-four-state tests/gate/four_state.sh slice build/slice/results/asap7/sjf_slice/base/1_2_yosys.v
 step slice-scan-shift tests/gate/scan_shift.sh slice build/slice/results/asap7/sjf_slice/base/3_place.odb
 step slice-early make early-slice
-step top-synth make top-synth
+step top-synth make top-synth-ci
 step top-early make early-top
 
 echo
