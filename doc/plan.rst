@@ -229,14 +229,14 @@ across the die and 100 ps of skew fit in 2.5 ns. Flat timing of both levels on e
 with its own parasitics) confirms the link and ring budgets at both corners, with these
 exceptions, which the next pass takes as corrected budgets:
 
-=====================================  ===================  =====================
-Ports                                  Budget (ps)          Used outside (ps)
-=====================================  ===================  =====================
-``rst_n``, maximum                     300                  up to 332 (SS)
-``test_req``, maximum                  500                  up to 508 (SS)
-Scan chains 0 to 7 in mission mode     600                  up to 620 (SS)
-``req_data`` and ``rsp_data``, minimum 0                    down to -13 (FF)
-=====================================  ===================  =====================
+======================================  ===================  =====================
+Ports                                   Budget (ps)          Used outside (ps)
+======================================  ===================  =====================
+``rst_n``, maximum                      300                  up to 332 (SS)
+``test_req``, maximum                   500                  up to 508 (SS)
+Scan chains 0 to 7 in mission mode      600                  up to 620 (SS)
+``req_data`` and ``rsp_data``, minimum  0                    down to -13 (FF)
+======================================  ===================  =====================
 
 The corrected budgets are 350 ps for ``rst_n``, 520 ps for ``test_req``, 650 ps for the chain
 ports in mission mode, and a minimum of -15 ps on the link data, which the slice meets with

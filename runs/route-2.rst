@@ -118,3 +118,24 @@ gated branches to within 53 ps, but at 740 ps of insertion.
 The scan shift simulation flushed all 64 chains of the routed top, and the four-state
 simulation passed. A first four-state run, started while sign-off ran beside it, ended with an
 empty log and failed; run again on its own it passed.
+
+The top's run ended ``SIGNOFF FAIL`` with 23 checks passed, DRC and LVS among them, and failed
+crossings, IR drop, slack, clock skew, slew and levels (the slice has no passing run yet). Its
+pending rows were written while it ran, so the rows it read were still those of the first pass.
+The top holds 50,682 placed cells with 7,438 um2 of cell area, and draws 288 mW in the bench
+workload. Mutants: 90% of all and 75% of control mutants caught.
+
+The own target checks (``make targets``) on this pass:
+
+=====================  ====================================================================  =======
+Target                 Result                                                                Verdict
+=====================  ====================================================================  =======
+SLVT share             slice 16.8%, top 6.6%, whole design 13.0%                             pass
+Slice utilization      53.22% (2,970 um2 of cells, 8,427 um2 of macros, 146.34 um core)      pass
+Plain channels         widest 7.67 um in the slice, 1.85 um between the slice rows            pass
+Scan chains            64 chains of 37 to 355 flops, 19,528 flops                            pass
+Reject latency         82 rejects, all 6 cycles                                              pass
+IR drop, both levels   8.09% on VDD and 7.73% on VSS                                          fail
+Insertion and skew     499.8 ps and 138.1 ps (flat, slow corner)                              fail
+Flat timing            setup -20.0 ps (slow), 11 slice ports over budget                      fail
+=====================  ====================================================================  =======
