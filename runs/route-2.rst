@@ -139,3 +139,8 @@ IR drop, both levels   8.09% on VDD and 7.73% on VSS                            
 Insertion and skew     499.8 ps and 138.1 ps (flat, slow corner)                              fail
 Flat timing            setup -20.0 ps (slow), 11 slice ports over budget                      fail
 =====================  ====================================================================  =======
+
+With the pending rows rewritten for this pass, the slice was run once more on the same database
+(``signoff run signoff/sjf_slice.toml -j 8 --out build/signoff-runs/slice-pending-check``)::
+
+    SIGNOFF OPEN sjf_slice (not signed off): 25 passed; open: ir, slack, clocks

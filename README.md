@@ -10,7 +10,8 @@ over a register ring, and scan.
 ![sjf_top routed, run route-2](runs/images/sjf_top_route.png)
 
 The design is **not signed off**. Both levels have been routed to GDS and run through the whole
-`signoff` command once (run route-2). The slice misses only its IR drop share by 0.013 points,
+`signoff` command once (run route-2). The slice's run ends `SIGNOFF OPEN` with 25 checks
+passed: it misses only its IR drop share by 0.013 points,
 one hold path by 0.7 ps and the skew of eight port registers. The top passes DRC, LVS, routing,
 equivalence and the gate-level bench, and its largest miss is IR drop (7.7% against 1.6%),
 followed by the skew of its port registers and across the two levels. Every miss is listed in
