@@ -29,3 +29,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# frozen outline, 147.42 um square at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21733.0

@@ -69,3 +69,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_probe_rows_per_cycle"
 min = 3.0
+
+# frozen outline, 359.208 um by 301.05 um around the four frozen slices
+[[goal]]
+figure = "die_area_um2"
+max = 108140.0
