@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the
-plan, and a second set of cases came later from a reading of the plan and the requirements. Each
-row gives a failing case that was worked through the plan, how serious it is, what changed, and
+plan, and a second set of cases came later from a reading of the plan and the requirements. A
+third set reviews the testbench itself, after the mutants that the top's full sign-off left alive.
+Each row gives a failing case that was worked through the plan, how serious it is, what changed, and
 the test or run that covers it. The specification named in the fixes is the Pacarana-SJF
 interface.
 
@@ -166,3 +167,120 @@ Second review
      - minor
      - The specification states 1.1%.
      - The reference model's overflow estimate, printed by its command-line run.
+
+Testbench review
+----------------
+
+The top's full sign-off (run route-2) left these mutants alive: 90, 91, 95, 98 and 101 of the
+control draw and 3, 27 and 29 of the whole draw, with 11 hung. Mutants 98, 29 and 11 were applied
+by hand to a copy of the RTL outside the repository, and every new check below was run once on a
+copy with a fault, with the RTL assertions off (``+verilator+noassert``) as the mutant runs have
+them. The edges quoted are those of the RTL of this tree in the bench's own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Mutant 98 makes the walk search of one port skip the entry after an even slot, so that
+       entry is walked only after the entry ahead of it has been sent, or after a younger one.
+       Mutant 29 makes an empty bucket in lane 3 of head bank 1 look valid to one walk unit,
+       which then reads chain row 0 before it misses. Both change only when pairs leave, and
+       the bench checked pairs, not their timing.
+     - minor
+     - A directed case sends, on each port of each slice in turn, three hits on one-row buckets
+       and a filter false positive on an empty bucket (lane 3 of head bank 1), while the other
+       port takes rejects. A one-row walk holds the walk unit for 5 cycles and an empty one for
+       3, so the three pairs must leave exactly 5 and 8 cycles apart.
+     - ``case_walk_spacing`` in the ``cases`` run. Mutant 98 gives gaps of 8 and 5 on port 1
+       of ``u_slice_sw``, mutant 29 gaps of 5 and 10 on port 1 of ``u_slice_ne``.
+   * - T2
+     - Mutants 90 and 3 add chain and filter reads whose data nothing uses, since every read is
+       used in the cycle after it and a spare read lands a cycle later. Mutant 95 drops the
+       buffer count from the output stage's empty flag, but the buffer is never filled while
+       the output register is empty. Mutant 101 and mutant 27 change terms that cannot be used:
+       a reorder buffer cannot be empty after one request is sent, and the window's kinds after
+       two or more dispatched keys are used only on an empty reorder buffer.
+     - none
+     - None is possible, since none of them changes a port. Sign-off's proof of equivalence did
+       not finish on the whole top.
+     - Each mutant still passes every run of the bench.
+   * - T3
+     - Mutant 11 stops one slice's test from finishing. The bench failed, but only at its
+       400 us watchdog, which took 17 s alone and passed the runner's 22 s limit under load,
+       so the mutant was recorded as hung.
+     - minor
+     - A drain, a wait for ``in_tready``, a wait for a test or a wait for probe beats that
+       times out now ends the run.
+     - The ``memtest_traffic`` run ends at 16 us (0.4 s) with mutant 11, and at 19 us with the
+       slice's mutant 18 (a port 0 walk that never ends), hung in both sign-off runs.
+   * - T4
+     - Review case S3 was checked only against a calibration on an idle engine, so a drain that
+       released the test one cycle early still passed.
+     - minor
+     - ``case_request_behind_beat`` states every edge. With R the ring edge of the request,
+       ``in_tready`` is first seen low at R+5, the beat is taken at R+4-k for k of 0 to 5, its
+       pairs leave 17 edges after it in one output beat, and ``in_tready`` is high
+       again 3,347 edges after the pairs, or 3,346 after it fell on an idle engine. The beat
+       holds one probe of each slice, or two of slice 0 in different filter, head and chain
+       banks, each the newest row of its bucket.
+     - The ``cases`` run. With the output stage left out of the drain, ``in_tready`` rises one
+       edge early in every round. Mutant 91, which keeps one window position from dispatch,
+       makes two of the four pairs and the rise one edge late.
+   * - T5
+     - A clear is answered after its last write, a protocol-model decision that the RTL had not
+       been held to exactly.
+     - minor
+     - In the slice bench the clear is answered exactly 268 cycles after it arrives: the port 1
+       probe received with it is answered first (10 cycles), then 256 writes, then 2 cycles. At
+       the top, a test requested while a clear runs leaves ``in_tready`` high again exactly
+       3,613 edges after the clear beat is taken.
+     - ``case_clear_and_port_1`` of ``sjf_slice_cases_tb`` and ``case_request_behind_clear``.
+       A clear answered one cycle before its last write fails both.
+   * - T6
+     - Port 1 order around a clear, a protocol-model decision.
+     - minor
+     - A port 1 probe received in the clear's cycle is answered 10 cycles after it arrives from
+       the old table, and one received a cycle later is answered exactly 2 cycles after the
+       clear. That probe's key lies in filter word 255, the last one written, and must miss.
+     - ``case_clear_and_port_1``. Port 1 ignoring the clear count gives a hit from the old
+       table, and a clear that does not wait for port 1 is answered 6 cycles early.
+   * - T7
+     - No response entry is reused in the cycle in which it is sent, a protocol-model decision.
+     - minor
+     - With the response link held and nine rejects queued, the first response is captured 3
+       edges and ``req_ready`` is seen high 5 edges after ``rsp_ready`` rises, and the rejects
+       follow back to back.
+     - ``case_entry_reuse`` of ``sjf_slice_cases_tb``. An entry taken in the cycle it is sent
+       makes ``req_ready`` high after 4 edges and loses responses.
+   * - T8
+     - A four-state run of the top failed with an empty log while another ran beside it. Every
+       run used the same folder and emptied it first, so the later run deleted the earlier
+       one's log and the earlier one then read the later one's log before anything was written
+       to it.
+     - minor
+     - Each run of ``tests/gate/four_state.sh`` takes a new folder under ``build/gate`` and
+       removes its compiled simulation once it has run. A time-out is reported as such.
+     - Two runs of the top 25 s apart on the route-2 netlists: before the fix the first failed
+       on an empty log, after it both passed.
+
+Sign-off's lock, design, bench and mutant checks (``--only lock,design,bench,mutants -j 4``) were
+run on this tree, before the wait for probe beats gained its time-out. Mutant 101 of run route-2
+is drawn as number 102 here.
+
+=========  ====================  ====================  ====================  ====================
+Level      All, route-2          Control, route-2      All, this tree        Control, this tree
+=========  ====================  ====================  ====================  ====================
+sjf_top    27 of 30, 90%         15 of 20, 75%         28 of 30, 93.3%       17 of 20, 85%
+sjf_slice  27 of 30, 90%         19 of 20, 95%         28 of 30, 93.3%       19 of 20, 95%
+=========  ====================  ====================  ====================  ====================
+
+At the top, 29, 91 and 98 are now caught by the ``cases`` run and 11 by the ``memtest_traffic``
+run. The survivors are 3, 27, 90, 95 and 102, all of row T2. At the slice, 16 (an insert holding
+both filter banks), 19 (a chain enable held high) and 104 (the walk's row register loaded in every
+cycle) survive, and 18 still hung.

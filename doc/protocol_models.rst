@@ -3,8 +3,9 @@ Protocol models
 
 The link protocol between the top and the slices, with the reorder buffer and the merge, and the
 insert unit of the slice are model-checked in Murphi. The models were written from the
-specification at the same time as the RTL, not before it, and the RTL has not yet been compared
-with each decision listed below. Both models
+specification at the same time as the RTL, not before it. The first three decisions listed
+below are compared with the RTL by directed bench cases (see the testbench review in the design
+review); the others are not compared one by one. Both models
 are cycle-accurate. One rule moves every register across one clock edge, and the choices that
 the environment makes in a cycle (ingress beats, filter outcomes, walk lengths, merge stalls,
 test requests, new slice requests) are made by separate rules next to it, so the edge itself is

@@ -280,6 +280,7 @@ package sjf_bench_pkg;
     static longint latency_sum;
     static longint latency_count;
     static longint latency_histogram [8];
+    static longint pair_cycle [logic [31:0]];
 
     static function void init();
       expected.delete();
@@ -297,6 +298,7 @@ package sjf_bench_pkg;
       latency_count = 0;
       foreach (latency_histogram[i])
         latency_histogram[i] = 0;
+      pair_cycle.delete();
     endfunction
 
     static function bit lane_valid(logic [31:0] keep, int lane);
@@ -384,6 +386,7 @@ package sjf_bench_pkg;
             report::error($sformatf("pair (probe row %h, build row %h) where (%h, %h) was expected",
                                     word[31:0], word[63:32], pair.probe_row, pair.build_row));
           record_latency(cycle - pair.accepted);
+          pair_cycle[pair.probe_row] = cycle;
         end
       end
     endfunction

@@ -14,6 +14,8 @@ package sjf_ref_pkg;
   localparam int SIGNATURE_SHARED_WORDS = 1;
   localparam int SIGNATURE_FILTER_WORD = 2;
   localparam int SIGNATURE_WORD_BUCKET = 3;
+  localparam int SIGNATURE_LOW_POSITIONS = 4;
+  localparam int SIGNATURE_HIGH_POSITIONS = 5;
 
   // Random streams, one per bench process, so that the draws of one process do not depend on the
   // order in which the simulator runs the others.
@@ -117,6 +119,13 @@ package sjf_ref_pkg;
       return {key[1:0] ^ bits[1:0], bits[10:2], bits[45:35]};
     endfunction
 
+    // {slice, filter bank and word, two of the four bit positions}
+    static function logic [22:0] positions_of(logic [31:0] key, bit high);
+      logic [45:0] bits;
+      bits = hash(key);
+      return {key[1:0] ^ bits[1:0], bits[10:2], high ? bits[34:23] : bits[22:11]};
+    endfunction
+
     static function logic [63:0] filter_bits_of(logic [31:0] key);
       logic [45:0] bits;
       logic [63:0] word;
@@ -132,6 +141,8 @@ package sjf_ref_pkg;
         SIGNATURE_BUCKET: return 64'(bucket_of(key));
         SIGNATURE_SHARED_WORDS: return 64'(shared_words_of(key));
         SIGNATURE_FILTER_WORD: return 64'(filter_word_of(key));
+        SIGNATURE_LOW_POSITIONS: return 64'(positions_of(key, 1'b0));
+        SIGNATURE_HIGH_POSITIONS: return 64'(positions_of(key, 1'b1));
         default: return 64'(word_bucket_of(key));
       endcase
     endfunction
@@ -168,6 +179,16 @@ package sjf_ref_pkg;
         if (!placed)
           vectors.push_back(combination);
       end
+    endfunction
+
+    // whether the filter passes key once the keys given are built
+    static function bit passes(logic [31:0] key, ref logic [31:0] built_keys [$]);
+      logic [63:0] word;
+      word = '0;
+      foreach (built_keys[i])
+        if (filter_word_of(built_keys[i]) == filter_word_of(key))
+          word = word | filter_bits_of(built_keys[i]);
+      return (filter_bits_of(key) & ~word) == 64'd0;
     endfunction
 
     static function void clear();

@@ -213,36 +213,55 @@ module sjf_slice_cases_tb;
   endfunction
 
   // insert_clear_waits_for_port_1: an insert, a clear the cycle after and a port 1 probe the cycle
-  // after that. A port 1 probe received in the clear's cycle counts before it and sees the old
-  // table, the later one waits for the clear and sees an empty table.
+  // after that. A port 1 probe received in the clear's cycle counts before it, sees the old table
+  // and is answered as if no clear were there, five cycles of a reject and five of a one-row walk
+  // after it arrives. The clear starts once that probe has been answered, writes for 256 cycles and
+  // is answered two cycles after its last write. The later probe is released by that write and
+  // answered two cycles after the clear. Its key lies in filter word 255, the last one written, so
+  // it misses.
+  localparam int HIT_ANSWER = 10;
+  localparam int CLEAR_ANSWER = HIT_ANSWER + CLEAR_CYCLES + 2;
+  localparam int RELEASE_ANSWER = 2;
+
   task automatic case_clear_and_port_1();
     logic [31:0] built;
     logic [31:0] key;
+    logic [45:0] built_bits;
+    logic [45:0] bits;
     logic [6:0] clear_tag;
     logic [6:0] before_tag;
     logic [6:0] after_tag;
     longint start;
-    built = fresh_key();
+    do begin
+      built = fresh_key();
+      built_bits = reference::hash(built);
+    end while (built_bits[10:3] != 8'hFF);
     void'(queue_request(0, KIND_INSERT, built, random_source::next(1), 0));
     settle("insert ahead of the clear");
+    do begin
+      key = fresh_key();
+      bits = reference::hash(key);
+    end while (bits[2] == built_bits[2] || bits[45] == built_bits[45]);
     start = cycle + 4;
-    key = fresh_key();
     void'(queue_request(0, KIND_INSERT, key, random_source::next(1), start));
     before_tag = queue_request(1, KIND_PROBE, built, '0, start + 1);
     clear_tag = queue_request(0, KIND_CLEAR, '0, '0, start + 1);
     after_tag = queue_request(1, KIND_PROBE, built, '0, start + 2);
     settle("trace insert_clear_waits_for_port_1");
+    $display("case clear_and_port_1: clear arrived in cycle %0d and answered in %0d, port 1 probes answered in %0d and %0d",
+             arrival_cycle[clear_tag], answer_cycle[clear_tag], answer_cycle[before_tag], answer_cycle[after_tag]);
     if (arrival_cycle[before_tag] != arrival_cycle[clear_tag] || arrival_cycle[after_tag] != arrival_cycle[clear_tag] + 1)
       fail($sformatf("port 1 probes arrived in cycles %0d and %0d around a clear in cycle %0d", arrival_cycle[before_tag],
                      arrival_cycle[after_tag], arrival_cycle[clear_tag]));
-    if (answer_cycle[before_tag] >= answer_cycle[clear_tag])
-      fail($sformatf("the port 1 probe received with the clear was answered in cycle %0d, not before the clear's answer in cycle %0d",
-                     answer_cycle[before_tag], answer_cycle[clear_tag]));
-    if (answer_cycle[clear_tag] - arrival_cycle[clear_tag] < CLEAR_CYCLES)
-      fail($sformatf("the clear was answered %0d cycles after it arrived, before its %0d writes could end",
-                     answer_cycle[clear_tag] - arrival_cycle[clear_tag], CLEAR_CYCLES));
-    $display("case clear_and_port_1: clear arrived in cycle %0d and answered in %0d, port 1 probes answered in %0d and %0d",
-             arrival_cycle[clear_tag], answer_cycle[clear_tag], answer_cycle[before_tag], answer_cycle[after_tag]);
+    if (answer_cycle[before_tag] != arrival_cycle[before_tag] + HIT_ANSWER)
+      fail($sformatf("the port 1 probe received with the clear was answered %0d cycles after it arrived, not %0d",
+                     answer_cycle[before_tag] - arrival_cycle[before_tag], HIT_ANSWER));
+    if (answer_cycle[clear_tag] != arrival_cycle[clear_tag] + CLEAR_ANSWER)
+      fail($sformatf("the clear was answered %0d cycles after it arrived, not %0d after its %0d writes",
+                     answer_cycle[clear_tag] - arrival_cycle[clear_tag], CLEAR_ANSWER, CLEAR_CYCLES));
+    if (answer_cycle[after_tag] != answer_cycle[clear_tag] + RELEASE_ANSWER)
+      fail($sformatf("the port 1 probe received after the clear was answered %0d cycles after the clear, not %0d",
+                     answer_cycle[after_tag] - answer_cycle[clear_tag], RELEASE_ANSWER));
   endtask
 
   // A response entry sent at an edge takes a new request one edge later. With the response link

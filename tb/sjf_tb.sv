@@ -122,6 +122,8 @@ module sjf_tb;
   bit ring_job_pending;
 
   task automatic finish_run();
+    if (finishing)
+      return;
     finishing = 1'b1;
     $display("run %s seed %0d: %0d beats accepted, %0d pairs checked in %0d output beats, %0d cycles", test_name,
              seed, scoreboard::beats_accepted, scoreboard::pairs_checked, scoreboard::output_beats, cycle);
@@ -130,6 +132,14 @@ module sjf_tb;
     else
       $display("BENCH FAIL (%0d errors)", report::errors);
     $finish;
+  endtask
+
+  // An engine that stops accepting beats, losing pairs or finishing tests fails every later step
+  // too, so the run ends at once rather than on the watchdog, which a slow design may not reach
+  // within a runner's time limit.
+  task automatic stuck(string message);
+    report::error(message);
+    finish_run();
   endtask
 
   // clocks
@@ -311,7 +321,7 @@ module sjf_tb;
       waited++;
     end
     if (waited >= limit)
-      report::error($sformatf("in_tready stayed low for %0d cycles %s", limit, what));
+      stuck($sformatf("in_tready stayed low for %0d cycles %s", limit, what));
   endtask
 
   // Both resets start together from whatever state the run began in.
@@ -353,17 +363,26 @@ module sjf_tb;
       waited++;
     end
     if (waited >= limit)
-      report::error($sformatf("%s: %0d beats not accepted and %0d pairs missing after %0d cycles", what,
-                              stimulus::send_queue.size() + int'(offering), scoreboard::expected.size(), limit));
+      stuck($sformatf("%s: %0d beats not accepted and %0d pairs missing after %0d cycles", what,
+                      stimulus::send_queue.size() + int'(offering), scoreboard::expected.size(), limit));
     repeat (64)
       @(posedge clk);
   endtask
 
   task automatic wait_probe_beats(longint count);
     longint target;
+    longint accepted;
+    int still;
     target = scoreboard::probe_beats_accepted + count;
-    while (scoreboard::probe_beats_accepted < target && (stimulus::send_queue.size() != 0 || offering))
+    accepted = scoreboard::beats_accepted;
+    still = 0;
+    while (scoreboard::probe_beats_accepted < target && (stimulus::send_queue.size() != 0 || offering)) begin
       @(posedge clk);
+      still = scoreboard::beats_accepted == accepted ? still + 1 : 0;
+      accepted = scoreboard::beats_accepted;
+      if (still == 20000)
+        stuck($sformatf("no beat accepted for %0d cycles while waiting for %0d probe beats", still, count));
+    end
   endtask
 
   // register ring
@@ -444,7 +463,7 @@ module sjf_tb;
       finished = ring_status::finished(status, node_mask);
     end
     if (!finished)
-      report::error($sformatf("memory tests of nodes %b did not end within %0d status reads", node_mask[4:0], polls));
+      stuck($sformatf("memory tests of nodes %b did not end within %0d status reads", node_mask[4:0], polls));
   endtask
 
   // Called just before an update that requests a test. A stall of the output stream before the
@@ -1250,25 +1269,36 @@ module sjf_tb;
     return ahead < behind ? ahead : behind;
   endfunction
 
-  // number of clk edges in (from, to]
-  function automatic int edges_between(realtime from, realtime to);
-    return $rtoi((to - edge_after(from, 1)) / period_ns + 0.5) + 1;
-  endfunction
-
   function automatic beat_t take_last_beat();
     return stimulus::send_queue.pop_back();
   endfunction
 
-  // Edges after the request's ring edge at which in_tready is first seen low, measured on an
-  // idle engine by the first timed request of a run.
-  int request_fall_edges;
-  int idle_test_low_cycles;
+  // edges between the events of a timed test request, from the clean RTL's schedule
+  localparam int REQUEST_TO_READY_LOW = 5;
+  localparam int IDLE_TEST_LOW = 3346;
+  localparam int HIT_PAIR_LATENCY = 17;
+  localparam int PAIRS_TO_READY_HIGH = 3347;
+  localparam int CLEAR_TO_READY_HIGH = 3613;
+
+  // edge number of the clk edge at time t, as the cycle count is at that edge
+  function automatic longint edge_number(realtime t);
+    return longint'($rtoi((t - clock_start_ns - clk_low_ns) / period_ns + 0.5)) + 1;
+  endfunction
+
+  // Events of a timed request, as clk edge numbers. Edge request + n is the n-th edge after the
+  // ring edge at which the request flop rises.
+  typedef struct {
+    longint request;
+    longint fall;
+    longint rise;
+    longint taken;
+  } request_edges_t;
 
   // Shifts in a test request of node_mask and places its update so that the request flop in the
   // ring domain rises at a ring edge well clear of every clk edge. A beat, when given, is offered
   // so that it is taken offset edges before the last edge at which in_tready is still high.
   task automatic timed_request(int node_mask, bit with_beat, beat_t beat, int offset, int ring_wait,
-                               output int fall_index, output int low_cycles, output logic [79:0] status);
+                               output request_edges_t edges, output logic [79:0] status);
     logic [79:0] shifted;
     realtime shift_end;
     realtime update_time;
@@ -1285,7 +1315,7 @@ module sjf_tb;
       wait_cycles++;
     update_time = shift_end + real'(wait_cycles) * ring_period_ns;
     request_edge = update_time + 1.5 * ring_period_ns;
-    take_edge = edge_after(request_edge, request_fall_edges - 1 - offset);
+    take_edge = edge_after(request_edge, REQUEST_TO_READY_LOW - 1 - offset);
     push_time = take_edge - 1.7 * period_ns;
     if (with_beat && push_time < $realtime + 0.001)
       report::error($sformatf("timed request: the beat cannot be placed %0d edges ahead of the request", offset));
@@ -1318,98 +1348,137 @@ module sjf_tb;
     test_clear_armed = 1'b0;
     watch_ready = 1'b0;
 
-    fall_index = ready_fall_time < 0.0 ? -1 : edges_between(request_edge, ready_fall_time);
-    low_cycles = ready_rise_time < 0.0 ? -1 : $rtoi((ready_rise_time - ready_fall_time) / period_ns + 0.5);
-    if (with_beat && (taken_time < take_edge - 0.001 || taken_time > take_edge + 0.001))
-      report::error($sformatf("timed request: the beat was taken at %0.3f ns, not at the edge of %0.3f ns",
-                              taken_time, take_edge));
+    edges.request = edge_number(edge_after(request_edge, 1)) - 1;
+    edges.fall = ready_fall_time < 0.0 ? -1 : edge_number(ready_fall_time);
+    edges.rise = ready_rise_time < 0.0 ? -1 : edge_number(ready_rise_time);
+    edges.taken = with_beat ? edge_number(taken_time) : -1;
   endtask
 
-  // S3: a beat accepted just before a test request is still in the ingress stage, hash lanes or
-  // dispatch when the request arrives, and test control must wait for it
+  function automatic string relative(longint at, longint request);
+    return at < request ? $sformatf("R-%0d", request - at) : $sformatf("R+%0d", at - request);
+  endfunction
+
+  function automatic void check_edge(string what, string event_name, longint seen, longint expected);
+    if (seen != expected)
+      report::error($sformatf("%s: %s at edge %0d, expected at edge %0d (%0d off)", what, event_name, seen, expected,
+                              seen - expected));
+  endfunction
+
+  // S3: a beat taken just before a test request is still in the ingress stage, the hash lanes, the
+  // window or dispatch when the request reaches test control, which must wait for its pairs.
+  // The beat holds one probe of each slice, or two of slice 0 in different filter, head and chain
+  // banks, and every probe hits the newest row of its bucket, so all its pairs leave in one output
+  // beat. Expected edges, counted from the request's ring edge R:
+  //   in_tready first seen low           R + REQUEST_TO_READY_LOW
+  //   beat taken                         R + REQUEST_TO_READY_LOW - 1 - offset
+  //   its pairs taken                    beat + HIT_PAIR_LATENCY
+  //   in_tready high again               pairs + PAIRS_TO_READY_HIGH
+  // and on an idle engine in_tready is high again IDLE_TEST_LOW edges after it fell.
   task automatic case_request_behind_beat();
     logic [79:0] status;
     logic [31:0] keys [$];
-    logic [31:0] probes [$];
-    logic [31:0] spare [$];
+    logic [31:0] candidates [$];
+    logic [45:0] first_bits;
+    logic [45:0] bits;
     beat_t beat;
     beat_t none;
-    int fall_index;
-    int low_cycles;
+    request_edges_t edges;
     int node_mask;
     longint pairs_before;
+    longint pair_edge;
+    string what;
     none.kind = KIND_PROBE;
     none.data = '0;
     none.keep = '0;
     none.pause = 0;
 
-    // calibration on an idle engine
-    drain("ahead of the calibration request");
-    request_fall_edges = 0;
-    timed_request(ALL_NODES, 1'b0, none, 0, 0, fall_index, low_cycles, status);
-    ring_status::check_pass_all(status, ALL_NODES, "calibration request on an idle engine");
-    request_fall_edges = fall_index;
-    idle_test_low_cycles = low_cycles;
-    $display("case request_behind_beat: in_tready first seen low at edge %0d after the request's ring edge, low for %0d cycles",
-             fall_index, low_cycles);
-    if (fall_index < 3 || fall_index > 12)
-      report::error($sformatf("calibration: in_tready fell at edge %0d after the request's ring edge", fall_index));
+    // a test of every node on an idle engine
+    drain("ahead of the request on an idle engine");
+    timed_request(ALL_NODES, 1'b0, none, 0, 0, edges, status);
+    ring_status::check_pass_all(status, ALL_NODES, "request on an idle engine");
+    check_edge("request on an idle engine", "in_tready low", edges.fall, edges.request + REQUEST_TO_READY_LOW);
+    check_edge("request on an idle engine", "in_tready high", edges.rise, edges.fall + IDLE_TEST_LOW);
+    $display("case request_behind_beat, idle engine: R at edge %0d, in_tready low at %s, high at %s",
+             edges.request, relative(edges.fall, edges.request), relative(edges.rise, edges.request));
 
     // the beat is taken at the last edge with in_tready high, then one to five edges earlier; the
     // first round is the early-grant trace, two probes of slice 0 taken with the request
     for (int offset = 0; offset <= 5; offset++) begin
-      if (offset == 0)
-        stimulus::slice_keys(0, 2, keys);
-      else
-        stimulus::random_keys(4, keys);
-      stimulus::slice_keys(random_source::below(STREAM_TEST, 4), 4, spare);
-      foreach (spare[i])
-        keys.push_back(spare[i]);
+      keys.delete();
+      if (offset == 0) begin
+        stimulus::slice_keys(0, 32, candidates);
+        keys.push_back(candidates[0]);
+        first_bits = reference::hash(candidates[0]);
+        foreach (candidates[i]) begin
+          bits = reference::hash(candidates[i]);
+          if (bits[2] != first_bits[2] && bits[45] != first_bits[45]) begin
+            keys.push_back(candidates[i]);
+            break;
+          end
+        end
+      end else begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          stimulus::slice_keys(slice, 1, candidates);
+          keys.push_back(candidates[0]);
+        end
+        stimulus::shuffle_keys(keys);
+      end
       stimulus::queue_build(keys, 0);
       drain("build ahead of a request behind a beat");
-      probes = keys;
-      while (probes.size() > (offset == 0 ? 2 : 4))
-        void'(probes.pop_back());
-      stimulus::queue_probe(probes, 0);
+      stimulus::queue_probe(keys, 0);
       beat = take_last_beat();
       node_mask = offset == 0 ? 5'b10001 : 5'b10000 | (1 << (offset % 4));
       pairs_before = scoreboard::pairs_checked;
-      timed_request(node_mask, 1'b1, beat, offset, 0, fall_index, low_cycles, status);
+      timed_request(node_mask, 1'b1, beat, offset, 0, edges, status);
       ring_status::check_pass_all(status, node_mask, $sformatf("test requested %0d edges after a probe beat", offset));
-      if (fall_index != request_fall_edges)
-        report::error($sformatf("request behind a beat: in_tready fell at edge %0d, calibrated at %0d", fall_index,
-                                request_fall_edges));
       drain("pairs of the beat ahead of the test");
-      if (scoreboard::pairs_checked - pairs_before != probes.size())
-        report::error($sformatf("request behind a beat, offset %0d: %0d pairs where the beat's %0d probes all match",
-                                offset, scoreboard::pairs_checked - pairs_before, probes.size()));
-      $display("case request_behind_beat offset %0d: beat taken at %0.3f ns, in_tready low for %0d cycles, %0d pairs",
-               offset, taken_time, low_cycles, scoreboard::pairs_checked - pairs_before);
+      what = $sformatf("request behind a beat, offset %0d", offset);
+      if (scoreboard::pairs_checked - pairs_before != keys.size())
+        report::error($sformatf("%s: %0d pairs where the beat's %0d probes all match", what,
+                                scoreboard::pairs_checked - pairs_before, keys.size()));
+      pair_edge = -1;
+      for (int i = 0; i < keys.size(); i++) begin
+        logic [31:0] row;
+        row = beat.data[64 * i + 32 +: 32];
+        if (scoreboard::pair_cycle.exists(row)) begin
+          if (pair_edge < 0)
+            pair_edge = scoreboard::pair_cycle[row];
+          check_edge(what, $sformatf("pair of lane %0d", i), scoreboard::pair_cycle[row], edges.taken + HIT_PAIR_LATENCY);
+        end
+      end
+      check_edge(what, "in_tready low", edges.fall, edges.request + REQUEST_TO_READY_LOW);
+      check_edge(what, "beat taken", edges.taken, edges.request + REQUEST_TO_READY_LOW - 1 - offset);
+      check_edge(what, "in_tready high", edges.rise, edges.taken + HIT_PAIR_LATENCY + PAIRS_TO_READY_HIGH);
+      $display("case request_behind_beat offset %0d: R at edge %0d, beat taken at %s, in_tready low at %s, pairs at %s, in_tready high at %s",
+               offset, edges.request, relative(edges.taken, edges.request), relative(edges.fall, edges.request),
+               relative(pair_edge, edges.request), relative(edges.rise, edges.request));
       stimulus::queue_probe(keys, 0);
       drain("probes after the test, on an empty table");
     end
   endtask
 
   // A clear is answered after its last write, so a test requested while a clear runs is granted
-  // only after the clear. in_tready then stays low for most of a clear longer than on an idle engine.
+  // only once the clear's four answers have retired. The clear beat is taken 24 edges before the
+  // last edge with in_tready high, and in_tready must be high again exactly
+  // CLEAR_TO_READY_HIGH edges after that.
   task automatic case_request_behind_clear();
     logic [79:0] status;
     logic [31:0] keys [$];
     beat_t beat;
-    int fall_index;
-    int low_cycles;
+    request_edges_t edges;
     stimulus::random_keys(16, keys);
     stimulus::queue_build(keys, 0);
     drain("build ahead of a request behind a clear");
     stimulus::queue_clear();
     beat = take_last_beat();
-    timed_request(ALL_NODES, 1'b1, beat, 24, 8, fall_index, low_cycles, status);
+    timed_request(ALL_NODES, 1'b1, beat, 24, 8, edges, status);
     ring_status::check_pass_all(status, ALL_NODES, "test requested while a clear runs");
-    $display("case request_behind_clear: clear taken 24 edges ahead, in_tready low for %0d cycles against %0d on an idle engine",
-             low_cycles, idle_test_low_cycles);
-    if (low_cycles < idle_test_low_cycles + 200)
-      report::error($sformatf("test requested 24 cycles after a clear: in_tready low for %0d cycles, idle engine %0d; the test did not wait for the clear",
-                              low_cycles, idle_test_low_cycles));
+    $display("case request_behind_clear: R at edge %0d, clear taken at %s, in_tready low at %s, high at %s",
+             edges.request, relative(edges.taken, edges.request), relative(edges.fall, edges.request),
+             relative(edges.rise, edges.request));
+    check_edge("request behind a clear", "clear taken", edges.taken, edges.request + REQUEST_TO_READY_LOW - 25);
+    check_edge("request behind a clear", "in_tready low", edges.fall, edges.request + REQUEST_TO_READY_LOW);
+    check_edge("request behind a clear", "in_tready high", edges.rise, edges.taken + CLEAR_TO_READY_HIGH);
     stimulus::queue_probe(keys, 0);
     drain("probes after the clear and the test");
   endtask
@@ -1722,10 +1791,114 @@ module sjf_tb;
     drain("trace insert_clear_early");
   endtask
 
+  // Walks of one port follow each other without a gap. A hit on the only row of its bucket holds
+  // the walk unit for five cycles (head read, compare, chain read, compare) and a filter false
+  // positive on an empty bucket for three, so with the other port of the slice given only rejects,
+  // the pairs of hits walked before and after a false positive leave exactly 5 and 8 cycles apart.
+  // Every false positive's bucket is lane 3 of head bank 1.
+  localparam int HIT_WALK_CYCLES = 5;
+  localparam int EMPTY_WALK_CYCLES = 3;
+
+  function automatic logic [31:0] fresh_slice_key(int slice, ref bit used [logic [31:0]]);
+    logic [31:0] key;
+    do
+      key = random_source::next(STREAM_TEST);
+    while (reference::slice_of(key) != slice || used.exists(key));
+    used[key] = 1'b1;
+    return key;
+  endfunction
+
+  task automatic case_walk_spacing();
+    logic [31:0] built [$];
+    logic [31:0] hits [SLICES][3];
+    logic [31:0] rejects [SLICES][4];
+    logic [31:0] false_positive [SLICES];
+    logic [31:0] covering [$];
+    logic [31:0] candidates [$];
+    logic [31:0] beat_keys [$];
+    logic [31:0] walked;
+    logic [31:0] rows [3];
+    logic [45:0] bits;
+    bit used [logic [31:0]];
+    bit used_bucket [logic [12:0]];
+    longint first_gap;
+    longint second_gap;
+
+    // a false positive, two keys that cover its filter bits in other buckets, and three hits
+    for (int slice = 0; slice < SLICES; slice++) begin
+      do begin
+        false_positive[slice] = fresh_slice_key(slice, used);
+        bits = reference::hash(false_positive[slice]);
+      end while (!bits[45] || bits[36:35] != 2'd3);
+      used_bucket[reference::bucket_of(false_positive[slice])] = 1'b1;
+      for (int high = 0; high < 2; high++) begin
+        stimulus::matching_keys(high ? SIGNATURE_HIGH_POSITIONS : SIGNATURE_LOW_POSITIONS, false_positive[slice], 16,
+                                candidates);
+        for (int i = 1; i < candidates.size(); i++) begin
+          if (!used.exists(candidates[i]) && !used_bucket.exists(reference::bucket_of(candidates[i]))) begin
+            used[candidates[i]] = 1'b1;
+            used_bucket[reference::bucket_of(candidates[i])] = 1'b1;
+            built.push_back(candidates[i]);
+            break;
+          end
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        do
+          hits[slice][k] = fresh_slice_key(slice, used);
+        while (used_bucket.exists(reference::bucket_of(hits[slice][k])));
+        used_bucket[reference::bucket_of(hits[slice][k])] = 1'b1;
+        built.push_back(hits[slice][k]);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!reference::passes(false_positive[slice], built))
+        report::error($sformatf("walk spacing: no two keys cover the filter bits of %h", false_positive[slice]));
+      for (int k = 0; k < 4; k++)
+        do
+          rejects[slice][k] = fresh_slice_key(slice, used);
+        while (reference::passes(rejects[slice][k], built));
+    end
+    stimulus::queue_clear();
+    stimulus::queue_build(built, 0);
+    drain("build for the walk spacing");
+
+    // beats of two keys of one slice, the walked key on the port under test; a probe takes port 0
+    // on a tie, so the first key of each beat goes to port 0
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int port = 0; port < 2; port++) begin
+        for (int k = 0; k < 4; k++) begin
+          walked = k == 2 ? false_positive[slice] : hits[slice][k < 2 ? k : 2];
+          if (k != 2)
+            rows[k < 2 ? k : 2] = stimulus::next_probe_row + 32'(port);
+          beat_keys.delete();
+          beat_keys.push_back(port == 0 ? walked : rejects[slice][k]);
+          beat_keys.push_back(port == 0 ? rejects[slice][k] : walked);
+          stimulus::queue_probe(beat_keys, 0);
+        end
+        drain("walk spacing");
+        if (!scoreboard::pair_cycle.exists(rows[0]) || !scoreboard::pair_cycle.exists(rows[1]) ||
+            !scoreboard::pair_cycle.exists(rows[2])) begin
+          report::error($sformatf("walk spacing, %s port %0d: a pair of the three hits is missing", ring_status::name(slice), port));
+          continue;
+        end
+        first_gap = scoreboard::pair_cycle[rows[1]] - scoreboard::pair_cycle[rows[0]];
+        second_gap = scoreboard::pair_cycle[rows[2]] - scoreboard::pair_cycle[rows[1]];
+        $display("case walk_spacing: %s port %0d, pairs at cycles %0d, %0d and %0d", ring_status::name(slice), port,
+                 scoreboard::pair_cycle[rows[0]], scoreboard::pair_cycle[rows[1]], scoreboard::pair_cycle[rows[2]]);
+        if (first_gap != HIT_WALK_CYCLES || second_gap != HIT_WALK_CYCLES + EMPTY_WALK_CYCLES)
+          report::error($sformatf("walk spacing, %s port %0d: pairs %0d and %0d cycles apart, not %0d and %0d",
+                                  ring_status::name(slice), port, first_gap, second_gap, HIT_WALK_CYCLES,
+                                  HIT_WALK_CYCLES + EMPTY_WALK_CYCLES));
+      end
+    end
+  endtask
+
   task automatic test_cases();
     logic [79:0] status;
     set_traffic(0, 100, 0, 1);
     start_run(CORE_RESET_MIN + 5, RING_RESET_MIN + 1);
+    case_walk_spacing();
     stimulus::queue_clear();
     case_link_traces();
     read_status(status);

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/gate/four_state.sh slice|top NETLIST [SLICE_NETLIST]
 # The top also reads a slice netlist, by default the slice's final netlist, else its synthesized one.
-# Results go to build/gate, or under GATE_OUT when it is set.
+# Results go to a folder of their own under build/gate, or under GATE_OUT when it is set.
 set -euo pipefail
 
 level=${1:-}
@@ -15,9 +15,11 @@ case $level in
   *) echo "usage: tests/gate/four_state.sh slice|top NETLIST [SLICE_NETLIST]" >&2; exit 2 ;;
 esac
 
-out=${gate_out:-build/gate}/four_state_$level
-rm -rf "$out"
-mkdir -p "$out"
+# Each run takes a folder of its own, so that a run started beside another cannot empty the folder
+# that the other is still building and logging in.
+base=${gate_out:-build/gate}
+mkdir -p "$base"
+out=$(mktemp -d "$base/four_state_$level.XXXXXX")
 
 fail() {
   echo "four_state: FAIL ($*)" >&2
@@ -41,7 +43,7 @@ if [[ $level == top ]]; then
   netlists+=("$slice_netlist")
   defines=(-DLEVEL_TOP)
 fi
-echo "four_state: $level from ${netlists[*]}"
+echo "four_state: $level from ${netlists[*]}, results in $out"
 
 # build
 tests/gate/cell_models.sh "$out/cells" || fail "cell models"
@@ -53,8 +55,12 @@ if grep -i 'error' "$out/build.log" > /dev/null; then
   fail "iverilog reported errors"
 fi
 
-# run
-timeout 1800 vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1 || fail "vvp exited with $?"
+# run; the compiled simulation is large and is removed once it has run
+status=0
+timeout 1800 vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1 || status=$?
+rm -f "$out/four_state.vvp"
+[[ $status -ne 124 ]] || fail "vvp timed out after 1800 s, see $out/run.log"
+[[ $status -eq 0 ]] || fail "vvp exited with $status, see $out/run.log"
 grep 'four_state:' "$out/run.log" || true
 grep -qx 'four_state: PASS' "$out/run.log" || fail "see $out/run.log"
 echo "four_state: $level PASS"

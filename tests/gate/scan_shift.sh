@@ -3,7 +3,7 @@
 # NETLIST_DIR holds 6_final.v and scan_chains.txt. A netlist (.v) or database (.odb) may be given
 # instead, with scan_chains.txt beside it. The top also reads the slice's netlist, chain list and
 # LEF from SLICE_DIR, by default the slice's results, or the LEF from SLICE_LEF when it is set.
-# Results go to build/gate, or under GATE_OUT when it is set.
+# Results go to a folder of their own under build/gate, or under GATE_OUT when it is set.
 set -euo pipefail
 
 level=${1:-}
@@ -20,9 +20,11 @@ case $level in
 esac
 [[ -n $source_path ]] || { echo "scan_shift: no netlist given" >&2; exit 2; }
 
-out=${gate_out:-build/gate}/scan_$level
-rm -rf "$out"
-mkdir -p "$out"
+# Each run takes a folder of its own, so that a run started beside another cannot empty the folder
+# that the other is still building and logging in.
+base=${gate_out:-build/gate}
+mkdir -p "$base"
+out=$(mktemp -d "$base/scan_$level.XXXXXX")
 log=$out/scan_shift.log
 : > "$log"
 
@@ -106,7 +108,10 @@ fi
 
 # run
 seed=${SCAN_SEED:-1}
-timeout 1800 vvp -n "$out/scan_shift.vvp" "+seed=$seed" > "$out/run.log" 2>&1 || fail "vvp exited with $?"
+status=0
+timeout 1800 vvp -n "$out/scan_shift.vvp" "+seed=$seed" > "$out/run.log" 2>&1 || status=$?
+[[ $status -ne 124 ]] || fail "vvp timed out after 1800 s, see $out/run.log"
+[[ $status -eq 0 ]] || fail "vvp exited with $status, see $out/run.log"
 grep 'scan_shift:' "$out/run.log" | tee -a "$log" || true
 grep -qx 'scan_shift: PASS' "$out/run.log" || fail "shift mismatches, see $out/run.log"
 echo "scan_shift: $level PASS" | tee -a "$log"
