@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include tests/gate/bist.mk
 
 SIGNOFF_OUT := build/signoff-runs
 
@@ -42,7 +43,7 @@ gate-four-state-slice:
 gate-four-state-top:
 	tests/gate/four_state.sh top $(top_final)/6_final.v $(slice_final)/6_final.v
 
-gate: gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
+gate: gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top gate-bist
 
 # the targets that sign-off doesn't measure, on the final databases and the sign-off reports;
 # flat timing runs as one of them

@@ -11,11 +11,12 @@ step() {
   local name=$1
   shift
   echo "== $name: $*"
+  local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    echo "   pass"
+    echo "   pass, $((SECONDS - start)) s"
   else
     failed+=("$name")
-    echo "   FAIL, last lines of $out/$name.log:"
+    echo "   FAIL after $((SECONDS - start)) s, last lines of $out/$name.log:"
     tail -15 "$out/$name.log" | sed 's/^/   /'
   fi
   grep -E '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/   /'
@@ -27,6 +28,7 @@ step scan-shift-slice make gate-scan-slice
 step scan-shift-top make gate-scan-top
 step four-state-slice make gate-four-state-slice
 step four-state-top make gate-four-state-top
+step memory-test make gate-bist
 step targets make targets
 
 echo

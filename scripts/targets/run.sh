@@ -30,8 +30,9 @@ declare -A commands=(
   [ir_drop_sum]="python3 $here/ir_drop_sum.py --slice $slice_report --top $top_report"
   [flat_timing]="scripts/flat_timing.sh slow fast"
   [clock_insertion_skew]="python3 $here/clock_insertion_skew.py --flat $FLAT_OUT"
+  [memory_paths]="openroad_run $here/memory_paths.tcl"
 )
-order=(slvt_share slice_utilization channel_width scan_chains reject_latency ir_drop_sum flat_timing clock_insertion_skew)
+order=(slvt_share slice_utilization channel_width scan_chains reject_latency ir_drop_sum flat_timing clock_insertion_skew memory_paths)
 targets=("$@")
 [[ ${#targets[@]} -eq 0 ]] && targets=("${order[@]}")
 
