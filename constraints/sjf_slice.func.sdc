@@ -38,16 +38,24 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # request and response links
+# Flat timing of both levels saw the top's data wires 13 ps faster than a zero minimum, so the
+# data ports take -15 ps and the slice holds that much more at its link registers.
 set link_inputs [get_ports {req_valid[*] req_data[*] rsp_ready[*] test_grant}]
 set_input_delay {*}$core_clock -max 500 $link_inputs
-set_input_delay {*}$core_clock -min 0 $link_inputs
+set_input_delay {*}$core_clock -min 0 [get_ports {req_valid[*] rsp_ready[*] test_grant}]
+set_input_delay {*}$core_clock -min -15 [get_ports {req_data[*]}]
 
-set link_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_req test_done}]
+set link_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_done}]
 set_output_delay {*}$core_clock -max 500 $link_outputs
-set_output_delay {*}$core_clock -min 0 $link_outputs
+set_output_delay {*}$core_clock -min 0 [get_ports {req_ready[*] rsp_valid[*] test_done}]
+set_output_delay {*}$core_clock -min -15 [get_ports {rsp_data[*]}]
+
+# The test request crosses the spine to the test control at its south end.
+set_output_delay {*}$core_clock -max 520 [get_ports test_req]
+set_output_delay {*}$core_clock -min 0 [get_ports test_req]
 
 # core reset
-set_input_delay {*}$core_clock -max 300 [get_ports rst_n]
+set_input_delay {*}$core_clock -max 350 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # register ring
@@ -59,12 +67,15 @@ set_output_delay {*}$ring_clock -max 2500 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out]
 
 # scan ports, chain 8 holds the ring flops
+# The chains' inputs come from the top's scan ports over at least 23 ps of wire and buffers
+# (flat timing), which the minimum of 20 ps takes as hold margin for a chain's first flop.
 set scan_core_ports [get_ports {scan_en scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
-set_input_delay {*}$core_clock -max 600 $scan_core_ports
-set_input_delay {*}$core_clock -min 0 $scan_core_ports
+set_input_delay {*}$core_clock -max 650 $scan_core_ports
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 20 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 
 set scan_core_outputs [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
-set_output_delay {*}$core_clock -max 600 $scan_core_outputs
+set_output_delay {*}$core_clock -max 650 $scan_core_outputs
 set_output_delay {*}$core_clock -min 0 $scan_core_outputs
 
 set_input_delay {*}$ring_clock -max 2500 [get_ports {scan_in[8]}]

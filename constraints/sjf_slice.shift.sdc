@@ -30,6 +30,8 @@ set ring_clock [at_mean_arrival ring_clk]
 set core_inputs [get_ports {rst_n req_valid[*] req_data[*] rsp_ready[*] test_grant scan_en scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 set_input_delay {*}$core_clock -max 4500 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
+# the chains' inputs arrive over the same top wires as in mission mode
+set_input_delay {*}$core_clock -min 20 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1] scan_in[0]}]
 
 set core_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_req test_done scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]}]
 set_output_delay {*}$core_clock -max 4500 $core_outputs

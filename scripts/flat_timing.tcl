@@ -249,15 +249,20 @@ close $stream
 # Budgets count from the slice's mean clock arrival at its own flops. For an input the outside
 # time is the arrival at the slice's first cell after the pin. For an output it is the cycle
 # left after the required time at the slice's last cell before the pin.
+# Each entry is the pattern, the largest and the smallest outside time in ps, and the clock.
 set budgets {
-  rst_n 300 clk
-  ring_* 2500 ring_clk
-  scan_in[8] 2500 ring_clk
-  scan_out[8] 2500 ring_clk
-  scan_* 600 clk
-  req_* 500 clk
-  rsp_* 500 clk
-  test_* 500 clk
+  rst_n 350 0 clk
+  ring_* 2500 0 ring_clk
+  {scan_in\[8\]} 2500 0 ring_clk
+  {scan_out\[8\]} 2500 0 ring_clk
+  scan_in* 650 20 clk
+  scan_* 650 0 clk
+  req_data* 500 -15 clk
+  rsp_data* 500 -15 clk
+  req_* 500 0 clk
+  rsp_* 500 0 clk
+  test_req 520 0 clk
+  test_* 500 0 clk
 }
 
 proc data_times {pin clock side use} {
@@ -286,7 +291,7 @@ proc data_times {pin clock side use} {
 }
 
 set port_report [open $out/ports.txt w]
-puts $port_report [format "%-11s %-10s %-4s %-9s %9s %9s %11s %11s %7s  %s" slice port dir clock setup_ps hold_ps outside_max outside_min budget status]
+puts $port_report [format "%-11s %-10s %-4s %-9s %9s %9s %11s %11s %7s %6s  %s" slice port dir clock setup_ps hold_ps outside_max outside_min budget least status]
 set over {}
 set ports_timed 0
 foreach slice $slices {
@@ -297,16 +302,16 @@ foreach slice $slices {
       continue
     }
     set rule ""
-    foreach {pattern budget clock} $budgets {
+    foreach {pattern budget least clock} $budgets {
       if {[string match $pattern $bit]} {
-        set rule [list $budget $clock]
+        set rule [list $budget $least $clock]
         break
       }
     }
     if {$rule eq ""} {
       verdict FAIL "slice pin $slice/$bit has no budget"
     }
-    lassign $rule budget clock
+    lassign $rule budget least clock
     set port [regsub {\[\d+\]$} $bit ""]
     if {[string match "scan_*" $port]} {
       set port [expr {$clock eq "ring_clk" ? "${port}_ring" : "${port}_core"}]
@@ -330,8 +335,8 @@ foreach slice $slices {
     }
     set mean [dict get $means $slice $clock]
     set period [ps [[sta::find_clock $clock] period]]
-    set entry [expr {[dict exists $groups $port] ? [dict get $groups $port] : [list $direction $clock $budget "" "" "" ""]}]
-    lassign $entry - - - setup hold outside_max outside_min
+    set entry [expr {[dict exists $groups $port] ? [dict get $groups $port] : [list $direction $clock $budget $least "" "" "" ""]}]
+    lassign $entry - - - - setup hold outside_max outside_min
     foreach leaf $inside {
       foreach {property variable} {slack_max setup slack_min hold} {
         set value [get_property $leaf $property]
@@ -361,13 +366,13 @@ foreach slice $slices {
         }
       }
     }
-    dict set groups $port [list $direction $clock $budget $setup $hold $outside_max $outside_min]
+    dict set groups $port [list $direction $clock $budget $least $setup $hold $outside_max $outside_min]
   }
   dict for {port entry} $groups {
-    lassign $entry direction clock budget setup hold outside_max outside_min
+    lassign $entry direction clock budget least setup hold outside_max outside_min
     if {$outside_max eq "" && $outside_min eq ""} {
       set status "no path"
-    } elseif {($outside_max ne "" && $outside_max > $budget) || ($outside_min ne "" && $outside_min < 0)} {
+    } elseif {($outside_max ne "" && $outside_max > $budget) || ($outside_min ne "" && $outside_min < $least)} {
       set status "over"
       lappend over "$slice/$port"
     } else {
@@ -375,8 +380,8 @@ foreach slice $slices {
       incr ports_timed
     }
     set shown [lmap value [list $setup $hold $outside_max $outside_min] {expr {$value eq "" ? "-" : [format %.1f $value]}}]
-    puts $port_report [format "%-11s %-10s %-4s %-9s %9s %9s %11s %11s %7s  %s" $slice $port [string range $direction 0 2] \
-      $clock {*}$shown $budget $status]
+    puts $port_report [format "%-11s %-10s %-4s %-9s %9s %9s %11s %11s %7s %6s  %s" $slice $port [string range $direction 0 2] \
+      $clock {*}$shown $budget $least $status]
   }
 }
 close $port_report

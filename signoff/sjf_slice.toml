@@ -37,6 +37,11 @@ top = "sjf_slice_cases_tb"
 files = ["tb/sjf_fault_pkg.sv", "tb/sjf_ref_pkg.sv", "tb/sjf_slice_cases_tb.sv"]
 plusargs = ["+seed=1"]
 
+[[extra_bench]]
+top = "sjf_slice_latency_tb"
+files = ["tb/sjf_fault_pkg.sv", "tb/sjf_ref_pkg.sv", "tb/sjf_slice_latency_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sjf_slice.func.sdc"]
@@ -70,6 +75,17 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # port budgets of the slice, derived in the plan's Budgets section
 [[timing.port]]
+name = ["req_data*", "rsp_data*"]
+modes = ["func"]
+input_ns = [-0.015, 0.5]
+output_ns = [-0.015, 0.5]
+
+[[timing.port]]
+name = ["test_req"]
+modes = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
 name = ["req_*", "rsp_*", "test_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
@@ -78,7 +94,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.35]
 
 [[timing.port]]
 name = ["ring_*", "scan_in[8]", "scan_out[8]"]
@@ -87,10 +103,20 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.02, 0.65]
+
+[[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.02, 4.5]
 
 [[timing.port]]
 name = ["*"]
