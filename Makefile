@@ -7,7 +7,7 @@ include tests/gate/bist.mk
 SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: help check model model-faults bench model-test early-slice early-slice-ci early-top signoff-ci \
-  signoff handoff
+  signoff handoff views-check
 
 help:
 	@echo "make check         the continuous-integration checks"
@@ -24,6 +24,12 @@ check:
 # Both levels to GDS with the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and
 # the constraints of both modes.
 handoff: top-views slice-images top-images
+
+# the hand-off views of both levels read back: outline, pins, Liberty with the netlist, SPEF,
+# constraints and chain list
+views-check:
+	scripts/views_check.sh slice
+	scripts/views_check.sh top
 
 signoff: handoff
 	scripts/signoff.sh

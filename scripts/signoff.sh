@@ -29,6 +29,7 @@ step scan-shift-top make gate-scan-top
 step four-state-slice make gate-four-state-slice
 step four-state-top make gate-four-state-top
 step memory-test make gate-bist
+step views make views-check
 step targets make targets
 
 echo
