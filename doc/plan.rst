@@ -96,12 +96,40 @@ into that slice gain setup time and lose hold margin, and its responses lose set
 insertion delay must stay within 595 ps and the skew within 100 ps over the flops of both
 levels.
 
+The latency budget at the slow corner, from ``clk`` to the flops, is set so that every group of
+flops lands in one window of 60 ps, well inside the skew limit:
+
+=====================================  ===========  ==========================================
+Part                                   Budget (ps)  Built as
+=====================================  ===========  ==========================================
+Trunk, ``clk`` to the tap              150          SLVT BUFx16f stages at most 75 um apart
+Top tree, tap to free flops            230          the tree builder, SLVT BUFx24 to BUFx12f
+Gated flops, tap to flops              230 to 290   gate hung higher, subtree below it
+Slice branch, trunk to slice pin       160          own BUFx16f beside each pin
+Slice tree, pin to flops               220          the slice's own tree
+Window for all flops                   380 to 440
+=====================================  ===========  ==========================================
+
+The first pass (run route-2) met the window except at the clock gates. Flat timing put the free
+top flops at 362 to 391 ps and the slices' flops at 381 to 451 ps, but the flops behind the
+ingress and key-window gates at the north end of the spine at up to 500 ps, because each gate
+sat at a leaf of the main tree with a subtree of its own below it. After the tree is built, the
+clock hook therefore measures each gate's flops against the free flops and hangs a gate that is
+more than 80 ps late on a buffer of its own from the net of the main tree whose arrival is
+earlier by that offset, so the gate sits at a branch point and its subtree takes the place of the
+levels it skipped. The receivers' 64 gates, about 40 ps late, stay at their leaves. The same
+hook then gives port registers more than 30 ps from the mean arrival a buffer from an earlier
+or, for early ones, a later net, since sign-off holds them within 5% of the period. The slice
+uses the port step alone. The hook's log lists every move and the offsets before and after.
+
 Clock gates
 ~~~~~~~~~~~
 
 Each memory test controller runs from a clock gate that is enabled only while a test is
 requested or running, so the controllers draw no clock power in mission mode. The gate's test
-enable is ``scan_en``, so the controllers' flops shift with the rest in scan.
+enable is ``scan_en``, so the controllers' flops shift with the rest in scan. In the top, the
+ingress registers, the key window's slots, the output buffers and each response receiver's
+entries also have clock gates, 72 gates in all, which the tree places as described above.
 
 Resets
 ------
@@ -155,12 +183,75 @@ stacked, with plain channels within 12 um.
 Power grid
 ~~~~~~~~~~
 
-Each slice has M1 and M2 rails under its rows, straps up to M6, and brings its supply out on
-M6 straps. The top has a mesh on M8 and M9 and adds vertical M7 straps over each slice to join
-the M8 mesh to the slices' M6 straps, since M6 and M8 both run east-west. The static IR drop
-limit of 2% per rail is split into 0.4% inside a slice and 1.6% at the top. The top is fed at
-bumps on M9 no more than 50 um apart per rail, and each bump is given as several feed points
-across its pad. Memory power is taken as 2 mW per 256x64, 3 mW per 256x128 and 1 mW per 32x46.
+Each slice has M1 and M2 rails under its rows, M5 straps every 1.08 um and M6 straps every
+5.4 um per rail, and brings its supply out on the M6 straps. The top repeats the rails and the
+M5 and M6 straps in the spine, and adds vertical M7 straps over the whole die to join the
+slices' M6 straps to an M8 mesh, since M6 and M8 both run east-west. M9 straps, 12.5 um apart
+per rail, are the supply pins where the bumps land. The static IR drop limit of 2% per rail is
+split into 0.4% inside a slice (2.8 mV at 0.7 V) and 1.6% at the top (11.2 mV). Memory power is
+taken as 2 mW per 256x64, 3 mW per 256x128 and 1 mW per 32x46 on top of its Liberty power.
+
+The grids are sized from the bench workload's power: about 60 mW per slice (85 mA) and 288 mW
+(412 mA) for the whole die, of which each reorder-buffer bank draws 7.6 mW (10.9 mA). Sign-off
+feeds each level over its top supply straps and draws a block's or a macro's current at the
+middle of each of its supply pin shapes. In the first pass (run route-2) a slice's straps were
+pins 147 um long, so each strap's share, about 3 mA, left the grid at one point on the slice's
+centre line, and each bank's 1 mA per pin at the middle of a 6 um M4 pin. The drop was traced on
+the route-2 databases with OpenROAD's grid analysis, given the powers, resistances and feed
+points of that sign-off (which it reproduced exactly), by solving every node and following the
+branch of largest current from a load up to M9:
+
+==============================  ======================  ======================
+Part of the path (mV)           Bank ``u_rob_1``, VDD   Slice centre, VDD
+==============================  ======================  ======================
+M4 pin stripes                  14.9
+V4                              8.0
+M5                              17.4
+V5                              0.8
+M6 (spine straps, slice pins)   2.3                     15.8
+V6 and V7                       0.6                     1.0
+M7                              1.1
+M8                              8.4                     5.9
+V8                              0.2                     0.5
+Total                           53.8                    23.3
+==============================  ======================  ======================
+
+A bank met the grid through one 0.12 um M5 strap 2.2 um from its middle, and the slice's current
+ran up to 4.4 um along its M6 pins to the nearest M7 strap. With M8 straps 25 um apart, M8 added
+6 to 8 mV. Inside the slice, 1.6 mV of its 2.89 mV lay on 1.1 um of M2 rail between a clock leaf
+buffer and the M5 strap, and 0.9 mV in the stack of single vias from M2 to M5.
+
+The grids now take the current where it is drawn and keep every run short:
+
+=========================  =================================================  ==============
+Part                       Grid                                               Budget (mV)
+=========================  =================================================  ==============
+Slice pins                 M6 straps of 0.288 um every 5.4 um per rail,       2.0 with V6
+                           published in the slice's view as pins 5.4 um
+                           long, so the draw is spread along each strap as
+                           the slice's cells spread it
+Top M7                     0.544 um every 10.8 um per rail                    1.5 with V7
+Top M8                     1.6 um every 5.4 um per rail                       3.0 with V8
+Top M9                     1.6 um every 12.5 um per rail
+Banks                      M5 straps of 0.12 um, VDD and VSS alternating      3.5
+                           every 0.24 um across the bank's middle, M6 over
+                           the pins of its own net, two M7 pairs to M8
+Spine cells                M5 every 2.7 um per rail                           3.5
+Reserve                                                                       0.7
+=========================  =================================================  ==============
+
+A bank's M5 straps stay 0.12 um wide, because on wider ones pdngen draws an M4 pad as tall as
+the pin stripe, 0.096 um, which the kit's DRC deck does not allow. M8 and M9 carry no signals,
+and the supply straps take 8 to 12% of M5 to M7 over the spine and the slices, and about a third
+over the banks. In the slice, M5 every 1.08 um brings every cell within 0.54 um of a via stack
+and shares each stack's current with a neighbour, for 22% of M5, which the slice's routing uses
+to 11%.
+
+The same analysis, run on this pass's placed top with the new grid and the segmented slice pins
+and with the powers of run route-2, estimates the top at 5.34 mV (0.76%) on VDD and 4.93 mV
+(0.70%) on VSS, worst at a bank, with 0.68 mV at the slices and 0.90 mV at the worst cell. With
+M8 every 12.5 um the bank reached 12.1 mV, which set the M8 pitch. These are estimates until
+sign-off reads the built grid.
 
 Test
 ----
@@ -210,11 +301,15 @@ flop in the other within one core cycle. After the 25 ps of setup uncertainty th
 =========================================  =========  =========  ============================
 Ports                                      Max (ps)   Min (ps)   Left inside the slice (ps)
 =========================================  =========  =========  ============================
-``req_*``, ``rsp_*``, ``test_*``           500        0          308
-``rst_n``                                  300        0          508
+``req_data``, ``rsp_data``                 500        -15        308
+Other ``req_*``, ``rsp_*``, ``test_done``  500        0          308
+``test_grant``                             500        0          308
+``test_req``                               520        0          288
+``rst_n``                                  350        0          458
 Ring ports, scan chain 8                   2,500      0          2,475 of the 5 ns ring cycle
-Scan chains 0 to 7 in mission mode         600        0          about 208
-Every port in scan shift                   4,500      0          5,475 of the 10 ns cycle
+Chain inputs 0 to 7, mission mode          650        20         about 158
+Chain outputs 0 to 7, ``scan_en``          650        0          about 158
+Every port in scan shift                   4,500      0 (20)     5,475 of the 10 ns cycle
 =========================================  =========  =========  ============================
 
 The slice needs its 308 ps only from a pin to its input register or from its output register to
@@ -238,12 +333,96 @@ Scan chains 0 to 7 in mission mode      600                  up to 620 (SS)
 ``req_data`` and ``rsp_data``, minimum  0                    down to -13 (FF)
 ======================================  ===================  =====================
 
-The corrected budgets are 350 ps for ``rst_n``, 520 ps for ``test_req``, 650 ps for the chain
-ports in mission mode, and a minimum of -15 ps on the link data, which the slice meets with
-15 ps more hold margin at its link registers.
+The table above carries these corrections. Flat timing also found at least 23 ps outside on
+every chain input at FF, so those take a minimum of 20 ps, which covers the hold of a chain's
+first flop when its clock lands after the mean. The slice's constraints, its sign-off port
+entries and the flat timing script hold the same figures.
 
 Sizes
 ~~~~~
+
+The requirements estimate about 20,000 cells for a slice and about 18,000 for the top. The flow
+synthesizes each level flat, and on the frozen RTL it gives these counts, in which a macro counts
+as one cell and so does each slice instance in the top:
+
+=============  ==============  ================  =============  ===============
+Level          Estimate        Cells, flat       Flops, flat    Cells by unit
+=============  ==============  ================  =============  ===============
+Slice          about 20,000    18,212            2,873          19,676
+Top            about 18,000    40,057            8,040          41,662
+Whole design   about 98,000    112,901           19,532         120,362
+=============  ==============  ================  =============  ===============
+
+The whole design counts four slices and the top without its four slice instances. The slice is
+within its estimate, and the top is more than twice its own. The counts by unit come from a
+second synthesis of the same sources with the flow's synthesis script, cells and excluded cells,
+in which every module is kept and mapped on its own, while constants and unused ports are still
+carried across module ports. ``scripts/unit_sizes.sh`` runs it and generated the two tables
+below.
+
+=======================================  =======================================  ======  =====
+Top unit                                 Instances                                Cells   Flops
+=======================================  =======================================  ======  =====
+Ingress                                  ``u_ingress``                            1,599   561
+Key window and hash lanes                ``u_key_window``, with four hash lanes   10,125  1,458
+                                         of 332 cells
+Dispatch                                 ``u_dispatch``                           9,567   1,051
+Reorder buffer banks, macros included    ``u_rob_0`` to ``u_rob_3``               491     0
+Reorder buffer route                     ``u_rob_route``                          4,005   643
+Response receivers                       ``g_receiver[*].u_receiver``, eight of   8,680   3,272
+                                         1,085 cells and 409 flops
+Merge                                    ``u_merge``                              3,693   226
+Output stage                             ``u_output``                             2,857   787
+Test control                             ``u_test_control``                       95      21
+Test port                                ``u_test_port``                          115     29
+Ring node and status synchronizers       ``u_ring_node``, ``u_idle_sync``,        116     21
+                                         ``u_tag_error_sync``
+Resets                                   ``u_reset``                              55      22
+Memory test controller                   ``u_mbist``                              197     28
+Slices, one cell each                    ``u_slice_*``                            4       0
+Glue in ``sjf_top``                                                               63      0
+Sum of the units                                                                  41,662  8,119
+Flat netlist of the flow                                                          40,057  8,040
+=======================================  =======================================  ======  =====
+
+=======================================  =======================================  ======  =====
+Slice unit                               Instances                                Cells   Flops
+=======================================  =======================================  ======  =====
+Request receiver, port 0                 ``u_receiver_0``                         5,209   1,068
+Request receiver, port 1                 ``u_receiver_1``                         3,973   812
+Filter lookups                           ``u_lookup_0``, ``u_lookup_1``           1,376   56
+Walk units                               ``g_walk[*].u_walker``                   1,534   248
+Response queue, port 0                   ``u_responder_0``                        1,745   279
+Response queue, port 1                   ``u_responder_1``                        1,715   274
+Insert unit                              ``u_insert``                             1,100   14
+Clear sequencer                          ``u_clear``                              94      19
+Bank arbitration                         ``u_arbiter``                            54      3
+Memory wrappers, macros included         ``u_filter_*``, ``u_head_*``,            1,852   0
+                                         ``u_chain_*``
+Memory test controller                   ``u_mbist``                              259     42
+Test port                                ``u_test_port``                          145     37
+Ring node and overflow synchronizer      ``u_ring_node``, ``u_overflow_sync``     105     19
+Issue and memory ports in ``sjf_slice``                                           515     2
+Sum of the units                                                                  19,676  2,873
+Flat netlist of the flow                                                          18,212  2,873
+=======================================  =======================================  ======  =====
+
+The key window, dispatch and the eight response receivers hold 68% of the top's cells and 71% of
+its flops. The receivers' entries serve the registered ready loop of the links, and the key
+window and dispatch keep registered views of the next keys prepared for every dispatch count, so
+that the dispatch decision fits in one cycle. The RTL was not changed to approach the estimates,
+and these counts replace them.
+
+The units add up to 1,605 cells (4.0%) more than the flat top and 1,464 (8.0%) more than the
+flat slice. Most of the difference is buffers and inverters at module ports, because a module
+mapped on its own buffers each output for a standard load, and it restores the polarity of
+ASAP7's flops, which have only an inverted output, inside the module instead of folding it into
+the logic that reads the port. The units hold 1,004 buffers and 475 inverters more than the flat
+top, and 513 buffers, 600 inverters and 351 other cells more than the flat slice. The slice's
+flops match the flat netlist exactly. The flat top holds 79 flops fewer. It merges the eleven
+reset synchronizers into one for each clock (18 flops) and removes the dropped flag, which the
+top never reads, from the result register and the eight entries of each response receiver (72
+flops), while its merge and reorder-buffer route hold 11 flops more than here.
 
 The slice outline was first set from synthesis: 2,095 um2 of cells, 209 um2 for the scan swap,
 371 um2 for five buffers on each of the 848 macro inputs, 15% of repair growth, 20 um2 of clock

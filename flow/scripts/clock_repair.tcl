@@ -9,6 +9,17 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# gated and port registers brought level with the rest of the tree
+source $::env(PROJECT_FLOW)/scripts/port_clocks.tcl
+if {[info exists ::env(GATE_SKEW_TARGET)]} {
+  source $::env(PROJECT_FLOW)/scripts/gate_clocks.tcl
+  balance_clock_gates clk $::env(GATE_SKEW_TARGET)
+}
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+  balance_port_registers clk $::env(PORT_SKEW_TARGET)
+}
+source $::env(FLOW_SDC)
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,28 +1,36 @@
-# Timing repair on the routed database, with the extracted parasitics of both corners, by
-# threshold swaps alone. A swap keeps each cell's footprint and pins, so the wires, the fill and
-# the parasitics stay valid and nothing is routed again. Incremental repair with new buffers was
-# tried first and stopped (RSZ-0074), because the routed database keeps no global routes.
+# Timing repair on the routed database, with the extracted parasitics at both corners. Threshold
+# swaps go first, since they keep every footprint, wire and fill cell. Buffering and sizing follow,
+# and only the nets whose pins changed or moved are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
-
-# A net that shares its name with an instance cannot be written as Verilog, so it is renamed.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    utl::info FLW 972 "eco: net [$net getName] renamed [$net getName]_net"
-    $net rename [$net getName]_net
-  }
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
+
+set block [ord::get_db_block]
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
 
-report_worst_slack -max
-report_worst_slack -min
+# The fanout count crashes unless a check report has run first.
+proc report_figures {when} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 973 [format "eco %s, %s: setup %.2f ps, hold %.2f ps" $when $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  utl::info FLW 974 "eco $when: [sta::endpoint_violation_count max] setup and\
+ [sta::endpoint_violation_count min] hold endpoints, [sta::max_slew_violation_count] slew,\
+ [sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout\
+ violations"
+}
+
+report_figures before
 
 # Returns the cell of another threshold with the same footprint, or "" when the kit has none.
 proc threshold_twin {inst threshold} {
@@ -58,7 +66,7 @@ proc path_cells {path_end} {
 # setup: the cells of each failing path to SLVT, worst paths first
 set swapped_up 0
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay max -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}] \
+  set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
     -group_path_count 200 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     break
@@ -77,7 +85,7 @@ for {set round 0} {$round < 4} {incr round} {
 # hold: the first cell of each failing path that has a slower twin goes to RVT
 set swapped_down 0
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] \
+  set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
     -group_path_count 200 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     break
@@ -96,6 +104,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
+
 # slew: the driver of each net over its slew limit to SLVT, whose output is stronger
 set swapped_slew 0
 with_output_to_variable slew_report {
@@ -124,11 +133,238 @@ foreach line [split $slew_report "\n"] {
 }
 utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RVT for hold,\
  $swapped_slew to SLVT for slew"
+report_figures "after the swaps"
 
-report_worst_slack -max
-report_worst_slack -min
+# The threshold flavours of a cell share one layout, so a swap needs no new wire.
+proc footprint {inst} {
+  return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# cells and nets as routed
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+# The resizer builds its buffer trees on global routes, and the guides kept in the routed database
+# miss pins (RSZ-0074), while the global router takes a net with wires as already connected. The
+# wires are therefore detached, every net is routed globally, and each wire goes back to its net
+# once the repair is placed, unless the net changed. New and changed nets take their parasitics
+# from the incremental global routes, and every other net keeps its extracted ones.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    dict set wires [$net getName] $wire
+  }
+}
+global_route -allow_congestion -verbose
+global_route -start_incremental
+est::set_parasitics_src global_routing
+
+# The global router replaces every net's parasitics with its estimate, so the extracted ones are
+# read again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+
+# A net that shares its name with an instance cannot be written as Verilog, so it is renamed, once
+# its parasitics have been read under the old name.
+set renamed [dict create]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    utl::info FLW 972 "eco: net [$net getName] renamed [$net getName]_net"
+    dict set renamed [$net getName] [$net getName]_net
+    $net rename [$net getName]_net
+  }
+}
+
+# slew, capacitance and fanout
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# setup and hold
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -verbose
+
+# Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer ahead of it while its
+# setup slack allows. These buffers' nets are estimated from placement, because the incremental
+# global routes belong to the repair commands.
+est::set_parasitics_src placement
+set hold_buffer [get_full_name [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]]
+set hold_inserted 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 100 -endpoint_path_count 1]
+  set inserted 0
+  foreach path_end $ends {
+    set pin [$path_end pin]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 30} {
+      utl::info FLW 980 "eco: no hold buffer at [get_full_name $pin], for want of setup slack"
+      continue
+    }
+    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $hold_buffer \
+      -buffer_name eco_hold -net_name eco_hold
+    incr inserted
+  }
+  incr hold_inserted $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+utl::info FLW 975 "eco: $hold_inserted hold buffers inserted by hand"
+report_figures "after the repair"
+
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
+      && [lindex [dict get $routed_cells $name] 0] eq [footprint $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental
+
+# Wires go back to the nets whose pins neither changed nor moved.
+set moved [dict create]
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} {
+    incr added
+    dict set moved $name 1
+  } elseif {[dict get $routed_cells $name] ne [list [footprint $inst] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set rerouted 0
+dict for {name wire} $wires {
+  set net [$block findNet [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]]
+  set changed [expr {$net eq "NULL" || [dict get $routed_pins $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$net ne "NULL"} {
+    $wire attach $net
+  }
+  if {$changed} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 976 "eco: $added cells added, [expr {[dict size $moved] - $added}] moved or resized,\
+ $rerouted nets to route again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That
+# net's wire is destroyed as well, and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {line pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      utl::info FLW 977 "eco: net [[$iterm getNet] getName] routed again for pin $pin_name"
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+    }
+  }
+}
+
+set route_violations [drt::detailed_route_num_drvs]
+if {$route_violations > 0 || ![design_is_routed]} {
+  utl::error FLW 978 "eco: routing left $route_violations violations or open nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # the final report's constraints are copied from the routing stage's
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
 file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
+
+# The repair is judged on parasitics extracted from the new wires, not on its own estimates.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco.spef
+}
+report_figures after
+
+set left {}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach {check min_max} {setup max hold min} {
+    set slack [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+    if {$slack < 0} {
+      lappend left [format "%s %.2f ps at the %s corner" $check $slack $corner]
+    }
+  }
+}
+foreach {check count} [list slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]] {
+  if {$count > 0} {
+    lappend left "$count $check violations"
+  }
+}
+if {[llength $left] > 0} {
+  utl::warn FLW 979 "eco: the repair left [join $left {, }]"
+} else {
+  utl::info FLW 979 "eco: no setup, hold, slew, capacitance or fanout violation left"
+}

@@ -38,9 +38,10 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # floorplan
-# The core is 146.34 um square, 2,710 sites by 542 rows, for 54% of cells and memories once routed.
-export DIE_AREA = 0 0 148.5 148.5
-export CORE_AREA = 1.08 1.08 147.42 147.42
+# The frozen outline: a core of 145.26 um square, 2,690 sites by 538 rows, for 54% of cells and
+# memories once routed.
+export DIE_AREA = 0 0 147.42 147.42
+export CORE_AREA = 1.08 1.08 146.34 146.34
 export MACRO_PLACEMENT_TCL = $(project_root)/flow/scripts/floorplan_slice.tcl
 export POST_FLOORPLAN_TCL = $(project_root)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -54,7 +55,9 @@ export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PLACE_DENSITY_LB_ADDON = 0.2
+# The logic is spread over the whole band below the memories, since at a density of 0.39 it
+# packed against the west edge and the supply drop peaked there.
+export PLACE_DENSITY_LB_ADDON = 0.07
 export HOLD_SLACK_MARGIN = 20
 # Repair leaves a tenth of each slew and capacitance limit in hand, since the fast corner's
 # limits are tighter and nothing repairs after routing.
@@ -69,6 +72,10 @@ export SKIP_REPORT_METRICS = 0
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_slice.tcl
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Port registers more than 20 ps from the mean clock arrival move to an earlier or a later
+# buffer, against sign-off's 41.7 ps. A chain's first flop 35 ps late at the fast corner
+# needed more hold delay behind scan_in than its setup budget left.
+export PORT_SKEW_TARGET = 20
 # Setup repair keeps 15 ps in hand for the loss from routing.
 export SETUP_SLACK_MARGIN = 15
 

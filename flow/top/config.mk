@@ -46,9 +46,9 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # floorplan
-# Two 148.5 um slices and a 60 um spine set the core at 357.048 um (6,612 sites) by 298.89 um
-# (1,107 rows). The 1.9 um slot between the north and south slices is narrower than the two row
-# halos, so it holds no rows.
+# The die keeps its size around the frozen 147.42 um slices, so the spine and the slot between
+# the north and south slices take what the slices gave up. The core is 357.048 um (6,612 sites)
+# by 298.89 um (1,107 rows).
 export DIE_AREA = 0 0 359.208 301.05
 export CORE_AREA = 1.08 1.08 358.128 299.97
 export MACRO_PLACEMENT_TCL = $(project_root)/flow/scripts/floorplan_top.tcl
@@ -70,9 +70,9 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # The top's 8,000 shift links each take a hold buffer at a 20 ps margin, which runs the
 # repair out of buffers, so the top keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
-# Repair leaves a tenth of each slew and capacitance limit in hand, since the fast corner's
-# limits are tighter and nothing repairs after routing.
-export SLEW_MARGIN = 10
+# Repair leaves a quarter of each slew limit in hand, since routing took a 107-load net of the
+# first pass 5% over the fast corner's limit, and a tenth of each capacitance limit.
+export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 export TNS_END_PERCENT = 100
 
@@ -82,6 +82,13 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_top.tcl
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Gates whose registers land over 80 ps after the free registers are hung higher on the tree,
+# and port registers more than 30 ps from the mean move to an earlier or a later buffer, against
+# sign-off's 41.7 ps.
+export GATE_SKEW_TARGET = 80
+export PORT_SKEW_TARGET = 30
+# Setup repair keeps 10 ps in hand for the loss from routing.
+export SETUP_SLACK_MARGIN = 10
 
 # final report
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis.
