@@ -207,35 +207,6 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -verbose
 
-# Hold repair can leave a few endpoints (RSZ-0064). Each gets a buffer ahead of it while its
-# setup slack allows. These buffers' nets are estimated from placement, because the incremental
-# global routes belong to the repair commands.
-est::set_parasitics_src placement
-set hold_buffer [get_full_name [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]]
-set hold_inserted 0
-for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
-    -group_path_count 100 -endpoint_path_count 1]
-  set inserted 0
-  foreach path_end $ends {
-    set pin [$path_end pin]
-    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
-      continue
-    }
-    if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN) + 30} {
-      utl::info FLW 980 "eco: no hold buffer at [get_full_name $pin], for want of setup slack"
-      continue
-    }
-    insert_buffer -load_pins [get_full_name $pin] -buffer_cell $hold_buffer \
-      -buffer_name eco_hold -net_name eco_hold
-    incr inserted
-  }
-  incr hold_inserted $inserted
-  if {$inserted == 0} {
-    break
-  }
-}
-utl::info FLW 975 "eco: $hold_inserted hold buffers inserted by hand"
 report_figures "after the repair"
 
 # Only new and resized cells move.
