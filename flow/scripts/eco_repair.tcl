@@ -135,6 +135,22 @@ utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RV
  $swapped_slew to SLVT for slew"
 report_figures "after the swaps"
 
+# swaps alone keep every wire, so the database is written as it stands
+if {[info exists ::env(ECO_BUFFERING)] && !$::env(ECO_BUFFERING)} {
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      utl::info FLW 972 "eco: net [$net getName] renamed [$net getName]_net"
+      $net rename [$net getName]_net
+    }
+  }
+  utl::info FLW 977 "eco: threshold swaps only, nothing routed again"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+  file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
+  exit 0
+}
+
 # The threshold flavours of a cell share one layout, so a swap needs no new wire.
 proc footprint {inst} {
   return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]

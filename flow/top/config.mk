@@ -95,5 +95,8 @@ export SETUP_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(project_root)/flow/scripts/upper_layers.tcl
 
 # ECO repair on the routed database
+# Threshold swaps only: a trial of buffering on the routed top took 2.4 hours and left 391
+# spacing violations where the router had moved rails' neighbours and clock nets.
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+export ECO_BUFFERING = 0
