@@ -66,19 +66,20 @@ Supplies
 The block has one supply, ``VDD``, and one ground, ``VSS``. Timing is analysed at 0.63 V (SS,
 100 C) and 0.77 V (FF, 0 C), and the typical view is at 0.7 V (TT, 25 C). The top's supply pins
 are its M9 straps, which run north-south over the whole core height. The chip's grid or bumps
-must land on them. The top's own grid is still being reworked, so the pattern below is that of
-its power-grid script, and the strap positions are given by the release run's LEF.
+must land on them. The pattern below is that of the top's power-grid script, with offsets from
+the core's west or south edge (1.08 um inside the die), and the strap positions are those of
+the release run's LEF.
 
 =======  ============  ==========  ============  ==========  ===========  =================================
 Layer    Direction     Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
 =======  ============  ==========  ============  ==========  ===========  =================================
-M9       north-south   1.6         1.6           25.0        5.0          Supply pins, one ``VDD`` and one
+M9       north-south   1.6         1.6           12.5        5.0          Supply pins, one ``VDD`` and one
                                                                           ``VSS`` strap per pitch
-M8       east-west     1.6         1.6           25.0        5.0          Mesh under the supply pins
+M8       east-west     1.6         1.0           5.4         2.0          Mesh under the supply pins
 M7       north-south   0.544       0.544         10.8        2.0          Over the whole die, joining the
                                                                           slices' M6 straps to M8
 M6       east-west     0.288       0.096         5.4         0.513        Spine
-M5       north-south   0.12        0.072         5.4         0.3          Spine
+M5       north-south   0.12        0.072         2.7         0.3          Spine
 M1, M2   east-west     0.018                     0.54        0            Rails under the cell rows
 =======  ============  ==========  ============  ==========  ===========  =================================
 
@@ -92,13 +93,14 @@ x of the first ``VSS`` strap    (release run)
 ==============================  ==============================
 
 The slice brings its supply out on M6 straps, 0.288 um wide and 0.096 um apart, one pair every
-5.4 um across its whole width. The top's M7 straps land on them, and the reorder-buffer macros
-join the top's M5 straps through their own M4 pins.
+5.4 um across its whole width, published in its LEF as pins 5.4 um long. The top's M7 straps
+land on them. Each reorder-buffer macro has a grid of its own: M5 straps 0.12 um wide,
+alternating every 0.24 um across the macro's middle, land on its M4 pins, with M6 straps over
+the pins of their own net and two M7 pairs up to M8.
 
 The static IR drop limit of 2% per rail is shared between the two levels, since their drops
-add. It counts from the top's M9 straps, so the drop in the chip's own grid and bumps lies
-outside it. The top's share was analysed with bumps on M9 at 50 um or less per rail, each given
-as several feed points across its pad, so the chip must feed the straps at least that densely.
+add. It counts from the top's M9 straps, which the analysis feeds along their whole length, so
+the drop in the chip's own grid and bumps lies outside it, and the chip must feed every strap.
 Memory power is taken as 2 mW per 256x64 macro, 3 mW per 256x128 macro and 1 mW per 32x46 macro.
 
 ========  ===============  ================  ================
