@@ -7,39 +7,33 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run route-2](runs/images/sjf_top_route.png)
+![sjf_slice routed, run release-1](runs/images/sjf_slice_route.png)
 
-The design is **not signed off**. Both levels have been routed to GDS and run through the whole
-`signoff` command once (run route-2). The slice's run ends `SIGNOFF OPEN` with 25 checks
-passed: it misses only its IR drop share by 0.013 points,
-one hold path by 0.7 ps and the skew of eight port registers. The top passes DRC, LVS, routing,
-equivalence and the gate-level bench, and its largest miss is IR drop (7.7% against 1.6%),
-followed by the skew of its port registers and across the two levels. Every miss is listed in
-signoff/pending with its figure. The RTL is frozen as of this pass, and the frozen slice outline
-(147.42 um square at 54%) is recorded in doc/plan.rst for the next build.
+The design is **not signed off**. Release 1.0 (run release-1, commit 4b9ce76) builds both levels
+at the frozen outline. The slice's sign-off misses one hold path of a chain input by 7.5 ps at
+FF; its IR drop, clocks, timing otherwise, DRC and LVS pass. The top's results of the same run
+are in the table below and in runs/release-1.rst. Every miss is listed in signoff/pending with
+its figure.
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate.
+pin is an estimate. Figures are from run release-1 (commit 4b9ce76) unless the last column says
+otherwise.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +12.8 ps; top -1.8 ps on 4 endpoints; flat, both levels, -20.0 ps through the slice pins | route-2, fb72109 and f18b338 |
-| Hold at FF | 0 ps | slice -0.7 ps on one scan input; top +3.1 ps | route-2 |
-| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run) | bench-1, e8e362b |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles, 85 of 85 rejects (own script on the bench) | route-2 |
-| Insertion delay and skew, both levels | <= 595 ps, <= 100 ps | insertion 499.8 ps, skew 138.1 ps (flat timing, slow corner) | route-2 |
-| SLVT share of cells | <= 28% | slice 16.8%, top 6.6%, whole design 13.0% | route-2 |
-| Static IR drop per rail, both levels | 2% (0.4% slice, 1.6% top) | slice 0.41% VDD, 0.37% VSS; top 7.68% VDD, 7.36% VSS | route-2 |
-| Slice utilization, routed | 54% | 53.2%; the frozen outline of 147.42 um takes it to 54% | route-2 |
-| Plain channels | <= 12 um | 7.67 um in the slice, 1.85 um between the slice rows | route-2 |
-| Scan chains | <= 64 of <= 400 flops | 64 chains, 37 to 355 flops; every chain flushed in simulation | route-2 |
-| Mutants caught, all and control | 85%, 70% | top 90%, 75%; slice 90%, 95% | bench-2, c0cfaf2 |
-| Coverage, lines and branches | 90% | top 99.8%, 99.6%; slice 100%, 100% | bench-2, c0cfaf2 |
-| Cells, planned | about 98,000 | 112,905 at synthesis (slice 18,204, top 40,057) | place-2 |
-
-The records in runs/ give each run's reports and the commit of its flow.
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +12.5 ps; top: see runs/release-1.rst | release-1 |
+| Hold at FF | 0 ps | slice -7.5 ps on one chain input (2 endpoints); top: see runs/release-1.rst | release-1 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-1 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.17% on both rails; top: see runs/release-1.rst | release-1 |
+| Slice port register skew | 41.7 ps | 37.2 ps (35.2 ps in route-3) | release-1 |
+| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run) | release-1 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles every reject; the slice latency bench requires exactly 6 | route-2, release-1 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | route-2 netlists: 36 pass, 7 planted faults each named by macro and address | route-2 |
+| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% | release-1 (slice), bench-3 (top) |
+| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
+| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,212, top 40,057; doc/plan.rst breaks them down by unit | release-1 |
 
 ## Using it
 
@@ -51,19 +45,21 @@ Python 3, and rumur for `make model`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: reference-model tests; sign-off's lock, design, bench, mutant and coverage checks at both levels; the slice through placement with its floorplan and chain check, its four-state and scan shift simulations; the early sign-off checks of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff` run of each, the scan shift and four-state simulations and the project's own target checks, flat timing among them |
-| `make handoff` | Both levels to GDS with their views in build/slice/views and build/top/views: GDS, LEF, Liberty at three corners, netlist, SPEF and the constraints of both modes |
-| `make targets`, `make gate` | The own target checks, and the gate-level simulations, on the built databases |
+| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff` run of each, the scan shift, four-state and memory test simulations, the views read back, and the project's own target checks, flat timing among them |
+| `make handoff` | Both levels to GDS with their views in build/slice/views and build/top/views: GDS, LEF, Liberty at three corners, netlist, SPEF (ASAP7 has one set of extraction rules, so one SPEF serves every corner), the constraints of both modes and the scan chain list |
+| `make views-check` | Reads the views back: outline in LEF and GDS, pins, Liberty with the netlist, SPEF, constraints, chain list |
+| `make targets`, `make gate` | The own target checks, and the gate-level simulations (scan shift, four-state, `make gate-bist` for the memory test of all 36 macros with planted faults), on the built databases |
 | `make bench`, `make model` | The testbench on the RTL without sign-off, and the Murphi models (outside CI) |
 
 `build/` holds every result and is never committed. The flow's stages are listed in
-`flow/flow.mk`; each level ends in an ECO stage that swaps cell thresholds on the routed
-database.
+`flow/flow.mk`. Each level ends in an ECO stage on the routed database: threshold swaps, and in the
+slice also buffering on an incremental global route with only the changed nets routed again.
 
 ## Documents
 
 - doc/interface.rst, the specification of ports, links, registers and outcomes
-- doc/plan.rst, the plan with floorplan, clocking, budgets, sizes and the frozen outline
+- doc/plan.rst, the plan with floorplan, clocking, budgets, power grid, sizes and the frozen outline
+- doc/integration.rst, the notes for chip integration: pins, supplies, clocks, resets, budgets, scan, memory test and views
 - doc/design_review.rst, the review findings and what covers each
 - doc/models.rst and doc/protocol_models.rst, the reference, cycle and protocol models
 - runs/runs.rst, the table of runs and the records of the runs that decided something
