@@ -90,6 +90,36 @@ routing, and the table says so.
      - 0
      - 0
      - 40,057 cells at synthesis; IR drop 7.7%
+   * - route-3
+     - working tree before c548626
+     - sjf_slice
+     - GDS after ECO, full sign-off
+     - +10.8 (func, SS)
+     - 0
+     - -33.1 ps at FF, chain input
+     - 0
+     - 0
+     - 2,872 um2 of cells, 21,733 um2 die; IR drop 0.64%
+   * - route-3
+     - working tree before c548626
+     - sjf_top
+     - global route; detailed route killed for memory
+     - +10.2 (global route)
+     - 0
+     - not run
+     - 0
+     - not run
+     - no routed figures
+   * - release-1
+     - 4b9ce76 (release 1.0)
+     - sjf_slice
+     - GDS after ECO, full sign-off
+     - +12.5 (func, SS)
+     - 0
+     - -7.5 ps at FF, chain input
+     - 0
+     - 0
+     - 2,849 um2 of cells, 21,733 um2 die; IR drop 0.17%
 
 Records
 -------
@@ -102,3 +132,5 @@ Records
    bench-2
    route-1
    route-2
+   route-3
+   release-1
