@@ -33,8 +33,10 @@ Sign-off, ``signoff run signoff/sjf_slice.toml -j 4``, on the release build::
     fail pending/*: nothing fails under the pending row sjf_slice:clocks: remove the row
 
 IR drop and clocks failed only because their pending rows from route-2 had nothing left to
-cover, and the record check because the figures moved with the outline. The rows were removed
-and the figures recorded again.
+cover, and the record check because the figures moved with the outline. The rows were removed,
+and a second run, ``signoff run signoff/sjf_slice.toml -j 4 --record``, recorded the figures::
+
+    SIGNOFF OPEN sjf_slice (not signed off): 27 passed; open: slack
 
 ====================  ==================  ==================  ==================
 Slice figure          route-2             route-3             release-1

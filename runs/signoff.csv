@@ -1,18 +1,18 @@
 name,figure,value
 sjf_slice,bench_probe_rows_per_cycle,3.37
-sjf_slice,cell_area_um2,2830.18
-sjf_slice,core_area_um2,21415.4
-sjf_slice,die_area_um2,22052.2
+sjf_slice,cell_area_um2,2848.8
+sjf_slice,core_area_um2,21100.5
+sjf_slice,die_area_um2,21732.7
 sjf_slice,excepted_endpoints,65
 sjf_slice,exceptions,11
-sjf_slice,hold_slack_ns,-0.000735
+sjf_slice,hold_slack_ns,-0.007534
 sjf_slice,max_delays_ns,10.833
 sjf_slice,period_ns,0.833
-sjf_slice,power_mw,59.5889
-sjf_slice,setup_slack_ns,0.012826
+sjf_slice,power_mw,60.4479
+sjf_slice,setup_slack_ns,0.012532
 sjf_slice,synth_cells,18204
 sjf_slice,timed_endpoints,13392
-sjf_slice,wire_length_um,169145
+sjf_slice,wire_length_um,190833
 sjf_top,bench_probe_rows_per_cycle,3.37
 sjf_top,cell_area_um2,7437.64
 sjf_top,core_area_um2,106718
