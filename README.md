@@ -10,8 +10,9 @@ over a register ring, and scan.
 ![sjf_slice routed, run release-1](runs/images/sjf_slice_route.png)
 
 The design is **not signed off**. Release 1.0 (run release-1, commit 4b9ce76) builds both levels
-at the frozen outline. The slice's sign-off misses one hold path of a chain input by 7.5 ps at
-FF; its IR drop, clocks, timing otherwise, DRC and LVS pass. The top's results of the same run
+at the frozen outline. The slice's sign-off ends SIGNOFF OPEN with 27 checks passed: it misses
+one hold path of a chain input by 7.5 ps at FF, and its IR drop (0.17%), clocks, the rest of its
+timing, DRC and LVS pass. The top's results of the same run
 are in the table below and in runs/release-1.rst. Every miss is listed in signoff/pending with
 its figure.
 
