@@ -65,3 +65,15 @@ After the tree the gate balancing hung the ingress and key-window gates higher (
 offset +92.7 ps, then +69.1 ps), and the port balancing took the port registers from 43.5 ps to
 29.1 ps off the mean, both at placement parasitics. Global routing ended with no overflow and
 +10.1 ps of setup slack.
+
+The top's detailed routing of the release build was still running when the session ended
+(2,944 violations after its third iteration), so the release build gives no routed top, no top
+sign-off, no flat timing and no gate-level runs on final netlists. The top's latest routed
+figures remain those of route-2.
+
+``signoff run signoff/sjf_slice.toml -j 4 --release`` on the release build::
+
+    SIGNOFF FAIL sjf_slice (not signed off): 28 passed; failed: slack
+
+Release 1.0 is therefore not made: no tag is set, and the top is neither built nor signed off
+in this build.

@@ -12,8 +12,10 @@ over a register ring, and scan.
 The design is **not signed off**. Release 1.0 (run release-1, commit 4b9ce76) builds both levels
 at the frozen outline. The slice's sign-off ends SIGNOFF OPEN with 27 checks passed: it misses
 one hold path of a chain input by 7.5 ps at FF, and its IR drop (0.17%), clocks, the rest of its
-timing, DRC and LVS pass. The top's results of the same run
-are in the table below and in runs/release-1.rst. Every miss is listed in signoff/pending with
+timing, DRC and LVS pass. The top's detailed routing of that run had
+not finished when the session ended, so the top has no figures from it: its latest routed
+figures are those of route-2 (IR drop 7.7%, port register skew, 1.8 ps of setup), listed in
+signoff/pending. Release 1.0 is not made and no tag is set; runs/release-1.rst says why. Every miss is listed in signoff/pending with
 its figure.
 
 ## Targets and results
