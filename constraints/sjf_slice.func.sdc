@@ -38,24 +38,26 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # request and response links
-# Flat timing of both levels saw the top's data wires 13 ps faster than a zero minimum, so the
-# data ports take -15 ps and the slice holds that much more at its link registers.
+# Flat timing of both levels saw the top's data wires up to 17 ps faster than a zero minimum,
+# and a ready wire 3 ps faster (run release-1), so the data ports take -20 ps, the handshake
+# inputs -5 ps, and the slice holds that much more at its link registers.
 set link_inputs [get_ports {req_valid[*] req_data[*] rsp_ready[*] test_grant}]
 set_input_delay {*}$core_clock -max 500 $link_inputs
-set_input_delay {*}$core_clock -min 0 [get_ports {req_valid[*] rsp_ready[*] test_grant}]
-set_input_delay {*}$core_clock -min -15 [get_ports {req_data[*]}]
+set_input_delay {*}$core_clock -min -5 [get_ports {req_valid[*] rsp_ready[*] test_grant}]
+set_input_delay {*}$core_clock -min -20 [get_ports {req_data[*]}]
 
 set link_outputs [get_ports {req_ready[*] rsp_valid[*] rsp_data[*] test_done}]
 set_output_delay {*}$core_clock -max 500 $link_outputs
 set_output_delay {*}$core_clock -min 0 [get_ports {req_ready[*] rsp_valid[*] test_done}]
-set_output_delay {*}$core_clock -min -15 [get_ports {rsp_data[*]}]
+set_output_delay {*}$core_clock -min -20 [get_ports {rsp_data[*]}]
 
 # The test request crosses the spine to the test control at its south end.
 set_output_delay {*}$core_clock -max 520 [get_ports test_req]
 set_output_delay {*}$core_clock -min 0 [get_ports test_req]
 
 # core reset
-set_input_delay {*}$core_clock -max 350 [get_ports rst_n]
+# Flat timing used up to 361 ps outside (run release-1), so the reset takes 380.
+set_input_delay {*}$core_clock -max 380 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # register ring

@@ -263,11 +263,11 @@ Slice, from the slice's constraints of both modes:
    * - ``req_valid``, ``rsp_ready``, ``test_grant``
      - ``clk``
      - in
-     - 500 / 0
+     - 500 / -5
    * - ``req_data``
      - ``clk``
      - in
-     - 500 / -15
+     - 500 / -20
    * - ``req_ready``, ``rsp_valid``, ``test_done``
      - ``clk``
      - out
@@ -275,7 +275,7 @@ Slice, from the slice's constraints of both modes:
    * - ``rsp_data``
      - ``clk``
      - out
-     - 500 / -15
+     - 500 / -20
    * - ``test_req``
      - ``clk``
      - out
@@ -283,7 +283,7 @@ Slice, from the slice's constraints of both modes:
    * - ``rst_n``
      - ``clk``
      - in
-     - 350 / 0
+     - 380 / 0
    * - ``ring_rst_n``, ``ring_in``, ``ring_shift``, ``ring_update``, ``scan_in[8]``
      - ``ring_clk``
      - in

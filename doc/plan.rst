@@ -301,11 +301,12 @@ flop in the other within one core cycle. After the 25 ps of setup uncertainty th
 =========================================  =========  =========  ============================
 Ports                                      Max (ps)   Min (ps)   Left inside the slice (ps)
 =========================================  =========  =========  ============================
-``req_data``, ``rsp_data``                 500        -15        308
+``req_data``, ``rsp_data``                 500        -20        308
+``req_valid``, ``rsp_ready``               500        -5         308
 Other ``req_*``, ``rsp_*``, ``test_done``  500        0          308
-``test_grant``                             500        0          308
+``test_grant``                             500        -5         308
 ``test_req``                               520        0          288
-``rst_n``                                  350        0          458
+``rst_n``                                  380        0          428
 Ring ports, scan chain 8                   2,500      0          2,475 of the 5 ns ring cycle
 Chain inputs 0 to 7, mission mode          650        20         about 158
 Chain outputs 0 to 7, ``scan_en``          650        0          about 158
@@ -335,8 +336,26 @@ Scan chains 0 to 7 in mission mode      600                  up to 620 (SS)
 
 The table above carries these corrections. Flat timing also found at least 23 ps outside on
 every chain input at FF, so those take a minimum of 20 ps, which covers the hold of a chain's
-first flop when its clock lands after the mean. The slice's constraints, its sign-off port
-entries and the flat timing script hold the same figures.
+first flop when its clock lands after the mean.
+
+Flat timing of run release-1 (slice and top at the frozen outline) met setup and hold at both
+corners, with six slice ports outside these budgets by 0.1 to 11.3 ps:
+
+======================================  ===================  =====================
+Ports                                   Budget (ps)          Used outside (ps)
+======================================  ===================  =====================
+``rst_n``, maximum                      350                  up to 361.3 (SS)
+``req_data`` and ``rsp_data``, minimum  -15                  down to -16.7 (SS)
+``rsp_ready``, minimum                  0                    down to -3.0 (FF)
+Chain inputs 0 to 7, minimum            20                   down to 13.3 (FF)
+======================================  ===================  =====================
+
+The first three now take 380, -20 and -5 ps (``req_valid`` and ``test_grant`` with
+``rsp_ready``), for which the slice's own timing had 49, 9.5 and 18 ps of slack to spare. The
+chain inputs keep their 20 ps: the first flop of chain 0 already needs every picosecond of
+delay that its setup budget leaves, so the top, not the slice, has to deliver those 7 ps, and
+this stays open until the top's hold repair takes the slice's budgets into account. The slice's
+constraints, its sign-off port entries and the flat timing script hold the same figures.
 
 Sizes
 ~~~~~

@@ -251,14 +251,17 @@ close $stream
 # left after the required time at the slice's last cell before the pin.
 # Each entry is the pattern, the largest and the smallest outside time in ps, and the clock.
 set budgets {
-  rst_n 350 0 clk
+  rst_n 380 0 clk
   ring_* 2500 0 ring_clk
   {scan_in\[8\]} 2500 0 ring_clk
   {scan_out\[8\]} 2500 0 ring_clk
   scan_in* 650 20 clk
   scan_* 650 0 clk
-  req_data* 500 -15 clk
-  rsp_data* 500 -15 clk
+  req_data* 500 -20 clk
+  rsp_data* 500 -20 clk
+  req_valid* 500 -5 clk
+  rsp_ready* 500 -5 clk
+  test_grant 500 -5 clk
   req_* 500 0 clk
   rsp_* 500 0 clk
   test_req 520 0 clk

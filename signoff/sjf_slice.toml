@@ -77,8 +77,13 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[timing.port]]
 name = ["req_data*", "rsp_data*"]
 modes = ["func"]
-input_ns = [-0.015, 0.5]
-output_ns = [-0.015, 0.5]
+input_ns = [-0.02, 0.5]
+output_ns = [-0.02, 0.5]
+
+[[timing.port]]
+name = ["req_valid*", "rsp_ready*", "test_grant"]
+modes = ["func"]
+input_ns = [-0.005, 0.5]
 
 [[timing.port]]
 name = ["test_req"]
@@ -94,7 +99,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = ["ring_*", "scan_in[8]", "scan_out[8]"]

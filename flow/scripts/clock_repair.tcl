@@ -9,6 +9,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# registers far from their leaf buffer moved to a nearer leaf of the same tree
+source $::env(PROJECT_FLOW)/scripts/far_sinks.tcl
+rehang_far_sinks $::env(FAR_SINK_LIMIT)
+estimate_parasitics -placement
+
 # gated and port registers brought level with the rest of the tree
 source $::env(PROJECT_FLOW)/scripts/port_clocks.tcl
 if {[info exists ::env(GATE_SKEW_TARGET)]} {

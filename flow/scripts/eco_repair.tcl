@@ -222,6 +222,14 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -verbose
+# The resizer prices a hold buffer's setup cost at about twice what the timer then reports: on
+# the slice of run release-1 it refused the 12.5 ps that a chain's first flop needed at the fast
+# corner, with 55 ps of setup slack at the slow one, and the timer gave that buffer 26 ps. The
+# hold misses left take a second pass with no setup margin and the smaller last hold margin;
+# the report after extraction below judges setup again.
+if {[sta::endpoint_violation_count min] > 0 && [info exists ::env(ECO_HOLD_MARGIN_LAST)]} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN_LAST) -verbose
+}
 
 report_figures "after the repair"
 

@@ -76,9 +76,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffer, against sign-off's 41.7 ps. A chain's first flop 35 ps late at the fast corner
 # needed more hold delay behind scan_in than its setup budget left.
 export PORT_SKEW_TARGET = 20
+# A register further than this from its leaf buffer moves to a nearer leaf: the slice's furthest
+# was 26.6 um in run release-1, so none moves here.
+export FAR_SINK_LIMIT = 40
 # Setup repair keeps 15 ps in hand for the loss from routing.
 export SETUP_SLACK_MARGIN = 15
 
 # ECO repair on the routed database
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN_LAST = 2

@@ -87,6 +87,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # sign-off's 41.7 ps.
 export GATE_SKEW_TARGET = 80
 export PORT_SKEW_TARGET = 30
+# A register further than this from its leaf buffer moves to a nearer leaf: in run release-1 one
+# receiver register hung 89 um from its leaf and its clock slew reached 85 ps.
+export FAR_SINK_LIMIT = 40
 # Setup repair keeps 10 ps in hand for the loss from routing.
 export SETUP_SLACK_MARGIN = 10
 
