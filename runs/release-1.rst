@@ -66,14 +66,59 @@ offset +92.7 ps, then +69.1 ps), and the port balancing took the port registers 
 29.1 ps off the mean, both at placement parasitics. Global routing ended with no overflow and
 +10.1 ps of setup slack.
 
-The top's detailed routing of the release build was still running when the session ended
-(2,944 violations after its third iteration), so the release build gives no routed top, no top
-sign-off, no flat timing and no gate-level runs on final netlists. The top's latest routed
-figures remain those of route-2.
+The build went on after that session ended and finished on its own: the top's detailed route
+took 85 min at 8 threads with a peak of 23.5 GB, and ``make signoff`` then ran every later
+step in the same checkout. Top stage times (ORFS logs): synthesis 2 min, floorplan 1.5 min,
+placement 10 min, tree 10 min, global route 10.5 min, detailed route 85 min, final report
+4.5 min. Its ECO swapped thresholds only::
+
+    [INFO FLW-0973] eco before, slow: setup -16.59 ps, hold 26.76 ps
+    [INFO FLW-0971] eco: 108 swaps to SLVT for setup, 2 to RVT for hold, 0 to SLVT for slew
+    [INFO FLW-0973] eco after the swaps, slow: setup 4.98 ps, hold 16.41 ps
+    [INFO FLW-0973] eco after the swaps, fast: setup 132.74 ps, hold 5.70 ps
+
+Sign-off of the top, ``signoff run signoff/sjf_top.toml -j 8`` (2,290 s)::
+
+    SIGNOFF FAIL sjf_top (not signed off): 25 passed; failed: ir, slack, electrical;
+      open: clocks, levels
+    fail pending/*: nothing fails under the pending row sjf_top:electrical: remove the row
+    fail pending/*: nothing fails under the pending row sjf_top:slack: remove the row
+    fail pending/*: nothing fails under the pending row sjf_top:ir: remove the row
+    fail slew/func/TT: 85.254 ps (at most 60), g_receiver[4].u_receiver.write_q[1]$_SDFFE_PN0P_/CLK;
+      1 of 8040 pins over
+    fail sjf_slice: build/signoff/sjf_slice/report.json says OPEN
+
+IR drop, slack and the electrical checks failed only on their stale route-2 pending rows. What
+is left at the top is one clock pin's slew and the slice's own verdict.
+
+====================  ==================  ==================
+Top figure            route-2             release-1
+====================  ==================  ==================
+Die area              108,140 um2         108,140 um2
+Setup, SS             -1.8 ps             +6.6 ps
+Hold, FF              met                 +5.7 ps
+Port register skew    59.6 ps             31.3 ps
+Clock skew            138.1 ps (flat)     81.7 ps
+Clock slew, TT        within 60 ps        85.3 ps (one pin)
+IR drop, VDD / VSS    7.68% / 7.36%       0.762% / 0.705%
+Power                 288 mW              292.2 mW
+====================  ==================  ==================
+
+The slew miss is one receiver register that the tree builder hung on a leaf buffer 89 um away
+at the south end of the spine (read from the tree stage's database): its clock net had 80 um
+of wire. The same run's tree left seven more sinks 42 to 89 um from their leaf buffers.
+
+The other steps of ``make signoff`` on this build: the scan shift simulations (slice 21 s, top
+231 s), the four-state simulations (4 s, 54 s), the memory test of all 36 macros on the final
+netlists (408 s) and the views read-back (126 s) passed. Of the own target checks, SLVT share,
+utilization, channels, scan chains, reject latency, IR sum (VDD 0.936%, VSS 0.879%) and clock
+insertion and skew (477.2 ps, 95.8 ps at SS) passed, and flat timing failed: setup and hold
+were met at both corners (slow +12.5 / +16.4 ps, fast +124.8 / +5.7 ps), but six slice ports
+were outside their budgets by 0.1 to 11.3 ps (doc/plan.rst, Budgets).
 
 ``signoff run signoff/sjf_slice.toml -j 4 --release`` on the release build::
 
     SIGNOFF FAIL sjf_slice (not signed off): 28 passed; failed: slack
 
-Release 1.0 is therefore not made: no tag is set, and the top is neither built nor signed off
-in this build.
+Release 1.0 is therefore not made from this build: no tag is set. The fixes for the slice's
+hold path, the far clock sinks and the slice budgets went into run release-2.

@@ -120,6 +120,16 @@ routing, and the table says so.
      - 0
      - 0
      - 2,849 um2 of cells, 21,733 um2 die; IR drop 0.17%
+   * - release-1
+     - 4b9ce76 (release 1.0)
+     - sjf_top
+     - GDS after ECO, full sign-off
+     - +6.6 (func, SS)
+     - 0
+     - +5.7 ps at FF
+     - 0
+     - 0
+     - 7,360 um2 of cells, 108,140 um2 die; IR drop 0.76%; one clock pin at 85 ps slew
 
 Records
 -------

@@ -9,14 +9,13 @@ over a register ring, and scan.
 
 ![sjf_slice routed, run release-1](runs/images/sjf_slice_route.png)
 
-The design is **not signed off**. Release 1.0 (run release-1, commit 4b9ce76) builds both levels
-at the frozen outline. The slice's sign-off ends SIGNOFF OPEN with 27 checks passed: it misses
-one hold path of a chain input by 7.5 ps at FF, and its IR drop (0.17%), clocks, the rest of its
-timing, DRC and LVS pass. The top's detailed routing of that run had
-not finished when the session ended, so the top has no figures from it: its latest routed
-figures are those of route-2 (IR drop 7.7%, port register skew, 1.8 ps of setup), listed in
-signoff/pending. Release 1.0 is not made and no tag is set; runs/release-1.rst says why. Every miss is listed in signoff/pending with
-its figure.
+The design is **not signed off**. Run release-1 (commit 4b9ce76) built both levels at the frozen
+outline. The slice's sign-off ended SIGNOFF OPEN with 27 checks passed: it misses one hold path
+of a chain input by 7.5 ps at FF. The top's sign-off ended SIGNOFF FAIL: its IR drop (0.76%),
+timing, DRC and LVS pass, one clock pin's slew is 85 ps against 60 ps, the slice's verdict is
+not PASS, and three stale pending rows failed. Release 1.0 is not made and no tag is set;
+runs/release-1.rst says why. The fixes for those misses are in the next build, release-2. Every
+open item is listed in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -26,14 +25,17 @@ otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +12.5 ps; top: see runs/release-1.rst | release-1 |
-| Hold at FF | 0 ps | slice -7.5 ps on one chain input (2 endpoints); top: see runs/release-1.rst | release-1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +12.5 ps, top +6.6 ps | release-1 |
+| Hold at FF | 0 ps | slice -7.5 ps on one chain input (2 endpoints), top +5.7 ps | release-1 |
 | Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-1 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.17% on both rails; top: see runs/release-1.rst | release-1 |
-| Slice port register skew | 41.7 ps | 37.2 ps (35.2 ps in route-3) | release-1 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.17% on both rails, top 0.76% VDD and 0.70% VSS, summed 0.94% and 0.88% | release-1 |
+| Port register skew | 41.7 ps | slice 37.2 ps, top 31.3 ps | release-1 |
+| Clock slew at TT | 60 ps | slice 31.2 ps, top 85.3 ps on one register 89 um from its leaf buffer | release-1 |
+| Top outline | 108,140 um2 | 108,140 um2 | release-1 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | setup and hold met; six ports outside their budgets by 0.1 to 11.3 ps | release-1 |
 | Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run) | release-1 |
 | Reject latency, dispatch to result register | <= 7 cycles | 6 cycles every reject; the slice latency bench requires exactly 6 | route-2, release-1 |
-| Memory test, 36 macros, on the final netlists | pass, faults named | route-2 netlists: 36 pass, 7 planted faults each named by macro and address | route-2 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass, 7 planted faults each named by macro and address | release-1 |
 | Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% | release-1 (slice), bench-3 (top) |
 | Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
 | Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,212, top 40,057; doc/plan.rst breaks them down by unit | release-1 |
