@@ -230,6 +230,12 @@ repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(E
 if {[sta::endpoint_violation_count min] > 0 && [info exists ::env(ECO_HOLD_MARGIN_LAST)]} {
   repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN_LAST) -verbose
 }
+# Hold misses still left on paths from an input port take buffers after the port, each kept
+# only while the timer leaves the endpoint its setup margin.
+if {[sta::endpoint_violation_count min] > 0} {
+  source $::env(PROJECT_FLOW)/scripts/port_hold.tcl
+  repair_port_hold BUFx2_ASAP7_75t_R $::env(ECO_SETUP_MARGIN) 4
+}
 
 report_figures "after the repair"
 
