@@ -231,10 +231,10 @@ if {[sta::endpoint_violation_count min] > 0 && [info exists ::env(ECO_HOLD_MARGI
   repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN_LAST) -verbose
 }
 # Hold misses still left on paths from an input port take buffers after the port, each kept
-# only while the timer leaves the endpoint its setup margin.
-if {[sta::endpoint_violation_count min] > 0} {
+# only while the timer leaves the endpoint the port setup margin.
+if {[sta::endpoint_violation_count min] > 0 && [info exists ::env(ECO_PORT_SETUP_MARGIN)]} {
   source $::env(PROJECT_FLOW)/scripts/port_hold.tcl
-  repair_port_hold BUFx2_ASAP7_75t_R $::env(ECO_SETUP_MARGIN) 4
+  repair_port_hold BUFx2_ASAP7_75t_R $::env(ECO_PORT_SETUP_MARGIN) 4
 }
 
 report_figures "after the repair"

@@ -86,3 +86,8 @@ export SETUP_SLACK_MARGIN = 15
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_MARGIN_LAST = 2
+# A buffer after an input port for hold stays if the timer leaves the endpoint this much setup.
+# The first flop of chain 0 is clocked about 45 ps after the mean at FF, and on the first
+# release-2 build one more buffer behind scan_in[0] left it 4.1 ps of setup at SS against the
+# 5 ps of the general margin.
+export ECO_PORT_SETUP_MARGIN = 2
