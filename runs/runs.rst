@@ -130,6 +130,16 @@ routing, and the table says so.
      - 0
      - 0
      - 7,360 um2 of cells, 108,140 um2 die; IR drop 0.76%; one clock pin at 85 ps slew
+   * - release-2
+     - 9a6a867
+     - sjf_slice
+     - GDS after ECO, full sign-off with --release: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - 2,844 um2 of cells, 21,733 um2 die; IR drop 0.18%
 
 Records
 -------
@@ -144,3 +154,4 @@ Records
    route-2
    route-3
    release-1
+   release-2
