@@ -122,6 +122,12 @@ hook then gives port registers more than 30 ps from the mean arrival a buffer fr
 or, for early ones, a later net, since sign-off holds them within 5% of the period. The slice
 uses the port step alone. The hook's log lists every move and the offsets before and after.
 
+Before both steps the hook also moves any register or clock gate more than 40 um from its leaf
+buffer to the nearest leaf buffer of the same tree. The tree builder's sink clustering had left
+one receiver register of the top 89 um from its leaf in run release-1, where its clock slew was
+85 ps against the 60 ps limit. In run release-2 the step moved seven sinks of the top, the
+furthest 149.6 um from its leaf, and none of the slice, whose furthest sink was 31.7 um away.
+
 Clock gates
 ~~~~~~~~~~~
 
