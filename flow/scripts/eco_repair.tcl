@@ -63,7 +63,48 @@ proc path_cells {path_end} {
   return [lsort -unique $cells]
 }
 
-# setup: the cells of each failing path to SLVT, worst paths first
+# A swap that speeds a cell up can break hold through it, and one that slows it down can break
+# setup. A cell is therefore swapped only if the other check's slack at its output, read before
+# the round's swaps, leaves room for the change: the guard. On the top of run release-2, swaps
+# without that guard went from -5.9 ps of setup and +2.2 ps of hold to -57.8 ps and -1.5 ps:
+# 49 swaps to SLVT for setup broke hold, and 58 swaps back to RVT for hold then slowed setup
+# paths through the same cells. The paths' cells, then their slacks, are read before any swap,
+# since a swap or a slack query invalidates the paths that the timer returned.
+proc output_slack {inst min_max} {
+  set worst ""
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc guarded_cells {ends guarded floor_ps} {
+  # every path's cells first: a slack query also invalidates the paths
+  set paths [lmap path_end $ends {path_cells $path_end}]
+  set result {}
+  set skipped 0
+  foreach path $paths {
+    set cells {}
+    foreach inst $path {
+      set slack [output_slack $inst $guarded]
+      if {$slack eq "" || $slack >= $floor_ps} {
+        lappend cells $inst
+      } else {
+        incr skipped
+      }
+    }
+    lappend result $cells
+  }
+  incr ::swaps_guarded $skipped
+  return $result
+}
+set ::swaps_guarded 0
+
+# setup: the cells of each failing path to SLVT, worst paths first, if their hold slack keeps
+# 10 ps over the hold margin
 set swapped_up 0
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
@@ -71,8 +112,8 @@ for {set round 0} {$round < 4} {incr round} {
   if {[llength $ends] == 0} {
     break
   }
-  foreach path_end $ends {
-    foreach inst [path_cells $path_end] {
+  foreach cells [guarded_cells $ends min [expr {$::env(ECO_HOLD_MARGIN) + 10}]] {
+    foreach inst $cells {
       set twin [threshold_twin $inst SL]
       if {$twin ne ""} {
         replace_cell [get_full_name $inst] [get_full_name $twin]
@@ -82,7 +123,8 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# hold: the first cell of each failing path that has a slower twin goes to RVT
+# hold: the first cell of each failing path that has a slower twin goes to RVT, if its setup
+# slack keeps 30 ps over the setup margin
 set swapped_down 0
 for {set round 0} {$round < 4} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
@@ -90,8 +132,8 @@ for {set round 0} {$round < 4} {incr round} {
   if {[llength $ends] == 0} {
     break
   }
-  foreach path_end $ends {
-    foreach inst [path_cells $path_end] {
+  foreach cells [guarded_cells $ends max [expr {$::env(ECO_SETUP_MARGIN) + 30}]] {
+    foreach inst $cells {
       set master_name [[[sta::sta_to_db_inst $inst] getMaster] getName]
       if {[string match *_SL $master_name] || [string match *_L $master_name]} {
         set twin [threshold_twin $inst R]
@@ -132,7 +174,7 @@ foreach line [split $slew_report "\n"] {
   }
 }
 utl::info FLW 971 "eco: $swapped_up swaps to SLVT for setup, $swapped_down to RVT for hold,\
- $swapped_slew to SLVT for slew"
+ $swapped_slew to SLVT for slew, $::swaps_guarded cells kept by the guard"
 report_figures "after the swaps"
 
 # swaps alone keep every wire, so the database is written as it stands
