@@ -8,7 +8,8 @@ runs over a register ring. What the block does at its ports and registers is spe
 Pacarana-SJF interface, and its floorplan, clocking and budgets are derived in the Pacarana-SJF
 plan. These notes give what the chip needs to place, supply, clock, constrain and test the block.
 
-Figures that only a finished build can give are those of the release run of both levels.
+Figures that only a finished build can give are those of run release-2, which built release
+1.0 (commit 9a6a867).
 
 Outline
 -------
@@ -68,7 +69,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Timing is analysed a
 are its M9 straps, which run north-south over the whole core height. The chip's grid or bumps
 must land on them. The pattern below is that of the top's power-grid script, with offsets from
 the core's west or south edge (1.08 um inside the die), and the strap positions are those of
-the release run's LEF.
+the LEF of run release-2.
 
 =======  ============  ==========  ============  ==========  ===========  =================================
 Layer    Direction     Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
@@ -86,10 +87,10 @@ M1, M2   east-west     0.018                     0.54        0            Rails 
 ==============================  ==============================
 Item                            Value
 ==============================  ==============================
-``VDD`` straps on M9            (release run)
-``VSS`` straps on M9            (release run)
-x of the first ``VDD`` strap    (release run)
-x of the first ``VSS`` strap    (release run)
+``VDD`` straps on M9            28, 12.5 um apart
+``VSS`` straps on M9            29, 12.5 um apart
+x of the first ``VDD`` strap    8.48 um from the die's west edge
+x of the first ``VSS`` strap    5.28 um from the die's west edge
 ==============================  ==============================
 
 The slice brings its supply out on M6 straps, 0.288 um wide and 0.096 um apart, one pair every
@@ -106,9 +107,9 @@ Memory power is taken as 2 mW per 256x64 macro, 3 mW per 256x128 macro and 1 mW 
 ========  ===============  ================  ================
 Level     Share per rail   ``VDD`` drop      ``VSS`` drop
 ========  ===============  ================  ================
-Slice     0.4%             (release run)     (release run)
-Top       1.6%             (release run)     (release run)
-Sum       2%               (release run)     (release run)
+Slice     0.4%             0.177%            0.181%
+Top       1.6%             0.762%            0.705%
+Sum       2%               0.94%             0.886%
 ========  ===============  ================  ================
 
 Clocks
@@ -122,9 +123,9 @@ Mission mode                  1.2 GHz (833 ps)                    200 MHz (5 ns)
 Scan shift                    100 MHz (10 ns)                     100 MHz (10 ns)
 Uncertainty                   25 ps setup, 8 ps hold              25 ps setup, 8 ps hold
 Source latency in the SDC     none                                none
-Insertion delay, SS, min/max  (release run)                       (release run)
-Insertion delay, FF, min/max  (release run)                       (release run)
-Skew over both levels, SS     (release run)                       (release run)
+Insertion delay, SS, min/max  403.6 / 578.1 ps                    196.5 / 241.3 ps
+Insertion delay, FF, min/max  266.6 / 392.1 ps                    123.0 / 171.8 ps
+Skew over both levels, SS     109.8 ps (limit 100, missed)        17.8 ps
 ============================  ==================================  ==================================
 
 Inside the block, ``clk`` runs through a trunk of SLVT buffers from the southwest corner to the
@@ -320,16 +321,16 @@ the reset synchronizers are in no chain. Every other flop is a scan flop. Each c
 ==========  ===============  ============  =============
 Chains      Flops of         Clock         Flops each
 ==========  ===============  ============  =============
-0 to 7      ``u_slice_nw``   ``clk``       (release run)
-8           ``u_slice_nw``   ``ring_clk``  (release run)
-9 to 16     ``u_slice_ne``   ``clk``       (release run)
-17          ``u_slice_ne``   ``ring_clk``  (release run)
-18 to 25    ``u_slice_se``   ``clk``       (release run)
-26          ``u_slice_se``   ``ring_clk``  (release run)
-27 to 34    ``u_slice_sw``   ``clk``       (release run)
-35          ``u_slice_sw``   ``ring_clk``  (release run)
-36 to 62    the top          ``clk``       (release run)
-63          the top          ``ring_clk``  (release run)
+0 to 7      ``u_slice_nw``   ``clk``       354 or 355
+8           ``u_slice_nw``   ``ring_clk``  39
+9 to 16     ``u_slice_ne``   ``clk``       354 or 355
+17          ``u_slice_ne``   ``ring_clk``  39
+18 to 25    ``u_slice_se``   ``clk``       354 or 355
+26          ``u_slice_se``   ``ring_clk``  39
+27 to 34    ``u_slice_sw``   ``clk``       354 or 355
+35          ``u_slice_sw``   ``ring_clk``  39
+36 to 62    the top          ``clk``       296 or 297
+63          the top          ``ring_clk``  37
 ==========  ===============  ============  =============
 
 A slice's chains 0 to 8 pass through the top unchanged. The flow links the chains by location
@@ -413,21 +414,24 @@ Estimates and open items
 
 The kit gives the three memory macros typical timing views only, at 0.7 V and 25 C. The slow and
 fast views of both levels use them with a 10% derate, so every figure that involves a macro pin
-is an estimate, and the IR drop rests on the memory power assumed above. The release run's
-figures:
+is an estimate, and the IR drop rests on the memory power assumed above. The figures of run release-2,
+which built release 1.0 (commit 9a6a867):
 
 =================================================  ==================  ==================
 Figure                                             ``sjf_slice``       ``sjf_top``
 =================================================  ==================  ==================
-Setup slack, mission mode, SS                      (release run)       (release run)
-Hold slack, mission mode, FF                       (release run)       (release run)
-Setup and hold slack, scan shift                   (release run)       (release run)
-Port register skew against the mean, SS            (release run)       (release run)
-Sign-off verdict                                   (release run)       (release run)
+Setup slack, mission mode, SS                      +2.4 ps             -12.8 ps
+Hold slack, mission mode, FF                       +1.6 ps             -4.8 ps
+Setup and hold slack, scan shift                   +567.5 / +1.6 ps    +375.6 / -4.8 ps
+Port register skew against the mean, SS            35.8 ps             38.1 ps
+Sign-off verdict                                   SIGNOFF PASS        SIGNOFF FAIL
 =================================================  ==================  ==================
 
-Timing of both levels flat, with every slice copy's parasitics, gives (release run) of setup
-slack at SS and (release run) of hold slack at FF.
+Timing of both levels flat, with every slice copy's parasitics, gives -48.4 ps of setup slack
+at SS and -2.3 ps of hold slack at FF, with nine slice ports outside their budgets at SS: the
+top's registers see the clock about 40 ps after the slices' registers in that build (mean
+492.6 ps against 453 ps at SS), so the reset and response paths between the levels lose
+setup and hold margin. This is open.
 
 A check that the release run misses stands in the sign-off configuration's pending list with its
 figure, and the block is not signed off until every level passes.

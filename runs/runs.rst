@@ -140,6 +140,26 @@ routing, and the table says so.
      - 0
      - 0
      - 2,844 um2 of cells, 21,733 um2 die; IR drop 0.18%
+   * - release-2
+     - 9a6a867 (release 1.0)
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF FAIL on slack and record
+     - -12.8 (func, SS)
+     - 7 endpoints
+     - -4.8 ps at FF, 5 endpoints
+     - 0
+     - 0
+     - 7,215 um2 of cells, 108,140 um2 die; IR drop 0.76%; flat skew 109.8 ps
+   * - release-2 trial
+     - a5c13df (ECO stage only, on release-2's routed top)
+     - sjf_top
+     - ECO and final report; sign-off of slack, clocks, electrical, levels
+     - +11.9 (func, SS)
+     - 0
+     - +4.5 ps
+     - 0
+     - not run
+     - same cells as release-2
 
 Records
 -------
