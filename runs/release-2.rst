@@ -167,12 +167,12 @@ passed. The own target checks::
     PASS memory_paths: filter read to response entry 19.4 ps; into the filter macro 62.1 ps
 
 Flat timing puts the top's registers at 481 to 578 ps (mean 492.6 ps) and each slice's at 468 to
-541 ps (mean about 453 ps) at SS. In release-1 the means were 401 and 393 ps. The top's tree
-landed about 20 ps later at its own tree stage than in release-1 (port step mean 486.7 against
-466.6 ps), and the slices' branches did not follow. The worst setup paths run from the top's
+541 ps (mean about 453 ps) at SS. In release-1 the means were 401 and 393 ps. At the tree
+stage, on placement parasitics, the top's port registers were not later than in release-1
+(port step mean 486.7 ps against 502.2 ps in release-1), so the shift came after the tree, in
+routing or in the final views, and is not yet traced. The worst setup paths run from the top's
 reset synchronizer and into the slices' response outputs, and the reset pins of all four slices
-use up to 427 ps of their 380 ps budget. The cause in the top's tree is not yet traced; the
-slices' budgets are unchanged.
+use up to 427 ps of their 380 ps budget. The slices' budgets are unchanged.
 
 Trial of the guarded ECO
 ------------------------
