@@ -196,6 +196,11 @@ results, ``signoff run signoff/sjf_top.toml --only slack,clocks,electrical,level
     PASS  levels       1 of 1 items passed
     figures: period_ns=0.833 setup_slack_ns=0.01186 hold_slack_ns=0.0045
 
+A full ``signoff run signoff/sjf_top.toml -j 4`` on the same trial database, started before the
+record was renewed, ended::
+
+    SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 ``--only placement,routing,slack --record`` then renewed the top's rows of runs/signoff.csv with
 the trial's figures (cell area 7,215.2 um2 and wire length 400,067 um, which the threshold swaps
 do not change, and the trial's slacks). The trial is not a clean build, and the top is not
@@ -206,3 +211,6 @@ Release
 
 Release 1.0 is commit 9a6a867, tagged ``v1.0``: the slice is signed off (SIGNOFF PASS, also with
 ``--release``) and the top is not (SIGNOFF FAIL on slack and record in ``make signoff``).
+``signoff run signoff/sjf_top.toml --release -j 3`` on the release build had failed slack with
+the same seven setup and five hold endpoints when this record was written, and had not finished
+its DRC and mutant checks, so its last line is not recorded.

@@ -22,7 +22,8 @@ over a register ring, and scan.
 The fix for the top's ECO is committed after the release (commit a5c13df): each threshold swap is
 guarded by the other check's slack at the cell. Its ECO stage was run as a trial on release-2's
 routed top, and sign-off's slack, clocks, electrical and levels checks pass on the result (setup
-+11.9 ps, hold +4.5 ps). The trial is not a clean build. The top is signed off only when a clean
++11.9 ps, hold +4.5 ps), and a full sign-off run of the trial database ended SIGNOFF PASS. The
+trial is not a clean build. The top is signed off only when a clean
 `make signoff` at that commit gives SIGNOFF PASS, which has not been run yet. runs/release-2.rst
 has the record, and signoff/pending lists every open item.
 
