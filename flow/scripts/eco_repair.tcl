@@ -48,19 +48,38 @@ proc threshold_twin {inst threshold} {
   return [lindex $cells 0]
 }
 
+# The cells of a path's data part, from its start to its end. The timer's path also runs back
+# through the clock network to the clock port, and a swap there moves the clock of every register
+# below that buffer. Release-1's top ECO swapped 11 of the tree's buffers (9 to SLVT, 2 to RVT) and
+# the guarded trial on release-2's top one; release-2's own ECO, whose netlist was not kept, made
+# 107 swaps, and its flat timing put the top's registers 40 ps after the slices' where the
+# trial's tree gave 1.3 ps. Cells that drive a clock net are therefore left out. The timer lists
+# a path's pins from its end.
 proc path_cells {path_end} {
   set cells {}
-  foreach pin [[$path_end path] pins] {
-    set inst [$pin instance]
-    if {[sta::sta_to_db_inst $inst] eq "NULL"} {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {![$pin is_driver]} {
       continue
     }
-    set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$pin is_driver] && ![$master isSequential] && ![$master isBlock]} {
-      lappend cells $inst
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set cell [$pin instance]
+    if {$cell ni $cells} {
+      lappend cells $cell
     }
   }
-  return [lsort -unique $cells]
+  return $cells
 }
 
 # A swap that speeds a cell up can break hold through it, and one that slows it down can break
