@@ -82,10 +82,11 @@ The top's tree starts at ``clk`` in the southwest corner, runs a trunk to the sp
 feeds the top's flops and the four slices' clock pins there. The trunk is a row of SLVT BUFx16f
 buffers placed by the flow's clock hook, the first at the foot of the spine, since no rows lie
 under the southwest slice, and the rest at most 75 um apart up the spine to just south of the
-reorder buffer. The tree builder then works from the net that the last buffer drives, and from
-the nets behind each clock gate. The slices' clock pins are not on that tree. Each has a buffer
-of its own beside it in the spine, fed from the net ahead of the trunk's last buffer, because a
-slice's registers sit a whole slice tree below its pin. The top's registers, one tree below the
+reorder buffer, and one more buffer 4 um east of the last stop. The tree builder then works
+from the net that this last buffer drives, and from the nets behind each clock gate, with the
+slice's SLVT buffers (BUFx24 to BUFx12f). The slices' clock pins are not on that tree. Each has a
+buffer of its own beside it in the spine, fed from the net ahead of the trunk's last two buffers,
+because a slice's registers sit a whole slice tree below its pin. The top's registers, one tree below the
 tap, then see the edge about when the slices' registers do. Each slice's tree starts at its own ``clk`` and ``ring_clk``
 pins. At both levels the memories' clock pins are taken off before the tree is built, and each then
 gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest register
@@ -109,6 +110,13 @@ Slice branch, trunk to slice pin       160          own BUFx16f beside each pin
 Slice tree, pin to flops               220          the slice's own tree
 Window for all flops                   380 to 440
 =====================================  ===========  ==========================================
+
+Until run release-3 the tree builder took the platform's first threshold, LVT, for the top's
+tree, and the slices branched off ahead of the last trunk buffer. LVT buffers speed up more than
+SLVT ones from the slow to the fast corner, so that tree, balanced against the slices at the slow
+corner, was 26 ps early at the fast one at the tree stage of release-3. The SLVT tree with the
+extra trunk buffer gave +9 ps (slow) and -7 ps (fast) at the tree stage of a trial (run tree-1);
+it is in the flow after release-3 and not yet built to the end.
 
 The first pass (run route-2) met the window except at the clock gates. Flat timing put the free
 top flops at 362 to 391 ps and the slices' flops at 381 to 451 ps, but the flops behind the
@@ -362,6 +370,19 @@ chain inputs keep their 20 ps: the first flop of chain 0 already needs every pic
 delay that its setup budget leaves, so the top, not the slice, has to deliver those 7 ps, and
 this stays open until the top's hold repair takes the slice's budgets into account. The slice's
 constraints, its sign-off port entries and the flat timing script hold the same figures.
+
+Input slews. The slice's timing views give each input pin's setup and hold as one figure, taken
+at the slew that the slice's own constraints put on the pin (a BUFx4 driver: 13 to 43 ps at the
+slow corner). Until run release-3 the views gave the pins no slew limit, so the top drove 365
+slice input pins at over 60 ps, up to 340 ps on ``u_slice_ne/scan_in[1]``, whose chain path flat
+timing then found 69 ps worse than the top's own timing on the view. Each view now gives its
+non-clock inputs a ``max_transition`` of the slowest slew that the slice was timed with at that
+corner plus a fifth, rounded up to 5 ps (55 ps slow, 35 ps typical, 30 ps fast), and the top's
+repair holds the pins to it. In a trial of the top to global route with such views (run
+tree-1) no slice data pin was over 51 ps after the tree stage, on placement parasitics. With the
+LVT tree that stage inserted 6,798 hold buffers, against 4,833 in release-3, since the faster
+inputs meet the chain inputs' hold figures of about 125 ps sooner; with the SLVT tree and the
+extra trunk buffer as well, 3,019.
 
 Sizes
 ~~~~~

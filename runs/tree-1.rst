@@ -79,3 +79,46 @@ carry what the slice can take, and the reset pins, with 23.6 and 32.3 ps of setu
 timing, are outside their budget by up to 12 ps because the top's repair has no reason to
 speed them. Holding the top to the budgets needs constraints at the slice pins in the top's
 flow, derived from the budgets and the slice's tree depth. That is not built.
+
+Trials to global route with input slew limits
+---------------------------------------------
+
+Flat timing of the guarded-ECO trial's top with release-3's slice (the same slice as
+release-2's) found setup -25.6 ps at the slow corner from the top's ``scan_in[10]`` to the
+northeast slice's second chain input, where the top's own timing on the slice's view gave
++43.3 ps. The view's setup and hold figures are single numbers taken at the slews of the
+slice's own constraints, and the top drove that pin at 340 ps over an unbuffered wire; 365
+slice input pins were over 60 ps. doc/plan.rst (Budgets, input slews) gives the cause and the
+fix: a ``max_transition`` on each non-clock input of the views (flow/scripts/view_limits.tcl,
+55 ps slow, 35 ps typical, 30 ps fast on release-3's slice).
+
+Two trials of the top ran from synthesis to global route at 6 threads with release-3's slice
+views, limits added by the same procedures (a scratch checkout of commit eaec5af with the
+uncommitted changes):
+
+============================  ==================  ==================  ==================
+Figure                        release-3 (LVT      limits, LVT tree    limits, SLVT tree,
+                              tree, no limits)                        extra trunk buffer
+============================  ==================  ==================  ==================
+Slew repairs after placement  10 nets             105 nets            105 nets
+Hold buffers, tree stage      4,833               6,798               3,019
+Global route overflow         0                   0                   0
+Setup after global route      +8.14 ps            +5.56 ps            +9.17 ps
+Instances after global route  51,195              51,951              52,312
+Top less slice pins, tree     -0.6 / -25.9 ps     +3.7 / -22.6 ps     +9.1 / -6.9 ps
+stage, slow / fast, less
+the slice tree
+============================  ==================  ==================  ==================
+
+The slice tree's depth below its pin is 227 ps (slow) and 166 ps (fast) on release-3's slice
+(flat timing with the guarded-ECO trial's top), as on release-1's. On the routed trial top,
+the same LVT tree read +3 and -19 ps, so from the tree stage to the routed database the
+difference grew by about 4 ps (slow) and 7 ps (fast); the third trial may then land its
+registers about 13 ps after the slices' at the slow corner and level with them at the fast one.
+
+The third trial's detailed route was started beside release-3's sign-off runs and was killed by
+the kernel's out-of-memory handler (19.2 GB resident) 20 minutes in, before its first
+iteration ended; it was set to go first so that the sign-off runs kept running. It is not
+routed, so neither change has been judged on flat timing. Both are in the flow after commit
+eaec5af, on the strength of the global route: no overflow, setup within the margin, and fewer
+hold buffers than release-3.

@@ -43,6 +43,11 @@ set count [expr {int(ceil(double($rise) / $step))}]
 for {set index 0} {$index <= $count} {incr index} {
   lappend stops [list $spine_x [expr {$foot_y + $rise * $index / $count}]]
 }
+# One more buffer 4 um east of the last stop delays the top's registers against the slices', which
+# branch off ahead of the last two buffers. With SLVT buffers in the top's tree as in the slice's,
+# that balanced the two levels at the tree stage to +9 ps (slow) and -7 ps (fast), where the
+# tree builder's LVT tree without it gave -1 and -26 ps (run tree-1).
+lappend stops [list [expr {$spine_x + [ord::microns_to_dbu 4]}] $end_y]
 
 # The root net keeps the clock port; every sink but the slices moves to the tap net at the
 # trunk's end.
@@ -86,9 +91,9 @@ utl::info FLW 962 "clock trunk: $index buffers from the clock port to\
 
 # slice branches
 # A slice's registers lie its own tree deep below its clock pin, so each slice pin is fed by a
-# buffer of its own beside it, from the net ahead of the trunk's last buffer, and the tree below
-# the tap then lands the top's registers about when the slices' registers see the edge.
-set branch [[[$block findInst clock_trunk_[expr {$index - 1}]] findITerm A] getNet]
+# buffer of its own beside it, from the net ahead of the trunk's last two buffers, and the tree
+# below the tap then lands the top's registers about when the slices' registers see the edge.
+set branch [[[$block findInst clock_trunk_[expr {$index - 2}]] findITerm A] getNet]
 foreach iterm $slice_pins {
   set slice [$iterm getInst]
   set name [$slice getName]
@@ -127,6 +132,10 @@ foreach inst [$block getInsts] {
   }
 }
 # The names go over as one plain string, since the list form would escape the brackets in them.
+# The tree takes the slice's SLVT buffers: an LVT tree, the platform's first threshold, speeds up
+# more than the slices' SLVT trees from the slow to the fast corner, so a top balanced at the slow
+# corner was 26 ps early at the fast one (run tree-1).
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -repair_clock_nets \
-  -balance_levels]
+  -balance_levels -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
 utl::info FLW 963 "clock trunk: the tree is built on [llength $tree_nets] nets"

@@ -3,6 +3,7 @@
 # clock-to-output delays.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_FLOW)/scripts/view_limits.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -19,5 +20,12 @@ set_clock_latency -source 0 [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 set views $::env(VIEWS_DIR)
 file mkdir $views
-write_timing_model -scene $corner $views/$::env(DESIGN_NAME)_$corner.lib
+set view $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+
+# the input pins' slew limit (flow/scripts/view_limits.tcl)
+set inputs [all_inputs -no_clocks]
+set limit [view_input_slew_limit $inputs]
+set pins [add_view_input_limits $view [lmap port $inputs {get_full_name $port}] $limit]
+utl::info FLW 959 "timing view $corner: max_transition $limit ps on $pins input pins"
 report_checks -path_delay min_max -format end -group_path_count 5
