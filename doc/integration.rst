@@ -8,8 +8,10 @@ runs over a register ring. What the block does at its ports and registers is spe
 Pacarana-SJF interface, and its floorplan, clocking and budgets are derived in the Pacarana-SJF
 plan. These notes give what the chip needs to place, supply, clock, constrain and test the block.
 
-Figures that only a finished build can give are those of run release-2, which built release
-1.0 (commit 9a6a867).
+Figures that only a finished build can give are those of run release-3, which built release
+1.1 (commit 2336e87). Its stages up to the ECO gave the same figures as those of run release-2
+(release 1.0); the chain lengths and the first ``VDD`` strap's position below were read again
+from release-3's views and agree.
 
 Outline
 -------
@@ -69,7 +71,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Timing is analysed a
 are its M9 straps, which run north-south over the whole core height. The chip's grid or bumps
 must land on them. The pattern below is that of the top's power-grid script, with offsets from
 the core's west or south edge (1.08 um inside the die), and the strap positions are those of
-the LEF of run release-2.
+the LEF of run release-3.
 
 =======  ============  ==========  ============  ==========  ===========  =================================
 Layer    Direction     Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
@@ -123,9 +125,9 @@ Mission mode                  1.2 GHz (833 ps)                    200 MHz (5 ns)
 Scan shift                    100 MHz (10 ns)                     100 MHz (10 ns)
 Uncertainty                   25 ps setup, 8 ps hold              25 ps setup, 8 ps hold
 Source latency in the SDC     none                                none
-Insertion delay, SS, min/max  403.6 / 578.1 ps                    196.5 / 241.3 ps
-Insertion delay, FF, min/max  266.6 / 392.1 ps                    123.0 / 171.8 ps
-Skew over both levels, SS     109.8 ps (limit 100, missed)        17.8 ps
+Insertion delay, SS, min/max  344.7 / 487.1 ps                    196.5 / 241.3 ps
+Insertion delay, FF, min/max  236.9 / 372.9 ps                    123.0 / 171.8 ps
+Skew over both levels, SS     89.2 ps (limit 100)                 17.8 ps
 ============================  ==================================  ==================================
 
 Inside the block, ``clk`` runs through a trunk of SLVT buffers from the southwest corner to the
@@ -414,24 +416,29 @@ Estimates and open items
 
 The kit gives the three memory macros typical timing views only, at 0.7 V and 25 C. The slow and
 fast views of both levels use them with a 10% derate, so every figure that involves a macro pin
-is an estimate, and the IR drop rests on the memory power assumed above. The figures of run release-2,
-which built release 1.0 (commit 9a6a867):
+is an estimate, and the IR drop rests on the memory power assumed above. The figures of run release-3,
+which built release 1.1 (commit 2336e87):
 
 =================================================  ==================  ==================
 Figure                                             ``sjf_slice``       ``sjf_top``
 =================================================  ==================  ==================
-Setup slack, mission mode, SS                      +2.4 ps             -12.8 ps
-Hold slack, mission mode, FF                       +1.6 ps             -4.8 ps
-Setup and hold slack, scan shift                   +567.5 / +1.6 ps    +375.6 / -4.8 ps
-Port register skew against the mean, SS            35.8 ps             38.1 ps
-Sign-off verdict                                   SIGNOFF PASS        SIGNOFF FAIL
+Setup slack, mission mode, SS                      +2.4 ps             +5.4 ps
+Hold slack, mission mode, FF                       +1.6 ps             +4.6 ps
+Port register skew against the mean, worst corner  39.4 ps (FF)        28.7 ps (SS)
+Sign-off verdict                                   SIGNOFF PASS        SIGNOFF PASS
 =================================================  ==================  ==================
 
-Timing of both levels flat, with every slice copy's parasitics, gives -48.4 ps of setup slack
-at SS and -2.3 ps of hold slack at FF, with nine slice ports outside their budgets at SS: the
-top's registers see the clock about 40 ps after the slices' registers in that build (mean
-492.6 ps against 453 ps at SS), so the reset and response paths between the levels lose
-setup and hold margin. This is open.
+Timing of both levels flat, with every slice copy's parasitics, gives -25.2 ps of setup slack at
+SS on two chain inputs of the northeast slice, which the top drives from ``scan_in[10]`` and
+``scan_in[9]`` over unbuffered wires at up to 340 ps of slew; the slice's timing view holds its
+figures only near the slice's own input slews (13 to 43 ps at SS), so the top's own timing did
+not see the miss. Hold is met at both corners. The resets of ``u_slice_se`` and ``u_slice_sw``
+use 393.5 and 388.4 ps of their 380 ps budget at SS, and ``u_slice_sw``'s ``rsp_ready`` and
+``scan_in_core`` minimums come to -9.5 and 17.8 ps against -5 and 20 ps at FF, with their paths
+met. These are open. The views built after release 1.1 (commit 14b63d8) carry a
+``max_transition`` on every non-clock input, the slowest slew that the level was timed with at
+that corner plus a fifth (55, 35 and 30 ps for the slice at the slow, typical and fast corner);
+a parent must hold the pins to it. Release 1.1's views do not carry it.
 
 A check that the release run misses stands in the sign-off configuration's pending list with its
 figure, and the block is not signed off until every level passes.

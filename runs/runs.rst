@@ -160,6 +160,36 @@ routing, and the table says so.
      - 0
      - not run
      - same cells as release-2
+   * - tree-1
+     - eaec5af with the view slew limits and the SLVT top tree (then 14b63d8)
+     - sjf_top
+     - global route, with release-3's slice views
+     - +9.2 (after global route repair)
+     - 0
+     - not measured
+     - 0
+     - not run
+     - 52,312 instances after global route; detailed route killed for memory
+   * - release-3
+     - 2336e87
+     - sjf_slice
+     - GDS after ECO, full sign-off and --release: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - 2,844 um2 of cells, 21,733 um2 die; IR drop 0.18%
+   * - release-3
+     - 2336e87 (release 1.1)
+     - sjf_top
+     - GDS after ECO, full sign-off and --release: SIGNOFF PASS
+     - +5.4 (func, SS)
+     - 0
+     - +4.6 ps at FF
+     - 0
+     - 0
+     - 7,215 um2 of cells, 108,140 um2 die; IR drop 0.76%; flat setup -25.2 ps, skew 89.2 ps
 
 Records
 -------
@@ -175,3 +205,5 @@ Records
    route-3
    release-1
    release-2
+   tree-1
+   release-3

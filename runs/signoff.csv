@@ -19,11 +19,11 @@ sjf_top,core_area_um2,106718
 sjf_top,die_area_um2,108140
 sjf_top,excepted_endpoints,84
 sjf_top,exceptions,14
-sjf_top,hold_slack_ns,0.0045
+sjf_top,hold_slack_ns,0.004641
 sjf_top,max_delays_ns,1.233
 sjf_top,period_ns,0.833
 sjf_top,power_mw,288.368
-sjf_top,setup_slack_ns,0.01186
+sjf_top,setup_slack_ns,0.005374
 sjf_top,synth_cells,40049
 sjf_top,timed_endpoints,35210
 sjf_top,wire_length_um,400067

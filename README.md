@@ -7,52 +7,55 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run release-2](runs/images/sjf_top_route.png)
+![sjf_top routed, run release-3](runs/images/sjf_top_route.png)
 
-**Release 1.0 is commit 9a6a867 (tag `v1.0`), built and judged by run release-2**: one
+**Release 1.1 is commit 2336e87 (tag `v1.1`), built and judged by run release-3**: one
 `make signoff` from a fresh clone into an empty build folder, with no step by hand.
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
-- `sjf_top` is **not signed off**: SIGNOFF FAIL on two checks. Slack: setup misses by 12.8 ps at
-  SS on 7 endpoints and hold by 4.8 ps at FF on 5. The cause is the ECO stage's unguarded
-  threshold swaps, which took the routed top from -5.9 ps setup and +2.2 ps hold to worse on
-  both. Record: the top's cell area and wire length moved more than 2% from the recorded
-  figures. Clocks, IR drop, DRC, LVS, levels and the other checks pass.
+- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +5.4 ps at SS, hold
+  +4.6 ps at FF). Its `--release` run is recorded in runs/release-3.rst.
+- The project's own flat timing of both levels together **misses**: two chain inputs of the
+  northeast slice by 25.2 and 6.8 ps of setup at SS, and four slice ports outside their budgets
+  by up to 13.5 ps while their paths meet timing. `make signoff` therefore ends with an error at
+  its target checks. Every other own target passes, the clock skew over both levels among them
+  (89.2 ps against 100 ps).
 
-The fix for the top's ECO is committed after the release (commit a5c13df): each threshold swap is
-guarded by the other check's slack at the cell. Its ECO stage was run as a trial on release-2's
-routed top, and sign-off's slack, clocks, electrical and levels checks pass on the result (setup
-+11.9 ps, hold +4.5 ps), and a full sign-off run of the trial database ended SIGNOFF PASS. The
-trial is not a clean build. The top is signed off only when a clean
-`make signoff` at that commit gives SIGNOFF PASS, which has not been run yet. runs/release-2.rst
-has the record, and signoff/pending lists every open item.
+Release 1.0 (commit 9a6a867, tag `v1.0`, run release-2) had the top at SIGNOFF FAIL on slack;
+its ECO's threshold swaps, unguarded and also falling on clock buffers, caused it and the clock
+shift between the levels (runs/release-2.rst, runs/tree-1.rst).
+
+The commits after the release change the flow and are not yet built to the end: commit 14b63d8
+gives the slice's timing views input slew limits, the fix for the flat setup miss, and gives the
+top's clock tree SLVT buffers and one more trunk buffer (run tree-1, judged at global route).
+signoff/pending lists every open item.
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate. Figures are from run release-2 (commit 9a6a867, the release) unless the last
+pin is an estimate. Figures are from run release-3 (commit 2336e87, release 1.1) unless the last
 column says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS (also `--release`); top FAIL on slack and record | release-2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps; top -12.8 ps (7 endpoints), +11.9 ps in the trial of the guarded ECO | release-2, release-2 trial |
-| Hold at FF | 0 ps | slice +1.6 ps; top -4.8 ps (5 endpoints), +4.5 ps in the trial | release-2, release-2 trial |
-| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-2 |
-| Top outline | 108,140 um2 | 108,139.6 um2 | release-2 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-2 |
-| Port register skew | 41.7 ps | slice 39.4 ps, top 38.1 ps | release-2 |
-| Clock slew at TT | 60 ps | slice 24.1 ps, top 26.2 ps | release-2 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 578.1 ps, skew 109.8 ps (missed: the top's registers land about 40 ps after the slices'); ring_clk 241.3 ps, 17.8 ps | release-2 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | missed: setup -48.4 ps at SS through the slice pins (reset and response paths), hold -4.3 ps at SS and -2.3 ps at FF; nine ports outside their budgets at SS, none at FF | release-2 |
-| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run) | release-2 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-2 |
-| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-2 |
-| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-2 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS | release-3 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +5.4 ps | release-3 |
+| Hold at FF | 0 ps | slice +1.6 ps, top +4.6 ps | release-3 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-3 |
+| Top outline | 108,140 um2 | 108,139.6 um2 | release-3 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-3 |
+| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 28.7 ps (SS) | release-3 |
+| Clock slew at TT | 60 ps | slice 24.1 ps, top 26.3 ps | release-3 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 487.1 ps, skew 89.2 ps; ring_clk 241.3 ps, 17.8 ps | release-3 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | missed: setup -25.2 ps at SS on two chain inputs of `u_slice_ne` (TNS -32 ps); hold met (+27.2 ps SS, +5.3 ps FF); four ports outside their budgets (two resets at SS, `rsp_ready` and `scan_in_core` minimums at FF) | release-3 |
+| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-3 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-3 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-3 |
+| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-3 |
 | Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% | release-1 (slice), bench-3 (top) |
 | Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
-| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049; doc/plan.rst breaks them down by unit | release-2 |
-| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.6 mW | release-2 |
+| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049; doc/plan.rst breaks them down by unit | release-3 |
+| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.6 mW | release-3 |
 
 ## Using it
 
@@ -76,17 +79,21 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- The top's slack and record checks in the release build (above); the guarded ECO awaits a clean build.
-- Flat timing and the clock skew over both levels (rows above): the top's tree in release-2 lands
-  its registers about 40 ps after the slices'. The cause is not yet traced.
-- The chain inputs' 20 ps hold budget: in release-1 the top delivered 13.3 ps into one slice
-  (doc/plan.rst, Budgets).
-- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
+- Flat timing (above): the chain inputs that the top drives over unbuffered wires, and four slice
+  ports over budget. The first has its fix in the flow (commit 14b63d8, not built to the end);
+  the budgets are not seen by the top's flow, which closes to what the slice's views can take
+  (runs/tree-1.rst, The budgets).
+- The chain inputs' 20 ps hold budget: the top delivers 17.8 ps into `u_slice_sw`.
+- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's setup
+  margin is 5.4 ps.
+- At the fast corner the top's registers land about 18 ps before the slices' (skew 99.3 ps; the
+  limit is judged at the slow corner). The SLVT tree of commit 14b63d8 is meant to close this.
+- The top is 40,049 cells at synthesis against the estimated 18,000 (doc/plan.rst, Sizes).
 - Weaknesses that stay listed: flat synthesis merges the eleven reset synchronizers; top mutants
-  3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); nothing checks the
-  probe rate of at least 3.0 rows per cycle automatically; the gate-level simulations have no
-  clock-tree delay; the top's ECO swaps thresholds only, since a buffering trial left 391 router
-  violations; a top detailed route needs about 22 GB.
+  3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); the gate-level
+  simulations have no clock-tree delay; the top's ECO swaps thresholds only, since a buffering
+  trial left 391 router violations; a top detailed route needs about 22 GB, so no second one
+  fits beside it on this machine.
 
 ## Documents
 
