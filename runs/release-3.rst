@@ -71,7 +71,7 @@ with the slices, levels pass on the slice's PASS. The guarded trial on release-2
 +11.9 ps of setup; that trial had also swapped one clock-tree buffer, which this ECO no longer
 may. ``signoff run signoff/sjf_top.toml --only slack --record`` then renewed the top's slack
 figures in runs/signoff.csv from this build. The ``--release`` run of the top is described
-under Release run.
+below.
 
 Other steps of ``make signoff``
 -------------------------------
@@ -148,4 +148,11 @@ exceeded. The top's flow does not see them (run tree-1, The budgets).
 Release run
 -----------
 
-See the section at the end, written when the top's ``--release`` run ended.
+``signoff run signoff/sjf_top.toml --release -j 4 --out build/signoff-runs/top-release`` in the
+same checkout, started once the top's views were written, beside ``make signoff``'s own sign-off
+runs (82 minutes)::
+
+    SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With the slice's ``--release`` PASS above, both levels of release 1.1 pass ``--release``. The
+commit carries the tag ``v1.1``.

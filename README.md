@@ -14,7 +14,7 @@ over a register ring, and scan.
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +5.4 ps at SS, hold
-  +4.6 ps at FF). Its `--release` run is recorded in runs/release-3.rst.
+  +4.6 ps at FF), also with `--release`.
 - The project's own flat timing of both levels together **misses**: two chain inputs of the
   northeast slice by 25.2 and 6.8 ps of setup at SS, and four slice ports outside their budgets
   by up to 13.5 ps while their paths meet timing. `make signoff` therefore ends with an error at
