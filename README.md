@@ -18,12 +18,13 @@ over a register ring, and scan.
 - The project's own flat timing of both levels together **misses**: two chain inputs of the
   northeast slice by 25.2 and 6.8 ps of setup at SS, and four slice ports outside their budgets
   by up to 13.5 ps while their paths meet timing. `make signoff` therefore ends with an error at
-  its target checks. Every other own target passes, the clock skew over both levels among them
+  its target checks. Every other own target check passes, the clock skew over both levels among them
   (89.2 ps against 100 ps).
 
 Release 1.0 (commit 9a6a867, tag `v1.0`, run release-2) had the top at SIGNOFF FAIL on slack;
-its ECO's threshold swaps, unguarded and also falling on clock buffers, caused it and the clock
-shift between the levels (runs/release-2.rst, runs/tree-1.rst).
+its ECO's unguarded threshold swaps caused it. Those swaps also fell on clock buffers, which is
+the likely cause of that build's clock shift between the levels: the same tree with the fixed
+ECO lands both levels together (runs/release-2.rst, runs/tree-1.rst).
 
 The commits after the release change the flow and are not yet built to the end: commit 14b63d8
 gives the slice's timing views input slew limits, the fix for the flat setup miss, and gives the
