@@ -39,15 +39,17 @@ and 0.192 um deep. Buses run lowest bit first, west to east.
 ======  ========================  ==========================================================  ==================
 Edge    Layer and pitch           Pins, west to east                                          Span (um)
 ======  ========================  ==========================================================  ==================
-North   M5, 0.096 um              ``in_tvalid``, ``in_tready``, ``in_tuser[1:0]``,            about 165.6 to
-                                  ``in_tkeep[31:0]``, ``in_tdata[255:0]`` (292 pins)          193.6
+North   M5, 0.096 um              ``scan_in[8:0]``, ``scan_out[8:0]``, ``in_tvalid``,         about 163.9 to
+                                  ``in_tready``, ``in_tuser[1:0]``, ``in_tkeep[31:0]``,       195.3
+                                  ``in_tdata[255:0]``, ``scan_in[17:9]``,
+                                  ``scan_out[17:9]`` (328 pins)
 South   M5, first track past      ``clk``                                                     about 2.0
         x = 2.0 um
-South   M5, 0.096 um              ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,       about 159.2 to
-                                  ``ring_out``, ``ring_shift``, ``ring_update``,              200.0
-                                  ``scan_en``, ``scan_in[63:0]``, ``scan_out[63:0]``,
+South   M5, 0.096 um              ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``,       about 160.9 to
+                                  ``ring_out``, ``ring_shift``, ``ring_update``,              198.3
+                                  ``scan_en``, ``scan_in[63:18]``, ``scan_out[63:18]``,
                                   ``out_tvalid``, ``out_tready``, ``out_tkeep[31:0]``,
-                                  ``out_tdata[255:0]`` (426 pins)
+                                  ``out_tdata[255:0]`` (390 pins)
 East    none
 West    none
 ======  ========================  ==========================================================  ==================

@@ -162,9 +162,14 @@ Floorplan
 The four slices are near-square and stand two on each side of a north-south spine of top logic
 and macros. The northeast slice is placed R0, the southeast MX, the northwest MY and the
 southwest R180, so the west pair mirrors the east pair and every slice's ports face the spine.
-Ingress pins are on the north edge at the top of the spine. Output, ring, scan and reset pins
-are on the south edge at its foot, and ``clk`` is at the southwest corner, beside the DDR5 PHY
-that supplies it. Slices route signals on M1 to M6 and the top on M1 to M7, with the power mesh
+Ingress pins are on the north edge at the top of the spine, with the scan pins of the north
+slices' chains (0 to 8 through the northwest slice west of them, 9 to 17 through the northeast
+slice east of them). Output, ring and reset pins and the other scan pins are on the south edge
+at its foot, and ``clk`` is at the southwest corner, beside the DDR5 PHY that supplies it. In
+mission mode the chain inputs are timed at the core clock from the top's pins, 415 ps after the
+top's mean clock arrival, to the slices' 650 ps budgets; from the south edge the northeast
+slice's chain inputs had about 230 um of wire, and a trial of the top with budget views (run
+budget-1) delivered them up to 12 ps past budget at the slow corner. Slices route signals on M1 to M6 and the top on M1 to M7, with the power mesh
 on M8 and M9.
 
 Slice
@@ -367,8 +372,8 @@ Chain inputs 0 to 7, minimum            20                   down to 13.3 (FF)
 The first three now take 380, -20 and -5 ps (``req_valid`` and ``test_grant`` with
 ``rsp_ready``), for which the slice's own timing had 49, 9.5 and 18 ps of slack to spare. The
 chain inputs keep their 20 ps: the first flop of chain 0 already needs every picosecond of
-delay that its setup budget leaves, so the top, not the slice, has to deliver those 7 ps, and
-this stays open until the top's hold repair takes the slice's budgets into account. The slice's
+delay that its setup budget leaves, so the top, not the slice, has to deliver those 7 ps; the top's
+flow sees that through the budget views below. The slice's
 constraints, its sign-off port entries and the flat timing script hold the same figures.
 
 Input slews. The slice's timing views give each input pin's setup and hold as one figure, taken
@@ -383,6 +388,23 @@ tree-1) no slice data pin was over 51 ps after the tree stage, on placement para
 LVT tree that stage inserted 6,798 hold buffers, against 4,833 in release-3, since the faster
 inputs meet the chain inputs' hold figures of about 125 ps sooner; with the SLVT tree and the
 extra trunk buffer as well, 3,019.
+
+Budget views. The slice's real views give a pin's setup and hold from the slice's own paths, so
+the top closed to what those paths leave and could use more of the cycle than a budget gives:
+in run release-3 ``u_slice_se/rst_n`` arrived 393.5 ps after the slice's mean clock arrival at
+the slow corner against 380, while the top's own timing held it with 52.7 ps to spare, and two
+inputs arrived below their minimums at the fast corner. The session that writes each corner's
+view therefore also writes a budget view, in which every input pin's setup is raised to at
+least the period less the top's setup uncertainty less the latest arrival that its budget
+allows, and its hold to at least the earliest arrival that its least budget allows less the
+top's hold uncertainty. The allowed arrivals are the slice's mean clock arrival at its
+registers plus the pin's input delay over its reference register, less the wire to the pin's
+first cells, each read in the session. Margins of 2 ps (setup) and 6 ps (hold) cover the
+differences between the top's check, which counts from the early or late clock at the slice's
+clock pin with the reconvergence credit, and the budget's middle, and between the session's mean
+and flat timing's (flow/scripts/budget_view.tcl gives the figures). The top's place, route and
+ECO time the slices with the budget views; the top's sign-off, its own timing views and flat
+timing read the real ones.
 
 Sizes
 ~~~~~

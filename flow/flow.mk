@@ -13,11 +13,12 @@ slice_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/slice/config.mk WORK_HOME=$(flow_
 slice_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
   WORK_HOME=$(flow_build)/slice
+# The top's place and route time the slices with their budget views (flow/scripts/budget_view.tcl).
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
-  SLICE_VIEWS=$(slice_views)
+  SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views)
 top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/top/config.mk \
-  WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views)
+  WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 # the routed slice after the ECO repair, from which its views and sign-off are taken
@@ -25,6 +26,8 @@ slice_final = $(flow_build)/slice/results/asap7/sjf_slice/eco
 top_results = $(flow_build)/top/results/asap7/sjf_top/base
 top_final = $(flow_build)/top/results/asap7/sjf_top/eco
 slice_views = $(flow_build)/slice/views
+# the slice's views with setup and hold raised to its port budgets, for the top's flow only
+slice_budget_views = $(flow_build)/slice/budget_views
 top_views = $(flow_build)/top/views
 
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -68,10 +71,17 @@ slice-eco: slice-final
 	$(slice_eco_orfs) do-6_final.sdc do-6_report do-gds
 
 # Each corner's timing view is written in a session of its own, because with several corners
-# loaded the fast view takes the slow clock-to-output.
+# loaded the fast view takes the slow clock-to-output. The same session writes the budget view,
+# which takes the top's clock uncertainties from the top's constraints.
+top_sdc := $(flow_dir)/../constraints/sjf_top.func.sdc
+top_setup_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' $(top_sdc))
+top_hold_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(top_sdc))
+
 slice-views: slice-eco
+	$(if $(and $(top_setup_uncertainty),$(top_hold_uncertainty)),,$(error no clock uncertainty found in $(top_sdc)))
 	$(foreach corner,slow fast typ,$(slice_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
-	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	  BUDGET_VIEWS_DIR=$(slice_budget_views) BUDGET_SETUP_UNCERTAINTY=$(top_setup_uncertainty) \
+	  BUDGET_HOLD_UNCERTAINTY=$(top_hold_uncertainty) RUN_LOG_NAME_STEM=view_$(corner) && ) true
 	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_slice.func.sdc constraints/sjf_slice.shift.sdc $(slice_views)/
@@ -115,10 +125,10 @@ top-eco: top-final
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(top_eco_orfs) do-6_final.sdc do-6_report do-gds
 
-# hand-off views of the top, each corner in a session of its own
+# hand-off views of the top, each corner in a session of its own, with the slices' real views
 top-views: top-eco
 	$(foreach corner,slow fast typ,$(top_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(top_views) \
-	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	  SLICE_TIMING=$(slice_views) RUN_LOG_NAME_STEM=view_$(corner) && ) true
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(top_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_top.func.sdc constraints/sjf_top.shift.sdc $(top_views)/

@@ -473,7 +473,9 @@ if {$level eq "sjf_top"} {
         if {$x0 > $die_left + 10.0 || $y0 > $die_bottom + 10.0} {
           fail "clk at $x0 $y0 is not at the southwest corner"
         }
-      } elseif {[string match "in_*" $name]} {
+      } elseif {[string match "in_*" $name] ||
+                ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> - chain] && $chain <= 17)} {
+        # ingress, and the chains of the north slices
         if {abs($y1 - $die_top) > 1e-6 || $x0 < $spine_left || $x1 > $spine_right} {
           fail "pin $name at $x0 $y0 is not on the north edge at the top of the spine"
         }

@@ -25,6 +25,7 @@ if {[info exists ::env(PORT_SKEW_TARGET)]} {
 }
 source $::env(FLOW_SDC)
 
+source $::env(PROJECT_FLOW)/scripts/keep_buffers.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -82,13 +82,20 @@ foreach {name orient x y} [list \
 # pins
 # Ingress enters at the north end of the spine, and output, ring, scan and reset pins leave at
 # its south end, each group centred on the spine on M5, every second track. The clock enters
-# at the southwest corner.
+# at the southwest corner. The chains of the north slices (0 to 8 through u_slice_nw, 9 to 17
+# through u_slice_ne) have their pins at the north end, the northwest slice's west of the
+# ingress pins and the northeast slice's east of them: from the south end, the mission-mode
+# path from scan_in[11] to u_slice_ne/scan_in[2] crossed about 230 um of the die, and in a
+# trial with budget views (run budget-1) the top delivered the northeast chain inputs up to
+# 12 ps past their 650 ps budget at the slow corner.
 set north_pins [expand_pin_names {
+  scan_in[8:0] scan_out[8:0]
   in_tvalid in_tready in_tuser[1:0] in_tkeep[31:0] in_tdata[255:0]
+  scan_in[17:9] scan_out[17:9]
 }]
 set south_pins [expand_pin_names {
   rst_n ring_clk ring_rst_n ring_in ring_out ring_shift ring_update
-  scan_en scan_in[63:0] scan_out[63:0]
+  scan_en scan_in[63:18] scan_out[63:18]
   out_tvalid out_tready out_tkeep[31:0] out_tdata[255:0]
 }]
 check_pin_order [concat clk $north_pins $south_pins]

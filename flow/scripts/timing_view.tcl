@@ -29,3 +29,15 @@ set limit [view_input_slew_limit $inputs]
 set pins [add_view_input_limits $view [lmap port $inputs {get_full_name $port}] $limit]
 utl::info FLW 959 "timing view $corner: max_transition $limit ps on $pins input pins"
 report_checks -path_delay min_max -format end -group_path_count 5
+
+# the budget view for the parent's place and route (flow/scripts/budget_view.tcl)
+if {[info exists ::env(BUDGET_VIEWS_DIR)]} {
+  source $::env(PROJECT_FLOW)/scripts/budget_view.tcl
+  set floors [budget_floors [all_inputs -no_clocks] $budget_setup_margin $budget_hold_margin \
+    $::env(BUDGET_SETUP_UNCERTAINTY) $::env(BUDGET_HOLD_UNCERTAINTY)]
+  set raised [write_budget_view $view $::env(BUDGET_VIEWS_DIR)/[file tail $view] $floors]
+  if {$raised == 0} {
+    utl::error FLW 985 "budget view $corner: no setup or hold value rose to its budget"
+  }
+  utl::info FLW 970 "budget view $corner: $raised setup and hold values raised to their budgets"
+}

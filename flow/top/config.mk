@@ -29,14 +29,17 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/sjf_slice.gds
 
 # corners
+# The flow passes the slices' budget views as SLICE_TIMING for place and route, and the real
+# views for the top's own timing views.
+SLICE_TIMING ?= $(SLICE_VIEWS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-  $(SLICE_VIEWS)/sjf_slice_slow.lib
+  $(SLICE_TIMING)/sjf_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-  $(SLICE_VIEWS)/sjf_slice_fast.lib
+  $(SLICE_TIMING)/sjf_slice_fast.lib
 # typical, for the third timing view only
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
-  $(SLICE_VIEWS)/sjf_slice_typ.lib
+  $(SLICE_TIMING)/sjf_slice_typ.lib
 
 # synthesis
 export CORNER = WC
@@ -81,6 +84,10 @@ export TNS_END_PERCENT = 100
 # waits for the port budgets to be read again against the built tree.
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_top.tcl
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
+# timing repair after the tree and at global routing without buffer removal
+# (flow/scripts/keep_buffers.tcl)
+export REPAIR_KEEP_BUFFERS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(project_root)/flow/scripts/keep_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Gates whose registers land over 80 ps after the free registers are hung higher on the tree,
 # and port registers more than 30 ps from the mean move to an earlier or a later buffer, against

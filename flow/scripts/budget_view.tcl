@@ -1,0 +1,202 @@
+# Budget views: the slice's timing view with each input pin's setup and hold raised to the port
+# budgets of its constraints, for the parent's place and route only.
+#
+# The real view gives a pin's setup and hold from the slice's own paths, so the parent closes to
+# whatever those paths leave, and can use more of the cycle than the budget gives it. Flat timing
+# of run release-3 found u_slice_se/rst_n arriving 393.5 ps after the slice's mean clock arrival
+# at the slow corner against a budget of 380, while the top's own timing held it with 52.7 ps to
+# spare, and two inputs arriving earlier than their least budgets at the fast corner.
+#
+# Budgets count from the mean clock arrival at the slice's registers (the constraints'
+# at_mean_arrival): an input's arrival at the slice's first cell after the pin is at most B
+# after that mean, and at least m after it. For each input pin, transition and the clock of its
+# input delay, in the session of one corner:
+#   L       the slice's mean clock arrival (mean_clock_arrival, midway between early and late)
+#   w       the wire delay from the pin to its first cells (the latest for setup, the earliest
+#           for hold)
+#   B, m    the budget and the least budget: the pin's input delay over the reference register's
+#           clock arrival, read with ideal drivers
+#   T, U    the clock's period and the parent's setup or hold uncertainty
+# The budget allows an arrival at the pin up to L + B - w and from L + m - w after the clock's
+# arrival at the slice's clock pin. The parent checks a setup of S at T - U - S, and a hold of H
+# at H + U, so the view's setup is raised to at least T - U - (L + B - w) + margin, and its hold
+# to at least (L + m - w) - U + margin. Values that already ask more are kept.
+#
+# The parent's check at the pin counts from the clock's early arrival at the slice's clock pin
+# plus the reconvergence credit (setup), or from its late arrival less that credit (hold), where
+# the budget counts from the middle of the two. On the top of run release-3 the setup reference
+# lay 1.85 ps after the middle at the slow corner and 0.05 ps at the fast one, and the hold
+# reference as far before it. The mean read here, with no slew on the clock pin, was 2.85 ps
+# (slow) and 1.25 ps (fast) below the mean that flat timing read for the placed slices. A setup
+# floor is therefore about 1 ps stricter than the budget by itself, and a hold floor 4.7 ps
+# (slow) and 1.3 ps (fast) looser: the margins are 2 ps for setup and 6 ps for hold.
+#
+# Reading the slice's own slack at the pins gives another figure: at u_slice_se/rst_n the real
+# view's setup of 153.1 ps at the slow corner lets the top arrive 14.8 ps later than the slice's
+# own paths allow. The floors therefore come from the budgets alone, never from the view's value.
+set budget_setup_margin 2.0
+set budget_hold_margin 6.0
+
+# the arrival of one transition at a pin or port for a data path launched by a clock, in ps, as
+# the latest (max) or earliest (min) over the pin's paths; empty without one
+proc budget_arrival {pin clock transition side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> path_clock mark] ||
+        $path_clock ne $clock || [string match "*(clock*" [$path tag]]} {
+      continue
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# the clock's latest (max) or earliest (min) arrival of its rising edge at a register's clock pin
+proc budget_clock_arrival {pin clock side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_clock] && $path_clock eq $clock} {
+      set found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    utl::error FLW 960 "budget view: no $side arrival of $clock at [get_full_name $pin]"
+  }
+  return $found
+}
+
+# the input's first cells inside the slice
+proc budget_first_cells {port} {
+  set cells {}
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    utl::error FLW 975 "budget view: no net named as the port [get_full_name $port]"
+  }
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+      lappend cells $pin
+    }
+  }
+  $iterator finish
+  return $cells
+}
+
+# The floors, as a dict {pin {clock {setup|hold {rise|fall ps}}}}, at the loaded corner, for the
+# clock of each port's input delay. It leaves the ports with ideal drivers.
+proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncertainty} {
+  set clocks {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ","] clock
+    dict set clocks $clock $::clock_arrival::chosen($key)
+  }
+  if {[dict size $clocks] == 0} {
+    utl::error FLW 966 "budget view: the constraints chose no reference register (at_mean_arrival)"
+  }
+  set_drive 0 $ports
+  set floors {}
+  dict for {clock reference} $clocks {
+    set mean [mean_clock_arrival $clock]
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    foreach port $ports {
+      set name [get_full_name $port]
+      set cells [budget_first_cells $port]
+      # an input that drives no cell has no setup or hold to raise
+      if {[llength $cells] == 0} {
+        continue
+      }
+      foreach {check side} {setup max hold min} {
+        set reference_arrival [budget_clock_arrival $reference $clock $side]
+        foreach transition {rise fall} {
+          set at_port [budget_arrival [sta::get_port_pin $port] $clock $transition $side]
+          if {$at_port eq ""} {
+            continue
+          }
+          set wire ""
+          foreach cell $cells {
+            set at_cell [budget_arrival $cell $clock $transition $side]
+            if {$at_cell eq ""} {
+              utl::error FLW 967 "budget view: no arrival at [get_full_name $cell] behind $name"
+            }
+            set delay [expr {$at_cell - $at_port}]
+            if {$wire eq "" || ($side eq "max" ? $delay > $wire : $delay < $wire)} {
+              set wire $delay
+            }
+          }
+          set budget [expr {$at_port - $reference_arrival}]
+          set allowed [expr {$mean + $budget - $wire}]
+          if {$check eq "setup"} {
+            set floor [expr {$period - $setup_uncertainty - $allowed + $setup_margin}]
+          } else {
+            set floor [expr {$allowed - $hold_uncertainty + $hold_margin}]
+          }
+          utl::info FLW 968 [format "budget view: %s %s %s %s budget %.1f mean %.1f wire %.1f floor %.1f" \
+            $name $clock $check $transition $budget $mean $wire $floor]
+          dict set floors $name $clock $check $transition $floor
+        }
+      }
+    }
+  }
+  return $floors
+}
+
+# Writes a copy of a Liberty view in which each setup_rising and hold_rising value of a pin against
+# a clock is at least its floor, and returns how many values rose. A pin, clock and check may
+# have one group only.
+proc write_budget_view {lib_file out_file floors} {
+  set stream [open $lib_file r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set result {}
+  set pin ""
+  set related ""
+  set check ""
+  set current ""
+  set raised 0
+  set seen [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set related ""
+      set check ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+      set check ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
+      dict incr seen "$pin $related $check"
+      if {[dict get $seen "$pin $related $check"] > 1} {
+        utl::error FLW 969 "budget view: two $check groups of $pin against $related in $lib_file"
+      }
+    } elseif {[regexp {^\s*timing_type : } $line]} {
+      set check ""
+    } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> current]} {
+    } elseif {$check ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers] &&
+              [dict exists $floors $pin $related $check $current]} {
+      set floor [dict get $floors $pin $related $check $current]
+      set values {}
+      foreach value [split $numbers ","] {
+        if {$value < $floor} {
+          set value [format %.5f $floor]
+          incr raised
+        }
+        lappend values $value
+      }
+      set line "${indent}values(\"[join $values ,]\");"
+    }
+    lappend result $line
+  }
+  file mkdir [file dirname $out_file]
+  set stream [open $out_file w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  return $raised
+}
