@@ -55,7 +55,10 @@ West    none
 ======  ========================  ==========================================================  ==================
 
 The north and south groups are centred on the spine. ``clk`` sits at the southwest corner, next
-to the DDR5 PHY that supplies it.
+to the DDR5 PHY that supplies it. This is the pin map from commit cc06169 on, not yet built to
+the end. Release 1.1 (commit 2336e87), whose LEF the figures below describe, has all scan pins
+on the south edge, between ``scan_en`` and ``out_tvalid``, and only the ingress pins (292, about
+165.6 to 193.6 um) on the north edge.
 
 The slice's pins, in its own frame, are all on its west edge on M4, every third track (0.144 um),
 from y = 2.0 um upward to about 53.5 um. They are, south to north: ``clk``, ``rsp_valid[0]``,
@@ -441,6 +444,12 @@ met. These are open. The views built after release 1.1 (commit 14b63d8) carry a
 ``max_transition`` on every non-clock input, the slowest slew that the level was timed with at
 that corner plus a fifth (55, 35 and 30 ps for the slice at the slow, typical and fast corner);
 a parent must hold the pins to it. Release 1.1's views do not carry it.
+
+Run release-4 built commit 6672e77, with those limits and the top's SLVT tree. Flat timing there
+meets setup and hold at both corners (+5.3 ps and +26.5 ps at SS, +119.9 ps and +1.3 ps at
+FF), with one port over its budget: the northeast slice's chain inputs at 653.0 ps against
+650 ps at SS. Its top misses sign-off by 0.35 ps of slew at ``u_slice_ne/scan_in[0]``, so it is
+not a release.
 
 A check that the release run misses stands in the sign-off configuration's pending list with its
 figure, and the block is not signed off until every level passes.

@@ -84,6 +84,9 @@ the 6 ps margin. On the real view, whose hold there is 132.0 ps against the floo
 Detailed route of trial 3
 -------------------------
 
-Detailed routing, the final report and the ECO of trial 3 run at 6 threads once release-4's
-detailed route ends; flat timing of the result is the test of this change. Not yet run when this
-record was written.
+Trial 3's detailed route (6 threads) was held while release-4's top was in detailed routing,
+resumed at 05:45 and killed by the kernel for memory at about 06:18, 33 minutes into its own
+routing, when the sign-off of release-4 and the release build of commit cc06169 ran beside it
+(the trial ran with the highest OOM score). It was not started again, since the release build's
+own top route came next. The routed result of these changes, and their flat timing, are therefore
+that build's (run release-5).

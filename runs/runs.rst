@@ -190,6 +190,36 @@ routing, and the table says so.
      - 0
      - 0
      - 7,215 um2 of cells, 108,140 um2 die; IR drop 0.76%; flat setup -25.2 ps, skew 89.2 ps
+   * - budget-1
+     - 6672e77 plus the changes of cc06169, one at a time
+     - sjf_top
+     - global route, with release-3's slice and budget views; detailed route killed for memory
+     - +8.1 (budget views, last trial)
+     - 0
+     - -3.8 ps at FF on a budget floor (about +35 on the real view)
+     - 0
+     - not run
+     - 52,445 instances after global route, no slew miss
+   * - release-4
+     - 6672e77
+     - sjf_slice
+     - GDS after ECO, full sign-off and --release: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - as release-3
+   * - release-4
+     - 6672e77
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF FAIL (electrical, 0.35 ps of slew at one slice pin)
+     - +5.3 (func, SS)
+     - 0
+     - +1.3 ps at FF
+     - 0
+     - 0
+     - 7,313 um2 of cells; flat timing met at both corners, one slice port 3 ps over budget
 
 Records
 -------
@@ -207,3 +237,5 @@ Records
    release-2
    tree-1
    release-3
+   budget-1
+   release-4

@@ -26,10 +26,19 @@ its ECO's unguarded threshold swaps caused it. Those swaps also fell on clock bu
 the likely cause of that build's clock shift between the levels: the same tree with the fixed
 ECO lands both levels together (runs/release-2.rst, runs/tree-1.rst).
 
-The commits after the release change the flow and are not yet built to the end: commit 14b63d8
-gives the slice's timing views input slew limits, the fix for the flat setup miss, and gives the
-top's clock tree SLVT buffers and one more trunk buffer (run tree-1, judged at global route).
-signoff/pending lists every open item.
+Run release-4 built commit 6672e77, the slew limits on the slice's views and the top's SLVT
+tree, from a fresh clone with `make signoff` (runs/release-4.rst). The slice signs off as
+before. The top misses sign-off on one pin: `u_slice_ne/scan_in[0]` sees 30.35 ps of slew
+against the view's 30 ps at FF. Flat timing of that build meets setup and hold at both corners
+(+5.3 ps at SS, +1.3 ps of hold at FF), with one slice port 3 ps over its budget: the northeast
+slice's chain inputs, 653.0 ps against 650 ps at SS.
+
+Commit cc06169 addresses both: the top's flow times the slices with budget views, in which each
+input's setup and hold are raised to its port budget; the top's timing repair no longer removes
+the buffers that repair_design placed, which had left that pin and others on long bare wires;
+and the chain pins of the two north slices move to the north edge. A trial to global route met
+setup on the budget views with no slew miss (runs/budget-1.rst); its build to the end is run
+release-5. signoff/pending lists every open item.
 
 ## Targets and results
 
@@ -39,7 +48,7 @@ column says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS | release-3 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS (release 1.1); commit 6672e77: slice PASS, top FAIL on one pin's slew (30.35 ps against 30 ps) | release-3, release-4 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +5.4 ps | release-3 |
 | Hold at FF | 0 ps | slice +1.6 ps, top +4.6 ps | release-3 |
 | Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-3 |
@@ -47,8 +56,8 @@ column says otherwise.
 | Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-3 |
 | Port register skew | 41.65 ps | slice 39.4 ps (FF), top 28.7 ps (SS) | release-3 |
 | Clock slew at TT | 60 ps | slice 24.1 ps, top 26.3 ps | release-3 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 487.1 ps, skew 89.2 ps; ring_clk 241.3 ps, 17.8 ps | release-3 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | missed: setup -25.2 ps at SS on two chain inputs of `u_slice_ne` (TNS -32 ps); hold met (+27.2 ps SS, +5.3 ps FF); four ports outside their budgets (two resets at SS, `rsp_ready` and `scan_in_core` minimums at FF) | release-3 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 495.4 ps, skew 94.0 ps; ring_clk 242.6 ps, 20.2 ps (release 1.1: 487.1 ps, 89.2 ps) | release-4 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | commit 6672e77: setup +5.3 ps (SS), hold +1.3 ps (FF), met; one port over budget, the chain inputs of `u_slice_ne` at 653.0 ps against 650 ps (SS). Release 1.1 missed setup by 25.2 ps on those inputs | release-4 |
 | Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-3 |
 | Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-3 |
 | Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-3 |
@@ -80,15 +89,19 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- Flat timing (above): the chain inputs that the top drives over unbuffered wires, and four slice
-  ports over budget. The first has its fix in the flow (commit 14b63d8, not built to the end);
-  the budgets are not seen by the top's flow, which closes to what the slice's views can take
-  (runs/tree-1.rst, The budgets).
-- The chain inputs' 20 ps hold budget: the top delivers 17.8 ps into `u_slice_sw`.
+- The top at commit 6672e77 misses sign-off by 0.35 ps of slew at `u_slice_ne/scan_in[0]`
+  (FF), and flat timing finds the northeast slice's chain inputs 3 ps over their 650 ps budget
+  at SS (run release-4). Commit cc06169 carries the fixes (run budget-1); run release-5 builds it.
+- The budget views' floors are a few picoseconds stricter than the budgets where a path starts
+  at one of the top's input ports, which gets no reconvergence credit: trial 3 of run budget-1
+  left a 3.8 ps hold check on `u_slice_ne/scan_in[2]` that the real view meets by about 35 ps.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's setup
-  margin is 5.4 ps.
-- At the fast corner the top's registers land about 18 ps before the slices' (skew 99.3 ps; the
-  limit is judged at the slow corner). The SLVT tree of commit 14b63d8 is meant to close this.
+  margin is 5.3 ps and its hold margin 1.3 ps at FF (run release-4).
+- At the fast corner the top's registers land 8.8 ps before the slices' (run release-4; 18 ps in
+  release 1.1).
+- The top ECO's report after its swaps read -571.19 ps (SS) and -381.46 ps (FF) of setup in run
+  release-4 while counting no failing endpoint, and the final report on re-extracted parasitics
+  read +5.28 ps; the cause was not traced.
 - The top is 40,049 cells at synthesis against the estimated 18,000 (doc/plan.rst, Sizes).
 - Weaknesses that stay listed: flat synthesis merges the eleven reset synchronizers; top mutants
   3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); the gate-level
