@@ -47,8 +47,13 @@ stage. At the tree stage, 3,019 hold buffers (release-3: 4,833). At global routi
     [INFO FLW-0974] eco after the swaps: 0 setup and 0 hold endpoints, 1 slew, 0 capacitance and 0 fanout violations
 
 The two "after the swaps" setup figures contradict the count of 0 setup endpoints on the line
-below them and the final report's +5.28 ps on re-extracted parasitics; they were not traced and
-are a listed weakness of the ECO's report. Sign-off in ``make signoff`` (``-j 8``, 2,618 s)::
+below them and the final report's +5.28 ps on re-extracted parasitics. A replay of the ECO
+stage on this build's routed top traced them to the timer's worst-slack figure
+(``sta::worst_slack_scene`` and ``report_worst_slack`` both read -571.19 ps after the swaps),
+while ``report_checks -slack_max -100`` found no path and the worst clk path had +5.3 ps. The
+ECO's report now takes each corner's worst slack from the timer's worst paths; on the same
+replay its line after the swaps reads +5.28 ps (slow) and +126.56 ps (fast). The swaps
+themselves never read that figure. Sign-off in ``make signoff`` (``-j 8``, 2,618 s)::
 
     FAIL  electrical   11 of 13 items passed
             fail slew/func/FF: 1 pins over; worst u_slice_ne/scan_in[0] 0.03035 ns (at most 0.03)

@@ -15,14 +15,30 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The worst slack of a corner, in ps, from the timer's worst paths. After replace_cell on run
+# release-4's top, sta::worst_slack_scene and report_worst_slack read -571.19 ps at the slow
+# corner while report_checks found no path below +5.3 ps and no endpoint failed, so the figure
+# is taken from the paths themselves.
+proc worst_path_slack {corner side} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    set slack [$path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 994 "eco: no $side path at the $corner corner"
+  }
+  return [expr {$worst * 1e12}]
+}
+
 # The fanout count crashes unless a check report has run first.
 proc report_figures {when} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
     utl::info FLW 973 [format "eco %s, %s: setup %.2f ps, hold %.2f ps" $when $corner \
-      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+      [worst_path_slack $corner max] [worst_path_slack $corner min]]
   }
   utl::info FLW 974 "eco $when: [sta::endpoint_violation_count max] setup and\
  [sta::endpoint_violation_count min] hold endpoints, [sta::max_slew_violation_count] slew,\

@@ -99,9 +99,6 @@ slice also buffering on an incremental global route with only the changed nets r
   margin is 5.3 ps and its hold margin 1.3 ps at FF (run release-4).
 - At the fast corner the top's registers land 8.8 ps before the slices' (run release-4; 18 ps in
   release 1.1).
-- The top ECO's report after its swaps read -571.19 ps (SS) and -381.46 ps (FF) of setup in run
-  release-4 while counting no failing endpoint, and the final report on re-extracted parasitics
-  read +5.28 ps; the cause was not traced.
 - The top is 40,049 cells at synthesis against the estimated 18,000 (doc/plan.rst, Sizes).
 - Weaknesses that stay listed: flat synthesis merges the eleven reset synchronizers; top mutants
   3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); the gate-level
