@@ -8,10 +8,10 @@ runs over a register ring. What the block does at its ports and registers is spe
 Pacarana-SJF interface, and its floorplan, clocking and budgets are derived in the Pacarana-SJF
 plan. These notes give what the chip needs to place, supply, clock, constrain and test the block.
 
-Figures that only a finished build can give are those of run release-3, which built release
-1.1 (commit 2336e87). Its stages up to the ECO gave the same figures as those of run release-2
-(release 1.0); the chain lengths and the first ``VDD`` strap's position below were read again
-from release-3's views and agree.
+Figures that only a finished build can give are those of run release-5, which built release
+1.2 (commit cc06169). Its top's supply pins in the LEF and its chain list are the same as those
+of run release-3 (release 1.1, commit 2336e87), compared file against file; its pin map differs
+(Pins, below).
 
 Outline
 -------
@@ -55,10 +55,9 @@ West    none
 ======  ========================  ==========================================================  ==================
 
 The north and south groups are centred on the spine. ``clk`` sits at the southwest corner, next
-to the DDR5 PHY that supplies it. This is the pin map from commit cc06169 on, not yet built to
-the end. Release 1.1 (commit 2336e87), whose LEF the figures below describe, has all scan pins
-on the south edge, between ``scan_en`` and ``out_tvalid``, and only the ingress pins (292, about
-165.6 to 193.6 um) on the north edge.
+to the DDR5 PHY that supplies it. This is the pin map of release 1.2 (commit cc06169). Release
+1.1 (commit 2336e87) has all scan pins on the south edge, between ``scan_en`` and
+``out_tvalid``, and only the ingress pins (292, about 165.6 to 193.6 um) on the north edge.
 
 The slice's pins, in its own frame, are all on its west edge on M4, every third track (0.144 um),
 from y = 2.0 um upward to about 53.5 um. They are, south to north: ``clk``, ``rsp_valid[0]``,
@@ -76,7 +75,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Timing is analysed a
 are its M9 straps, which run north-south over the whole core height. The chip's grid or bumps
 must land on them. The pattern below is that of the top's power-grid script, with offsets from
 the core's west or south edge (1.08 um inside the die), and the strap positions are those of
-the LEF of run release-3.
+the LEFs of runs release-3 and release-5.
 
 =======  ============  ==========  ============  ==========  ===========  =================================
 Layer    Direction     Width (um)  Spacing (um)  Pitch (um)  Offset (um)  Use
@@ -421,35 +420,31 @@ Estimates and open items
 
 The kit gives the three memory macros typical timing views only, at 0.7 V and 25 C. The slow and
 fast views of both levels use them with a 10% derate, so every figure that involves a macro pin
-is an estimate, and the IR drop rests on the memory power assumed above. The figures of run release-3,
-which built release 1.1 (commit 2336e87):
+is an estimate, and the IR drop rests on the memory power assumed above. The figures of run release-5,
+which built release 1.2 (commit cc06169):
 
 =================================================  ==================  ==================
 Figure                                             ``sjf_slice``       ``sjf_top``
 =================================================  ==================  ==================
-Setup slack, mission mode, SS                      +2.4 ps             +5.4 ps
-Hold slack, mission mode, FF                       +1.6 ps             +4.6 ps
-Port register skew against the mean, worst corner  39.4 ps (FF)        28.7 ps (SS)
+Setup slack, mission mode, SS                      +2.4 ps             +7.8 ps
+Hold slack, mission mode, FF                       +1.6 ps             +3.6 ps
+Port register skew against the mean, worst corner  39.4 ps (FF)        26.3 ps (SS)
 Sign-off verdict                                   SIGNOFF PASS        SIGNOFF PASS
 =================================================  ==================  ==================
 
-Timing of both levels flat, with every slice copy's parasitics, gives -25.2 ps of setup slack at
-SS on two chain inputs of the northeast slice, which the top drives from ``scan_in[10]`` and
-``scan_in[9]`` over unbuffered wires at up to 340 ps of slew; the slice's timing view holds its
-figures only near the slice's own input slews (13 to 43 ps at SS), so the top's own timing did
-not see the miss. Hold is met at both corners. The resets of ``u_slice_se`` and ``u_slice_sw``
-use 393.5 and 388.4 ps of their 380 ps budget at SS, and ``u_slice_sw``'s ``rsp_ready`` and
-``scan_in_core`` minimums come to -9.5 and 17.8 ps against -5 and 20 ps at FF, with their paths
-met. These are open. The views built after release 1.1 (commit 14b63d8) carry a
-``max_transition`` on every non-clock input, the slowest slew that the level was timed with at
-that corner plus a fifth (55, 35 and 30 ps for the slice at the slow, typical and fast corner);
-a parent must hold the pins to it. Release 1.1's views do not carry it.
+Timing of both levels flat, with every slice copy's parasitics, meets setup and hold at both
+corners (+7.5 ps of setup at SS, +3.6 ps of hold at FF) with every slice port inside its budget
+(the table of budgets above). The views carry a ``max_transition`` on every non-clock input,
+the slowest slew that the level was timed with at that corner plus a fifth (55, 35 and 30 ps
+for the slice at the slow, typical and fast corner); a parent must hold the pins to it. Release
+1.1's views do not carry it, and its flat timing missed setup by 25.2 ps on two chain inputs of
+the northeast slice, driven at up to 340 ps of slew.
 
-Run release-4 built commit 6672e77, with those limits and the top's SLVT tree. Flat timing there
-meets setup and hold at both corners (+5.3 ps and +26.5 ps at SS, +119.9 ps and +1.3 ps at
-FF), with one port over its budget: the northeast slice's chain inputs at 653.0 ps against
-650 ps at SS. Its top misses sign-off by 0.35 ps of slew at ``u_slice_ne/scan_in[0]``, so it is
-not a release.
+The top's own flow times the slices with budget views, copies of the slice's views whose input
+setup and hold are raised to the port budgets, so that the top keeps the budgets and not only
+what the slice's paths can take (the Pacarana-SJF plan, section Slice ports). They are written
+to ``build/slice/budget_views`` and are not hand-off views. The top's sign-off, its own views
+and flat timing read the slice's real views.
 
 A check that the release run misses stands in the sign-off configuration's pending list with its
 figure, and the block is not signed off until every level passes.

@@ -404,7 +404,10 @@ differences between the top's check, which counts from the early or late clock a
 clock pin with the reconvergence credit, and the budget's middle, and between the session's mean
 and flat timing's (flow/scripts/budget_view.tcl gives the figures). The top's place, route and
 ECO time the slices with the budget views; the top's sign-off, its own timing views and flat
-timing read the real ones.
+timing read the real ones. With them, the top's repair keeping its buffers and the north slices'
+chain pins on the north edge, flat timing of run release-5 found every slice port inside its
+budget at both corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) and at
+34.4 ps against 20 ps (FF).
 
 Sizes
 ~~~~~

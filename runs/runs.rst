@@ -220,6 +220,26 @@ routing, and the table says so.
      - 0
      - 0
      - 7,313 um2 of cells; flat timing met at both corners, one slice port 3 ps over budget
+   * - release-5
+     - cc06169
+     - sjf_slice
+     - GDS after ECO, full sign-off and --release: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - as release-3
+   * - release-5
+     - cc06169 (release 1.2)
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF PASS
+     - +7.8 (func, SS)
+     - 0
+     - +3.6 ps at FF
+     - 0
+     - 0
+     - 7,320 um2 of cells; flat timing met at both corners, every slice port within budget; skew 95.0 ps
 
 Records
 -------
@@ -239,3 +259,4 @@ Records
    release-3
    budget-1
    release-4
+   release-5

@@ -7,65 +7,55 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run release-3](runs/images/sjf_top_route.png)
+![sjf_top routed, run release-5](runs/images/sjf_top_route.png)
 
-**Release 1.1 is commit 2336e87 (tag `v1.1`), built and judged by run release-3**: one
-`make signoff` from a fresh clone into an empty build folder, with no step by hand.
+**Release 1.2 is commit cc06169 (tag `v1.2`), built and judged by run release-5**: one
+`make signoff` from a fresh clone into an empty build folder, with no step by hand, which ends
+without error (runs/release-5.rst).
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
-- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +5.4 ps at SS, hold
-  +4.6 ps at FF), also with `--release`.
-- The project's own flat timing of both levels together **misses**: two chain inputs of the
-  northeast slice by 25.2 and 6.8 ps of setup at SS, and four slice ports outside their budgets
-  by up to 13.5 ps while their paths meet timing. `make signoff` therefore ends with an error at
-  its target checks. Every other own target check passes, the clock skew over both levels among them
-  (89.2 ps against 100 ps).
+- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
+  +3.6 ps at FF).
+- The project's own flat timing of both levels together **passes** at both corners (setup
+  +7.5 ps at SS, hold +3.6 ps at FF), with every slice port inside its budget, and so does every
+  other own target check, the clock skew over both levels among them (95.0 ps against 100 ps).
 
-Release 1.0 (commit 9a6a867, tag `v1.0`, run release-2) had the top at SIGNOFF FAIL on slack;
-its ECO's unguarded threshold swaps caused it. Those swaps also fell on clock buffers, which is
-the likely cause of that build's clock shift between the levels: the same tree with the fixed
-ECO lands both levels together (runs/release-2.rst, runs/tree-1.rst).
-
-Run release-4 built commit 6672e77, the slew limits on the slice's views and the top's SLVT
-tree, from a fresh clone with `make signoff` (runs/release-4.rst). The slice signs off as
-before. The top misses sign-off on one pin: `u_slice_ne/scan_in[0]` sees 30.35 ps of slew
-against the view's 30 ps at FF. Flat timing of that build meets setup and hold at both corners
-(+5.3 ps at SS, +1.3 ps of hold at FF), with one slice port 3 ps over its budget: the northeast
-slice's chain inputs, 653.0 ps against 650 ps at SS.
-
-Commit cc06169 addresses both: the top's flow times the slices with budget views, in which each
-input's setup and hold are raised to its port budget; the top's timing repair no longer removes
-the buffers that repair_design placed, which had left that pin and others on long bare wires;
-and the chain pins of the two north slices move to the north edge. A trial to global route met
-setup on the budget views with no slew miss (runs/budget-1.rst); its build to the end is run
-release-5. signoff/pending lists every open item.
+Since release 1.1 (commit 2336e87, tag `v1.1`, run release-3) the slice's timing views carry
+slew limits on their inputs, the top's clock tree is SLVT with one more trunk buffer, the top's
+flow times the slices with budget views whose input setup and hold are raised to the port
+budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
+chain pins are on the north edge (runs tree-1, release-4 and budget-1). Run release-4 built the
+first two of these (commit 6672e77) and missed sign-off at the top by 0.35 ps of slew at one
+slice pin. The commits after cc06169 change records and the ECO's report line only
+(commit b8d3260: each corner's worst slack is read from the timer's worst paths, which the swaps
+never read). signoff/pending lists the items still open.
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate. Figures are from run release-3 (commit 2336e87, release 1.1) unless the last
+pin is an estimate. Figures are from run release-5 (commit cc06169, release 1.2) unless the last
 column says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS (release 1.1); commit 6672e77: slice PASS, top FAIL on one pin's slew (30.35 ps against 30 ps) | release-3, release-4 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +5.4 ps | release-3 |
-| Hold at FF | 0 ps | slice +1.6 ps, top +4.6 ps | release-3 |
-| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-3 |
-| Top outline | 108,140 um2 | 108,139.6 um2 | release-3 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-3 |
-| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 28.7 ps (SS) | release-3 |
-| Clock slew at TT | 60 ps | slice 24.1 ps, top 26.3 ps | release-3 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 495.4 ps, skew 94.0 ps; ring_clk 242.6 ps, 20.2 ps (release 1.1: 487.1 ps, 89.2 ps) | release-4 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | commit 6672e77: setup +5.3 ps (SS), hold +1.3 ps (FF), met; one port over budget, the chain inputs of `u_slice_ne` at 653.0 ps against 650 ps (SS). Release 1.1 missed setup by 25.2 ps on those inputs | release-4 |
-| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-3 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-3 |
-| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-3 |
-| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-3 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS | release-5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +7.8 ps | release-5 |
+| Hold at FF | 0 ps | slice +1.6 ps, top +3.6 ps | release-5 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-5 |
+| Top outline | 108,140 um2 | 108,139.6 um2 | release-5 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-5 |
+| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 26.3 ps (SS) | release-5 |
+| Clock slew at TT | 60 ps | slice 24.1 ps, top 33.0 ps | release-5 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 485.2 ps, skew 95.0 ps; ring_clk 231.4 ps, 11.8 ps | release-5 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +7.5 ps (SS), hold +3.6 ps (FF); all 76 slice ports within their budgets at both corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) | release-5 |
+| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-5 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-5 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-5 |
+| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-5 |
 | Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% | release-1 (slice), bench-3 (top) |
 | Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
-| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049; doc/plan.rst breaks them down by unit | release-3 |
-| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.6 mW | release-3 |
+| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049; doc/plan.rst breaks them down by unit | release-5 |
+| Power, bench workload | none set | slice 60.4 mW, top with its slices 293.3 mW | release-5 |
 
 ## Using it
 
@@ -89,22 +79,23 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- The top at commit 6672e77 misses sign-off by 0.35 ps of slew at `u_slice_ne/scan_in[0]`
-  (FF), and flat timing finds the northeast slice's chain inputs 3 ps over their 650 ps budget
-  at SS (run release-4). Commit cc06169 carries the fixes (run budget-1); run release-5 builds it.
 - The budget views' floors are a few picoseconds stricter than the budgets where a path starts
-  at one of the top's input ports, which gets no reconvergence credit: trial 3 of run budget-1
-  left a 3.8 ps hold check on `u_slice_ne/scan_in[2]` that the real view meets by about 35 ps.
-- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's setup
-  margin is 5.3 ps and its hold margin 1.3 ps at FF (run release-4).
-- At the fast corner the top's registers land 8.8 ps before the slices' (run release-4; 18 ps in
-  release 1.1).
+  at one of the top's input ports, which gets no reconvergence credit: the top's flow ends with
+  13 such hold checks on the budget views (the worst -12.7 ps, `scan_in[11]` to
+  `u_slice_ne/scan_in[2]`), which the real views and flat timing meet (that input arrives
+  15.4 ps above its least budget at FF). The flow's final report therefore shows a hold miss
+  that sign-off does not have (run release-5).
+- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's margins
+  are 7.8 ps of setup and 3.6 ps of hold, and flat timing's 3.6 ps of hold at FF.
+- The clock skew over both levels is 95.0 ps against 100 ps at SS, and at the fast corner the
+  top's registers land 13.6 ps before the slices' (run release-5).
 - The top is 40,049 cells at synthesis against the estimated 18,000 (doc/plan.rst, Sizes).
 - Weaknesses that stay listed: flat synthesis merges the eleven reset synchronizers; top mutants
   3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); the gate-level
   simulations have no clock-tree delay; the top's ECO swaps thresholds only, since a buffering
   trial left 391 router violations; a top detailed route needs about 22 GB, so no second one
-  fits beside it on this machine.
+  fits beside it on this machine, and a trial's route beside a release build was killed for
+  memory (run budget-1).
 
 ## Documents
 
