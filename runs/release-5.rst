@@ -66,7 +66,11 @@ Setup +7.8 ps at SS (``out_tready`` to ``u_output.out_tdata[252]``), hold +3.6 p
 (``g_receiver[7].u_receiver.entry_q[124]`` to ``u_output.out_tdata[7]``/SI), no pin over a
 slew limit (release-4's miss at ``u_slice_ne/scan_in[0]`` is gone), port register skew 26.3 ps
 (SS), clock slew 33.0 ps at TT, IR drop 0.762% (VDD) and 0.705% (VSS), 293.3 mW with the
-slices. The ``--release`` run of the top is described below.
+slices. ``signoff run signoff/sjf_top.toml --release -j 4 --out build/signoff-runs/top-release``,
+started once the top's views were written and run beside the rest of ``make signoff``
+(4,727 s)::
+
+    SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Other steps and the own targets
 -------------------------------

@@ -233,7 +233,7 @@ routing, and the table says so.
    * - release-5
      - cc06169 (release 1.2)
      - sjf_top
-     - GDS after ECO, full sign-off: SIGNOFF PASS
+     - GDS after ECO, full sign-off and --release: SIGNOFF PASS
      - +7.8 (func, SS)
      - 0
      - +3.6 ps at FF

@@ -15,7 +15,7 @@ without error (runs/release-5.rst).
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
-  +3.6 ps at FF).
+  +3.6 ps at FF), also with `--release`.
 - The project's own flat timing of both levels together **passes** at both corners (setup
   +7.5 ps at SS, hold +3.6 ps at FF), with every slice port inside its budget, and so does every
   other own target check, the clock skew over both levels among them (95.0 ps against 100 ps).
