@@ -284,3 +284,72 @@ At the top, 29, 91 and 98 are now caught by the ``cases`` run and 11 by the ``me
 run. The survivors are 3, 27, 90, 95 and 102, all of row T2. At the slice, 16 (an insert holding
 both filter banks), 19 (a chain enable held high) and 104 (the walk's row register loaded in every
 cycle) survive, and 18 still hung.
+
+Review of the release 1.3 datapath
+----------------------------------
+
+The rebuilt units of the top (the plan's Top datapath) were read against the interface
+specification and the plan's budgets before the RTL landed, with the RTL of the rebuild beside
+them. The reader also ran the bench with a logger on every port, link and reorder-buffer pin,
+whose traces matched release 1.2's cycle for cycle in all twelve runs apart from the cycle before
+reset, and bound checkers for the route read-ahead (up to 557,574 checks in a run, no mismatch)
+and the receivers' bound (eight of eight entries reached, never more).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The keep on the reset synchronizers leaves the eleven of the RTL in the netlist, so the
+       slices' core resets now come from their own synchronizers, while the crossing entry and
+       four documents still named the merged one. Sign-off's crossing check would find four
+       unlisted crossings. Separate synchronizers of one reset can also release a cycle apart.
+     - serious
+     - The crossing entry names ``u_reset.g_slice*.u_core.rst_n``. The interface states that
+       synchronizers can release a cycle apart and that the ring may be shifted from the
+       fourth ``ring_clk`` edge after ``ring_rst_n`` rises, and the plan and README say so too.
+     - Sign-off's crossings check on the release netlist.
+   * - A2
+     - The ``out_*`` port registers are now the output queue's entries, behind three clock
+       gates. Sign-off holds port registers within 5% of the period of the mean clock arrival,
+       and a gate left 42 to 80 ps late would fail it.
+     - serious
+     - The clock hook moves gates that land more than 80 ps late, and the output gates came
+       in 81 to 83 ps late, so they were moved. The port step then left 1,390 port registers
+       on ``clk`` at most 30.0 ps from their mean (trial t2 of run area-1, at the tree).
+     - Sign-off's port register skew on the release build.
+   * - A3
+     - Responses are now captured by gated queue entries, with eight loads on each data bit,
+       where the budgets were set against one ungated result register, and the queue has no
+       entry to spare at the protocol's bound.
+     - serious
+     - The plan gives the capture's budget and states that the top's room is exactly
+       ``QUEUE_DEPTH + 4`` with the capturing entry counted, so a retiming stage on a response
+       link would need one more entry. Hold repair covers the capture.
+     - Flat timing with every slice port within budget at both corners, and the receivers'
+       overflow assertion in every bench run.
+   * - A4
+     - Five of the top unit bench's own mutants no longer applied, because the lines that they
+       changed are gone; among them the held output beat, the zeroed unused lane and the
+       probe-row bank.
+     - serious
+     - The mutants were rewritten against the new output queue and merge: an entry written
+       while it is read, the valid copy a cycle late, a stale probe row in an unused lane, and
+       the check's and the probe row's bank rotations each turned by one.
+     - ``tests/unit/top/mutants.py``: 19 of 19 changes caught.
+   * - A5
+     - The interface described one input register ahead of ``QUEUE_DEPTH + 4`` entries in the
+       top, one entry more than it now holds. While ``out_tvalid`` is low, ``out_tkeep`` shows an
+       old entry instead of zero. The key window's path estimate left out the fan-out of each
+       selected key bit into its parity trees.
+     - minor
+     - The interface text on links now says where each end captures data. The stream values
+       while ``out_tvalid`` is low stay undefined, as AXI4-Stream allows. The key window's
+       path was measured in trial t2.
+     - The bench's runs and trial t2 of run area-1.
+

@@ -25,7 +25,8 @@ Unit                 Function
 ===================  =======================================================================
 Ingress              Register slice on the ``in_*`` stream, with a skid entry because
                      ``in_tready`` comes from a flop
-Hash lanes           Four copies, one per lane, each one register stage of parity trees
+Hash lanes           Four copies, one per window position, parity trees on the key read out
+                     of the key window in the dispatch cycle
 Dispatch             Tags in order, up to four requests per cycle, one per slice port, and
                      the kind, clear and test drains
 Reorder buffer       128 entries in four ``fakeregfile_32x46`` banks (``tag[1:0]``), with the
@@ -35,12 +36,69 @@ Merge                Retires up to four entries per cycle in tag order and check
 Output               Packs pairs from lane 0 and drives the ``out_*`` stream
 Test control         Drains, grants the memory tests and clears the tables afterwards
 Ring node            The top's 16-bit node, first on the ring
-Resets               Two-flop synchronizers for both resets and a registered copy per slice
+Resets               Two-flop synchronizers for both resets, and one more for each slice on
+                     each clock
 ===================  =======================================================================
 
 Each slice holds two request receivers, two walk units, two in-order response queues of
 ``QUEUE_DEPTH`` entries, the filter lookup, the insert unit, the clear sequencer, the bank
 arbitration, its memory test controller and its ring node, around eight memories.
+
+Top datapath
+~~~~~~~~~~~~
+
+Release 1.3 rebuilds six units of the top in fewer cells. Each keeps every cycle of the units
+that it replaces, so ports, links and the reorder buffer see the same values in the same cycles.
+Path delays below are from the slow corner, at 833 ps less 25 ps of uncertainty.
+
+Key window
+  The three beat slots hold each key and row id, compacted as before, and no hash. A registered
+  one-hot source for each of the four window positions selects its key and row id out of the
+  twelve slot lanes, and a hash lane per position forms ``h[45:2]`` from the selected key. The
+  select, the hash and dispatch's link select make one path from the source register to the
+  dispatch register: about 45 ps from the clock, 60 ps of select buffering, three levels of
+  AND-OR, five levels of two-input XOR, two more levels of AND-OR and the setup, about 450 ps
+  before wires. The registered views for every dispatch count are those of release 1.2.
+
+Dispatch
+  Each of the eight links takes its request from one window position, or from none. The
+  position is a one-hot formed from registered state alone: the slice's first and second
+  positions in the window, the port choice and the clear. One AND-OR select per link then loads
+  tag, key, hash, kind and row id, so the swap between the two ports is gone from the data path.
+  A clear loads port 0 of each slice with no position, its kind forced and slice ``s`` given the
+  tag of position ``s``.
+
+Response receivers
+  A response is written at the link edge straight into the queue entry at the write pointer,
+  through that entry's clock gate, and is counted in the next cycle, as if it had waited in the
+  result register of release 1.2. The entry written at an edge is therefore the result register
+  of the response. Counts, ready and the head and second flags keep their cycles, and the queue
+  still holds ``QUEUE_DEPTH + 4`` entries. The write cannot reach an entry still in use, because
+  the queue never holds more than ``QUEUE_DEPTH + 4`` responses counted or captured. The
+  receiver gives the merge its even and odd words and a registered flag for which is older.
+
+Merge
+  The merge turns each registered response select towards the even or odd word by that flag,
+  two gates ahead of the wide select. A lane's probe row is read from the reorder-buffer bank
+  that holds its slot's entry, with the slot and bank selects combined, and the entry's tag and
+  kind still go to the check.
+
+Output
+  The stage is a queue of three beats written in place. The oldest drives ``out_tdata`` and
+  ``out_tkeep`` through a registered one-hot read select, so a beat never moves between
+  registers and ``out_tready`` reaches only the read pointer, the count and the valid flop. The
+  output path is about 45 ps from the clock, 80 ps of select buffering, one AND-OR and an
+  inverter, within the 393 ps that the 415 ps output delay leaves.
+
+Reorder-buffer route
+  The twelve routes read ahead move along with the retire pointer. Each bank reads only the row
+  two past its oldest, which feeds the far end of the window, and a route written at the last
+  edge inside the window replaces its held copy. Every route is written before its entry
+  becomes visible to the merge, so the held routes are those that the table holds.
+
+Resets
+  Each synchronizer's flops carry a keep attribute, so flat synthesis keeps the eleven of the
+  RTL (one core, one port, one ring, and one on each clock for each slice) apart.
 
 Memories
 --------
@@ -150,11 +208,12 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released by two-flop synchronizers
 at the south end of the spine. Every other flop uses a synchronous reset, because ASAP7's scan
-flops have none. Each synchronized reset is registered once more for each slice. The minimum
+flops have none. Each slice has a synchronizer of its own on each clock, which flat synthesis keeps
+apart from the others. The minimum
 lengths in the interface follow from the handshakes they must clear. A core reset must reach the
 ring side of each test handshake through a two-flop synchronizer on ``ring_clk``, which takes up
 to three ring cycles or 15 ns, so ``rst_n`` is held for 20 core cycles (16.7 ns). A ring reset
-must pass its synchronizer and the slices' registered copy, so four ring cycles suffice.
+must pass its synchronizer, so four ring cycles suffice.
 
 Floorplan
 ---------
