@@ -185,8 +185,10 @@ Slice links
 The top sends requests to each slice on two request links and takes responses on two response
 links, one of each per slice port. Every link is a valid and ready pair with a data word, and is
 registered at both ends. The sender drives ``valid`` and ``data`` from flops and samples
-``ready`` into a flop. The receiver captures ``valid`` and ``data`` into an input register in
-every cycle and drives ``ready`` from a flop.
+``ready`` into a flop. The receiver captures ``valid`` into a flop in every cycle and drives
+``ready`` from a flop. A slice captures ``data`` into an input register in every cycle. The top
+captures it straight into the queue entry at its write pointer, which is then the transfer's
+input register.
 
 A transfer happens in every cycle in which the sender's output ``valid`` is high, whatever
 ``ready`` is at that moment. The sender may load a new transfer into its output register only
@@ -195,9 +197,11 @@ register one cycle after it is sent, and the receiver must take it.
 
 The loop from the receiver's decision to the transfers that it can no longer stop is four
 cycles. The receiver's ready flop is loaded at every edge with whether the entries it holds
-(its queue and its input register together) number ``QUEUE_DEPTH`` or fewer. It holds room
-for ``QUEUE_DEPTH + 4`` entries behind its input register, so no transfer is ever lost and a
-``QUEUE_DEPTH`` of 2 still works.
+(its queue and its input register together) number ``QUEUE_DEPTH`` or fewer, so it never holds
+more than ``QUEUE_DEPTH + 4``. A slice has room for ``QUEUE_DEPTH + 4`` entries behind its
+input register, and the top for ``QUEUE_DEPTH + 4`` with the input register counted, so no
+transfer is ever lost and a ``QUEUE_DEPTH`` of 2 still works. A retiming stage on a response
+link would lengthen the loop and need one more entry in the top.
 
 ``QUEUE_DEPTH`` is a constant of the design, 4, set once for both levels.
 
@@ -409,8 +413,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released in step with their clocks
-by two-flop synchronizers in the top. Each is then registered once more and sent to the slices
-as a synchronous reset.
+by two-flop synchronizers in the top, one for the top's own registers and one for each slice on
+each clock, which sends the slices a synchronous reset. Separate synchronizers of one reset can
+release a cycle apart.
 
 ``rst_n`` must be held low for at least 20 cycles of ``clk``, which also spans three cycles of
 ``ring_clk``, so that the ring side of every test handshake sees it. It clears every core-domain
@@ -420,7 +425,9 @@ reset and until the top has cleared all four tables, which takes about 270 cycle
 test ends as described above. The ring's shift registers, commands and results are kept.
 
 ``ring_rst_n`` must be held low for at least four cycles of ``ring_clk``. It clears every
-ring-domain register. A test request that has not been granted is withdrawn. A test that is
+ring-domain register. The ring may be shifted from the fourth rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, because until then a slice's node can still be held in reset one cycle
+after the top's. A test request that has not been granted is withdrawn. A test that is
 already running finishes and is followed by the clear as usual, but its result is lost. Core
 traffic is not affected.
 

@@ -74,8 +74,13 @@ Response receivers
   result register of release 1.2. The entry written at an edge is therefore the result register
   of the response. Counts, ready and the head and second flags keep their cycles, and the queue
   still holds ``QUEUE_DEPTH + 4`` entries. The write cannot reach an entry still in use, because
-  the queue never holds more than ``QUEUE_DEPTH + 4`` responses counted or captured. The
-  receiver gives the merge its even and odd words and a registered flag for which is older.
+  the queue never holds more than ``QUEUE_DEPTH + 4`` responses counted or captured. That bound
+  is also the queue's size, so no entry is spare, and a retiming stage on a response link would
+  need one more. The receiver gives the merge its even and odd words and a registered flag for
+  which is older. Each data bit of the link now reaches eight gated entries in place of one
+  free register. The slice's budgets for ``rsp_data`` and ``rsp_valid`` count at its pins and
+  stand, and the top's hold repair covers the capture against the gated clock, which flat
+  timing checks at FF.
 
 Merge
   The merge turns each registered response select towards the even or odd word by that flag,
@@ -88,7 +93,10 @@ Output
   ``out_tkeep`` through a registered one-hot read select, so a beat never moves between
   registers and ``out_tready`` reaches only the read pointer, the count and the valid flop. The
   output path is about 45 ps from the clock, 80 ps of select buffering, one AND-OR and an
-  inverter, within the 393 ps that the 415 ps output delay leaves.
+  inverter, within the 393 ps that the 415 ps output delay leaves. The entries are port
+  registers behind three clock gates. The clock hook moves a gate whose registers land more than
+  80 ps after the free ones, and these did (81 to 83 ps in trial t2 of run area-1), so the port
+  step then holds them with the other port registers.
 
 Reorder-buffer route
   The twelve routes read ahead move along with the retire pointer. Each bank reads only the row

@@ -47,9 +47,9 @@ reason = "the synchronized core reset reaches the ring side of the top's test ha
 
 [[crossing]]
 scheme = "other"
-from = ["u_reset.u_core_reset_sync.rst_n"]
+from = ["u_reset.g_slice*.u_core.rst_n"]
 to = ["u_slice_*.rst_n"]
-reason = "each slice takes the synchronized core reset on clk, and inside the slice it reaches ring_clk only through the slice's own two-flop synchronizer, which the slice's sign-off checks"
+reason = "each slice takes its own synchronized core reset on clk, and inside the slice it reaches ring_clk only through the slice's own two-flop synchronizer, which the slice's sign-off checks"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -7,6 +7,7 @@ module sjf_reset_sync (
   logic first_q;
   logic second_q;
 
+  (* keep *)
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       first_q <= 1'b0;

@@ -184,54 +184,56 @@ module sjf_dispatch
     end
   end
 
-  // The data of the first and second position of each slice are selected early, and the
-  // port choice only swaps them.
+  // Each link's request comes from one window position, or from none. The one-hot position of
+  // each link is formed from registered state alone (the window's first and second positions
+  // of the slice, the port choice and the clear), so the wide data see one select each.
+  logic [SLICES-1:0][PORTS-1:0][LANES-1:0] pick;
+  logic [SLICES-1:0][LANES-1:0] tag_pick;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      pick[slice][0] = clear_go ? '0
+                     : (first_port[slice] ? position_second[slice] : position_first[slice]);
+      pick[slice][1] = first_port[slice] ? position_first[slice] : position_second[slice];
+      // a clear sends slice s the tag of position s
+      tag_pick[slice] = clear_go ? LANES'(1) << slice : pick[slice][0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic [1:0][TAG_W-1:0] tag;
-      logic [1:0][31:0] key;
-      logic [1:0][LINK_HASH_W-1:0] hash;
-      logic [1:0][1:0] kind;
-      logic [1:0][31:0] row;
-      tag = '0;
-      key = '0;
-      hash = '0;
-      kind = '0;
-      row = '0;
-      for (int position = 0; position < LANES; position++) begin
-        for (int rank = 0; rank < 2; rank++) begin
-          if (rank == 0 ? position_first[slice][position] : position_second[slice][position]) begin
-            tag[rank] = tag[rank] | tag_plus[position];
-            key[rank] = key[rank] | position_key[position];
-            hash[rank] = hash[rank] | position_hash[position];
-            kind[rank] = kind[rank] | position_kind[position];
-            if (position_kind[position] == KIND_INSERT)
-              row[rank] = row[rank] | position_row[position];
+      for (int link = 0; link < PORTS; link++) begin
+        logic [LANES-1:0] select;
+        logic [TAG_W-1:0] tag;
+        logic [31:0] key;
+        logic [LINK_HASH_W-1:0] hash;
+        logic [1:0] kind;
+        logic [31:0] row;
+        select = pick[slice][link];
+        tag = '0;
+        key = '0;
+        hash = '0;
+        kind = '0;
+        row = '0;
+        for (int position = 0; position < LANES; position++) begin
+          if ((link == 0) ? tag_pick[slice][position] : select[position])
+            tag = tag | tag_plus[position];
+          if (select[position]) begin
+            key = key | position_key[position];
+            hash = hash | position_hash[position];
+            kind = kind | position_kind[position];
           end
+          if (select[position] && position_insert[position])
+            row = row | position_row[position];
+        end
+        tag_q[slice][link] <= tag;
+        key_q[slice][link] <= key;
+        hash_q[slice][link] <= hash;
+        if (link == 0) begin
+          kind_q[slice] <= clear_go ? KIND_CLEAR : kind;
+          row_q[slice] <= row;
         end
       end
-      if (clear_go) begin
-        tag_q[slice][0] <= tag_plus[slice];
-        key_q[slice][0] <= '0;
-        hash_q[slice][0] <= '0;
-        kind_q[slice] <= KIND_CLEAR;
-        row_q[slice] <= '0;
-      end else if (first_port[slice]) begin
-        tag_q[slice][0] <= tag[1];
-        key_q[slice][0] <= key[1];
-        hash_q[slice][0] <= hash[1];
-        kind_q[slice] <= kind[1];
-        row_q[slice] <= row[1];
-      end else begin
-        tag_q[slice][0] <= tag[0];
-        key_q[slice][0] <= key[0];
-        hash_q[slice][0] <= hash[0];
-        kind_q[slice] <= kind[0];
-        row_q[slice] <= row[0];
-      end
-      tag_q[slice][1] <= first_port[slice] ? tag[0] : tag[1];
-      key_q[slice][1] <= first_port[slice] ? key[0] : key[1];
-      hash_q[slice][1] <= first_port[slice] ? hash[0] : hash[1];
     end
   end
 

@@ -52,7 +52,6 @@ module sjf_key_window
   // beat slots, each holding the compacted keys of one beat
   logic [SLOTS-1:0][LANES-1:0][31:0] slot_key_q;
   logic [SLOTS-1:0][LANES-1:0][31:0] slot_row_q;
-  logic [SLOTS-1:0][LANES-1:0][LINK_HASH_W-1:0] slot_hash_q;
   logic [SLOTS-1:0][LANES-1:0][1:0] slot_slice_q;
   logic [SLOTS-1:0][1:0] slot_kind_q;
   logic [1:0] head_q;
@@ -64,7 +63,6 @@ module sjf_key_window
 
   logic [LANES-1:0][31:0] item_key;
   logic [LANES-1:0][31:0] item_row;
-  logic [LANES-1:0][LINK_HASH_W-1:0] item_hash;
   logic [LANES-1:0][1:0] item_slice;
   logic [2:0] item_count;
   logic write_slot;
@@ -102,13 +100,6 @@ module sjf_key_window
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hash
-    sjf_hash_lane u_hash_lane (
-      .key(item_key[lane]),
-      .hash(item_hash[lane])
-    );
-  end
-
   // key count and slices come compacted from ingress
   assign item_count = beat_count;
   assign item_slice = beat_slice;
@@ -127,7 +118,6 @@ module sjf_key_window
     logic slot_clk;
     logic [LANES-1:0][31:0] key_q;
     logic [LANES-1:0][31:0] row_q;
-    logic [LANES-1:0][LINK_HASH_W-1:0] hash_q;
     logic [LANES-1:0][1:0] slice_q;
     logic [1:0] kind_q;
 
@@ -141,14 +131,12 @@ module sjf_key_window
     always_ff @(posedge slot_clk) begin
       key_q <= item_key;
       row_q <= item_row;
-      hash_q <= item_hash;
       slice_q <= item_slice;
       kind_q <= beat_kind;
     end
 
     assign slot_key_q[slot] = key_q;
     assign slot_row_q[slot] = row_q;
-    assign slot_hash_q[slot] = hash_q;
     assign slot_slice_q[slot] = slice_q;
     assign slot_kind_q[slot] = kind_q;
   end
@@ -332,30 +320,33 @@ module sjf_key_window
       logic [SOURCES-1:0] source;
       logic [31:0] key;
       logic [31:0] row;
-      logic [LINK_HASH_W-1:0] hash;
       source = view_source[position];
       key = '0;
       row = '0;
-      hash = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [LANES-1:0][31:0] keys;
         logic [LANES-1:0][31:0] rows;
-        logic [LANES-1:0][LINK_HASH_W-1:0] hashes;
         keys = slot_key_q[slot];
         rows = slot_row_q[slot];
-        hashes = slot_hash_q[slot];
         for (int lane = 0; lane < LANES; lane++) begin
           if (source[LANES*slot + lane]) begin
             key = key | keys[lane];
             row = row | rows[lane];
-            hash = hash | hashes[lane];
           end
         end
       end
       position_key[position] = key;
       position_row[position] = row;
-      position_hash[position] = hash;
     end
+  end
+
+  // The hash of each window position is formed from its selected key, in the cycle in which
+  // dispatch reads it, so the slots hold no hashes.
+  for (genvar position = 0; position < LANES; position++) begin : g_hash
+    sjf_hash_lane u_hash_lane (
+      .key(position_key[position]),
+      .hash(position_hash[position])
+    );
   end
 
   assign position_valid = view_q.valid;

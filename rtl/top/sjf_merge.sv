@@ -10,6 +10,7 @@ module sjf_merge
   input  logic [5:0]                          route_same,
   input  logic [LANES-1:0][2*SLICES*PORTS-1:0] response_select,
   output logic [LANES:0]                      retired,
+  output logic [TAG_W-1:0]                    pointer,
 
   // the same counts one cycle later, for dispatch
   output logic [LANES:0]                      retired_late,
@@ -18,8 +19,9 @@ module sjf_merge
   // response receivers, numbered 2 * slice + port
   input  logic [SLICES*PORTS-1:0]             head_valid,
   input  logic [SLICES*PORTS-1:0]             second_valid,
-  input  response_t [SLICES*PORTS-1:0]        head,
-  input  response_t [SLICES*PORTS-1:0]        second,
+  input  response_t [SLICES*PORTS-1:0]        even_word,
+  input  response_t [SLICES*PORTS-1:0]        odd_word,
+  input  logic [SLICES*PORTS-1:0]             odd_first,
   output logic [SLICES*PORTS-1:0][1:0]        take,
 
   // reorder buffer read
@@ -59,7 +61,8 @@ module sjf_merge
   response_t [LANES-1:0] response;
   logic [LANES-1:0] pair;
   logic [LANES-1:0][LANES-1:0] lane_slot;
-  logic [LANES-1:0][45:0] entry;
+  logic [LANES-1:0][8:0] entry_check;
+  logic [LANES-1:0][3:0] lane_bank;
   logic [LANES-1:0] mismatch;
 
   // An entry is visible to the merge three cycles after dispatch, once its route has
@@ -133,15 +136,21 @@ module sjf_merge
     end
   end
 
-  // the response of each slot, through the registered one-hot selects
+  // The response of each slot, through the registered one-hot selects. A link's head and
+  // second lie in its even and odd words, in the order that its registered flag gives, so the
+  // flag turns each select towards a word before the wide selection.
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
       response[slot] = '0;
       for (int link = 0; link < LINKS; link++) begin
-        if (response_select[slot][2*link])
-          response[slot] = response[slot] | head[link];
-        if (response_select[slot][2*link+1])
-          response[slot] = response[slot] | second[link];
+        logic even_select;
+        logic odd_select;
+        even_select = odd_first[link] ? response_select[slot][2*link+1] : response_select[slot][2*link];
+        odd_select = odd_first[link] ? response_select[slot][2*link] : response_select[slot][2*link+1];
+        if (even_select)
+          response[slot] = response[slot] | even_word[link];
+        if (odd_select)
+          response[slot] = response[slot] | odd_word[link];
       end
       pair[slot] = go[slot] & response[slot].hit & (response[slot].kind == KIND_PROBE);
     end
@@ -207,20 +216,32 @@ module sjf_merge
       beat_keep[lane] = filled > 3'(lane);
   end
 
+  // The probe row of a lane is read straight from the bank that holds its slot's entry.
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
-      entry[slot] = '0;
+      entry_check[slot] = '0;
       for (int bank = 0; bank < 4; bank++) begin
         if (bank_q[bank])
-          entry[slot] = entry[slot] | rob_rdata[(bank + slot) % 4];
+          entry_check[slot] = entry_check[slot] | rob_rdata[(bank + slot) % 4][40:32];
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      beat_data[64*lane +: 64] = '0;
+      logic [31:0] build_row;
+      logic [31:0] probe_row;
+      build_row = '0;
+      probe_row = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        lane_bank[lane][bank] = 1'b0;
+        for (int slot = 0; slot < LANES; slot++)
+          lane_bank[lane][bank] = lane_bank[lane][bank] | (lane_slot[lane][slot] & bank_q[(bank - slot + 4) % 4]);
+        if (lane_bank[lane][bank])
+          probe_row = probe_row | rob_rdata[bank][31:0];
+      end
       for (int slot = 0; slot < LANES; slot++) begin
         if (lane_slot[lane][slot])
-          beat_data[64*lane +: 64] = beat_data[64*lane +: 64] | {response_q[slot].build_row, entry[slot][31:0]};
+          build_row = build_row | response_q[slot].build_row;
       end
+      beat_data[64*lane +: 64] = {build_row, probe_row};
     end
   end
 
@@ -229,7 +250,7 @@ module sjf_merge
   // every retired response is checked against its entry
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
-      mismatch[slot] = retire_q[slot] & ((entry[slot][40:34] != response_q[slot].tag) | (entry[slot][33:32] != response_q[slot].kind));
+      mismatch[slot] = retire_q[slot] & ((entry_check[slot][8:2] != response_q[slot].tag) | (entry_check[slot][1:0] != response_q[slot].kind));
     end
   end
 
@@ -240,6 +261,7 @@ module sjf_merge
       tag_error_q <= 1'b1;
   end
 
+  assign pointer = pointer_q[TAG_W-1:0];
   assign tag_error = tag_error_q;
   assign retired_late = retired_q;
   assign take_late = take_q;

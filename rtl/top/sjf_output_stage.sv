@@ -18,96 +18,85 @@ module sjf_output_stage (
   output logic         empty
 );
 
+  localparam int ENTRIES = 3;
+
   logic valid_q;
-  logic [255:0] data_q;
-  logic [3:0] keep_q;
-  logic [1:0][255:0] buffer_data_q;
-  logic [1:0][3:0] buffer_keep_q;
-  logic buffer_read_q;
-  logic buffer_write_q;
-  logic [1:0] buffer_count_q;
-  logic [1:0] occupancy_q;
+  logic [1:0] count_q;
+  logic [ENTRIES-1:0] write_q;
+  logic [ENTRIES-1:0] read_q;
+  logic [ENTRIES-1:0][255:0] entry_data;
+  logic [ENTRIES-1:0][3:0] entry_keep;
 
-  logic advance;
-  logic from_buffer;
-  logic to_buffer;
+  logic taken;
+  logic [1:0] count_next;
 
-  // out_tready reaches only the enables below
-  assign advance = ~valid_q | out_tready;
-  assign from_buffer = advance & (buffer_count_q != 2'd0);
-  assign to_buffer = beat_valid & ~(advance & (buffer_count_q == 2'd0));
+  // The stage is a queue of three beats, and the oldest one drives the stream through a
+  // one-hot read select. A beat is written in place and never moves, so out_tready reaches
+  // only the read pointer and the count.
+  assign taken = valid_q & out_tready;
+  assign count_next = count_q + {1'b0, beat_valid} - {1'b0, taken};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
-      buffer_read_q <= 1'b0;
-      buffer_write_q <= 1'b0;
-      buffer_count_q <= '0;
-      occupancy_q <= '0;
-      keep_q <= '0;
+      count_q <= '0;
+      write_q <= ENTRIES'(1);
+      read_q <= ENTRIES'(1);
     end else begin
-      if (advance) begin
-        valid_q <= (buffer_count_q != 2'd0) | beat_valid;
-        keep_q <= (buffer_count_q != 2'd0) ? buffer_keep_q[buffer_read_q] : beat_keep;
-      end
-      if (from_buffer)
-        buffer_read_q <= ~buffer_read_q;
-      if (to_buffer)
-        buffer_write_q <= ~buffer_write_q;
-      buffer_count_q <= buffer_count_q + {1'b0, to_buffer} - {1'b0, from_buffer};
-      occupancy_q <= occupancy_q + {1'b0, beat_valid} - {1'b0, valid_q & out_tready};
+      valid_q <= count_next != 2'd0;
+      count_q <= count_next;
+      if (beat_valid)
+        write_q <= {write_q[ENTRIES-2:0], write_q[ENTRIES-1]};
+      if (taken)
+        read_q <= {read_q[ENTRIES-2:0], read_q[ENTRIES-1]};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (buffer_count_q != 2'd0) begin
-        data_q <= buffer_data_q[buffer_read_q];
-      end else begin
-        data_q <= beat_data;
-      end
-    end
-  end
-
-  // a beat is written into the buffer entry at the write pointer even when it goes
-  // straight to the output register, so that out_tready stays away from the clock gates
-  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+  // entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic entry_clk;
+    logic [255:0] stored_data_q;
+    logic [3:0] stored_keep_q;
 
     sjf_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(beat_valid & (buffer_write_q == entry[0])),
+      .enable(beat_valid & write_q[entry]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
-
-    logic [255:0] stored_data_q;
-    logic [3:0] stored_keep_q;
 
     always_ff @(posedge entry_clk) begin
       stored_data_q <= beat_data;
       stored_keep_q <= beat_keep;
     end
 
-    assign buffer_data_q[entry] = stored_data_q;
-    assign buffer_keep_q[entry] = stored_keep_q;
+    assign entry_data[entry] = stored_data_q;
+    assign entry_keep[entry] = stored_keep_q;
+  end
+
+  // oldest beat
+  always_comb begin
+    logic [3:0] keep;
+    out_tdata = '0;
+    keep = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_q[entry]) begin
+        out_tdata = out_tdata | entry_data[entry];
+        keep = keep | entry_keep[entry];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      out_tkeep[8*lane +: 8] = {8{keep[lane]}};
   end
 
   assign out_tvalid = valid_q;
-  assign out_tdata = data_q;
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++)
-      out_tkeep[8*lane +: 8] = {8{keep_q[lane]}};
-  end
-
-  // a copy of the occupancy for the merge, away from the wide multiplexer selects
-  assign count = occupancy_q;
-  assign empty = ~valid_q & (buffer_count_q == 2'd0);
+  assign count = count_q;
+  assign empty = ~valid_q;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      a_buffer_room: assert (!(to_buffer && buffer_count_q == 2'd2 && !from_buffer));
-      a_occupancy_copy: assert (occupancy_q == {1'b0, valid_q} + buffer_count_q);
+      a_room: assert (!(beat_valid && count_q == 2'(ENTRIES) && !taken));
+      a_valid_copy: assert (valid_q == (count_q != 2'd0));
     end
   end
 

@@ -10,14 +10,16 @@ module sjf_response_receiver
   input  response_t rsp_data,
   output logic      rsp_ready,
 
-  // the two oldest responses held
+  // the two oldest responses held, as the words of the even and odd entries that hold
+  // them, and whether the odd word is the older
   output logic      head_valid,
   output logic      second_valid,
-  output response_t head,
-  output response_t second,
+  output response_t even_word,
+  output response_t odd_word,
+  output logic      odd_first,
   input  logic [1:0] take,
 
-  // result register, for the latency check
+  // the response captured at the last edge, for the latency check alone
   output logic      result_valid,
   output response_t result,
 
@@ -32,7 +34,7 @@ module sjf_response_receiver
   end
 
   logic result_valid_q;
-  response_t result_q;
+  logic [POINTER_W-1:0] written_q;
   logic ready_q;
   response_t [DEPTH-1:0] entry_q;
   logic [POINTER_W-1:0] read_q;
@@ -53,7 +55,10 @@ module sjf_response_receiver
     return (pointer == POINTER_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // result register, loaded in every cycle
+  // A response is captured at the link edge straight into the entry at the write pointer.
+  // It is counted in the cycle after, as if it had waited in a result register, so the
+  // queue's counts and flags, and every cycle of the link, are those of a result register
+  // ahead of the queue. result_valid_q marks the response captured at the last edge.
   always_ff @(posedge clk) begin
     if (!rst_n)
       result_valid_q <= 1'b0;
@@ -61,17 +66,13 @@ module sjf_response_receiver
       result_valid_q <= rsp_valid;
   end
 
-  always_ff @(posedge clk) begin
-    result_q <= rsp_data;
-  end
-
-  // queue behind it, one clock gate per entry in place of a hold multiplexer
+  // one clock gate per entry in place of a hold multiplexer
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic entry_clk;
 
     sjf_clock_gate u_clock_gate (
       .clk(clk),
-      .enable(result_valid_q & (write_q == POINTER_W'(index))),
+      .enable(rsp_valid & (write_q == POINTER_W'(index))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -79,7 +80,7 @@ module sjf_response_receiver
     response_t stored_q;
 
     always_ff @(posedge entry_clk) begin
-      stored_q <= result_q;
+      stored_q <= rsp_data;
     end
 
     assign entry_q[index] = stored_q;
@@ -92,8 +93,6 @@ module sjf_response_receiver
   // half is read through a registered one-hot row select, kept for the read pointer
   // that the late take picks.
   always_comb begin
-    response_t even_word;
-    response_t odd_word;
     even_word = '0;
     odd_word = '0;
     for (int row = 0; row < DEPTH / 2; row++) begin
@@ -102,8 +101,6 @@ module sjf_response_receiver
       if (odd_row_q[row])
         odd_word = odd_word | entry_q[2*row+1];
     end
-    head = odd_first_q ? odd_word : even_word;
-    second = odd_first_q ? even_word : odd_word;
   end
 
   function automatic logic [DEPTH/2-1:0] even_row_of(input logic [POINTER_W-1:0] pointer);
@@ -168,7 +165,7 @@ module sjf_response_receiver
       odd_row_q <= (DEPTH/2)'(1);
       odd_first_q <= 1'b0;
     end else begin
-      if (result_valid_q)
+      if (rsp_valid)
         write_q <= advance(write_q);
       read_q <= read;
       count_q <= count;
@@ -184,8 +181,16 @@ module sjf_response_receiver
   assign rsp_ready = ready_q;
   assign head_valid = head_valid_q;
   assign second_valid = second_valid_q;
+  assign odd_first = odd_first_q;
+
+  // The entry written at the last edge, which a result register would have held; only the
+  // latency check reads it, so synthesis drops this path.
+  always_ff @(posedge clk) begin
+    written_q <= write_q;
+  end
+
   assign result_valid = result_valid_q;
-  assign result = result_q;
+  assign result = entry_q[written_q];
   assign empty = ~result_valid_q & (count_q == '0);
 
   always @(posedge clk) begin

@@ -10,6 +10,9 @@ module sjf_rob_route
   input  logic [3:0][1:0]                           wslice,
   input  logic [3:0]                                wport,
 
+  // retire pointer of the merge
+  input  logic [TAG_W-1:0]                          pointer,
+
   // the four oldest entries, for the merge
   input  logic [LANES:0]                            retired,
   output logic [LANES-1:0][SLICES*PORTS-1:0]        route,
@@ -26,7 +29,10 @@ module sjf_rob_route
   logic [LANES:0] shift_q;
   logic [3:0] phase_q;
   logic [3:0][31:0] row_q;
-  logic [3:0][2:0][2:0] read;
+  logic [3:0][2:0] far_read;
+  logic [3:0] written_q;
+  logic [3:0][4:0] written_row_q;
+  logic [3:0][2:0] written_route_q;
   logic [LANES-1:0][LINKS-1:0] window_q;
   logic [5:0] same_q;
   logic [LANES-1:0][2*LINKS-1:0] select_q;
@@ -41,29 +47,54 @@ module sjf_rob_route
     end
   end
 
-  // Twelve entries from the retire pointer on, three in each bank, are read a cycle
-  // ahead, because the pointer can move by at most four in that cycle. Each bank keeps
-  // a one-hot select of the row of its oldest entry, which moves by at most one row per
-  // cycle, and phase_q is the pointer's bank as a one-hot.
+  // Twelve entries from the retire pointer on, three in each bank, are held a cycle ahead,
+  // because the pointer can move by at most four in that cycle. They move along with the
+  // pointer, so each bank reads only the row two after that of its oldest entry, which feeds
+  // the far end. Each bank keeps a one-hot select of the row of its oldest entry, which moves
+  // by at most one row per cycle, and phase_q is the pointer's bank as a one-hot. An entry
+  // written at the last edge inside the twelve replaces the copy held.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      for (int rank = 0; rank < 3; rank++) begin
-        read[bank][rank] = '0;
-        for (int row = 0; row < 32; row++) begin
-          if (row_q[bank][(row - rank + 32) % 32])
-            read[bank][rank] = read[bank][rank] | route_q[bank][row];
-        end
+      far_read[bank] = '0;
+      for (int row = 0; row < 32; row++) begin
+        if (row_q[bank][(row + 30) % 32])
+          far_read[bank] = far_read[bank] | route_q[bank][row];
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      written_q <= '0;
+    else
+      written_q <= wen;
+    for (int bank = 0; bank < 4; bank++) begin
+      written_row_q[bank] <= waddr[bank];
+      written_route_q[bank] <= {wslice[bank], wport[bank]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int step = 0; step < AHEAD; step++) begin
+      logic [2:0] far;
       logic [2:0] entry;
+      far = '0;
+      if (step >= AHEAD - LANES) begin
+        for (int phase = 0; phase < 4; phase++) begin
+          if (phase_q[phase])
+            far = far | far_read[(phase + step) % 4];
+        end
+      end
       entry = '0;
-      for (int phase = 0; phase < 4; phase++) begin
-        if (phase_q[phase])
-          entry = entry | read[(phase + step) % 4][(phase + step) / 4 - int'(((phase + step) % 4) < phase)];
+      for (int count = 0; count <= LANES; count++) begin
+        if (shift_q[count])
+          entry = entry | ((step + count < AHEAD) ? ahead_q[(step + count) % AHEAD] : far);
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [TAG_W-1:0] distance;
+        distance = {written_row_q[bank], 2'(bank)} - pointer;
+        if (written_q[bank] && distance == TAG_W'(step))
+          entry = written_route_q[bank];
       end
       ahead_q[step] <= entry;
     end

@@ -86,6 +86,7 @@ module sjf_top
   logic [5:0] route_same;
   logic [LANES-1:0][2*LINKS-1:0] response_select;
   logic [LANES:0] retired;
+  logic [TAG_W-1:0] retire_pointer;
   logic [LANES:0] retired_late;
   logic [LINKS-1:0][1:0] take_late;
 
@@ -95,8 +96,9 @@ module sjf_top
   response_t [SLICES-1:0][PORTS-1:0] rsp_data;
   logic [LINKS-1:0] head_valid;
   logic [LINKS-1:0] second_valid;
-  response_t [LINKS-1:0] head;
-  response_t [LINKS-1:0] second;
+  response_t [LINKS-1:0] even_word;
+  response_t [LINKS-1:0] odd_word;
+  logic [LINKS-1:0] odd_first;
   logic [LINKS-1:0][1:0] take;
   logic [LINKS-1:0] result_valid;
   response_t [LINKS-1:0] result;
@@ -332,6 +334,7 @@ module sjf_top
     .waddr(rob_waddr),
     .wslice(rob_wslice),
     .wport(rob_wport),
+    .pointer(retire_pointer),
     .retired(retired),
     .route(route),
     .route_same(route_same),
@@ -349,8 +352,9 @@ module sjf_top
       .rsp_ready(rsp_ready[link/2][link%2]),
       .head_valid(head_valid[link]),
       .second_valid(second_valid[link]),
-      .head(head[link]),
-      .second(second[link]),
+      .even_word(even_word[link]),
+      .odd_word(odd_word[link]),
+      .odd_first(odd_first[link]),
       .take(take[link]),
       .result_valid(result_valid[link]),
       .result(result[link]),
@@ -367,12 +371,14 @@ module sjf_top
     .route_same(route_same),
     .response_select(response_select),
     .retired(retired),
+    .pointer(retire_pointer),
     .retired_late(retired_late),
     .take_late(take_late),
     .head_valid(head_valid),
     .second_valid(second_valid),
-    .head(head),
-    .second(second),
+    .even_word(even_word),
+    .odd_word(odd_word),
+    .odd_first(odd_first),
     .take(take),
     .rob_ren(rob_ren),
     .rob_raddr(rob_raddr),
