@@ -420,8 +420,9 @@ if {$level eq "sjf_top"} {
     set centre_line [expr {($north_low + $south_top) / 2}]
     lappend notes [format "spine %.2f um from %.2f to %.2f, channel between slice rows %.2f um" \
       $spine $spine_left $spine_right $channel]
-    if {$spine < 50.0 || $spine > 70.0} {
-      fail [format "the spine is %.2f um wide, outside 50 to 70 um" $spine]
+    # The south pin row, 390 pins every 0.096 um, needs 37.44 um.
+    if {$spine < 37.5 || $spine > 45.0} {
+      fail [format "the spine is %.2f um wide, outside 37.5 to 45 um" $spine]
     }
     if {$channel > 12.0} {
       fail [format "the channel between the slice rows is %.2f um" $channel]

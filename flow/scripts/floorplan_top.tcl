@@ -50,9 +50,6 @@ set spine_centre [expr {($spine_left + $spine_right) / 2}]
 set centre_line [expr {($south_y + $slice_height + $north_y) / 2}]
 utl::info FLW 932 "floorplan: spine from [format %.2f $spine_left] to [format %.2f $spine_right] um,\
  centre line at [format %.2f $centre_line] um"
-if {$spine_right - $spine_left < 40.0} {
-  utl::error FLW 933 "floorplan: the spine is narrower than 40 um"
-}
 
 # reorder buffer
 # Two columns of two stand back to back at the spine centre and straddle the centre line, the
@@ -100,7 +97,15 @@ set south_pins [expand_pin_names {
 }]
 check_pin_order [concat clk $north_pins $south_pins]
 
+# Each pin row must stand between the slices, so the longer one sets the narrowest spine.
 set pin_step 0.096
+foreach {edge names} [list north $north_pins south $south_pins] {
+  set row [expr {[llength $names] * $pin_step}]
+  if {$row > $spine_right - $spine_left} {
+    utl::error FLW 933 [format "floorplan: the %s pin row, %.2f um, is longer than the %.2f um spine" \
+      $edge $row [expr {$spine_right - $spine_left}]]
+  }
+}
 place_edge_pins north [expr {$spine_centre - [llength $north_pins] * $pin_step / 2}] $north_pins {M5 2}
 place_edge_pins south [expr {$spine_centre - [llength $south_pins] * $pin_step / 2}] $south_pins {M5 2}
 place_edge_pins south 2.0 clk {M5 1}

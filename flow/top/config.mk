@@ -49,11 +49,12 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # floorplan
-# The die keeps its size around the frozen 147.42 um slices, so the spine and the slot between
-# the north and south slices take what the slices gave up. The core is 357.048 um (6,612 sites)
-# by 298.89 um (1,107 rows).
-export DIE_AREA = 0 0 359.208 301.05
-export CORE_AREA = 1.08 1.08 358.128 299.97
+# The spine is 43.308 um wide, 18.9 um (seven M5 strap pitches) narrower than before, so the M5
+# straps keep their places against the spine's edges. Global routing needs the room beside the
+# banks: at 40.608 um it overflowed on M5 just south of them (run spine-1). The core is 338.148 um
+# (6,262 sites) by 298.89 um (1,107 rows).
+export DIE_AREA = 0 0 340.308 301.05
+export CORE_AREA = 1.08 1.08 339.228 299.97
 export MACRO_PLACEMENT_TCL = $(project_root)/flow/scripts/floorplan_top.tcl
 export POST_FLOORPLAN_TCL = $(project_root)/flow/scripts/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -69,7 +70,9 @@ export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY_LB_ADDON = 0.2
+# At 0.2 global placement of the 43.308 um spine diverged (GPL-0305) in run spine-1, and 0.21
+# placed it.
+export PLACE_DENSITY_LB_ADDON = 0.21
 # The top's 8,000 shift links each take a hold buffer at a 20 ps margin, which runs the
 # repair out of buffers, so the top keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
