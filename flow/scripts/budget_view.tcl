@@ -117,6 +117,14 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
         continue
       }
       foreach {check side} {setup max hold min} {
+        # The top drives the chain inputs straight from its own scan_in ports. Its hold check on
+        # such a path has no reconvergence credit, so a floor would ask about 16 ps more than
+        # the budget (run release-5). Their hold stays the real view's, and flat timing holds
+        # them to the least budget.
+        if {$check eq "hold" && [string match {scan_in*} $name]} {
+          utl::info FLW 953 "budget view: $name hold left at the real view's"
+          continue
+        }
         set reference_arrival [budget_clock_arrival $reference $clock $side]
         foreach transition {rise fall} {
           set at_port [budget_arrival [sta::get_port_pin $port] $clock $transition $side]
