@@ -34,6 +34,11 @@ views-check:
 signoff: handoff
 	scripts/signoff.sh
 
+# the integration notes' build figures against the reports of the last build
+.PHONY: doc-figures
+doc-figures:
+	python3 scripts/doc_figures.py
+
 # scan shift through every chain, and no unknown control output after reset
 .PHONY: gate gate-scan-slice gate-scan-top gate-four-state-slice gate-four-state-top
 

@@ -120,5 +120,5 @@ were outside their budgets by 0.1 to 11.3 ps (doc/plan.rst, Budgets).
 
     SIGNOFF FAIL sjf_slice (not signed off): 28 passed; failed: slack
 
-Release 1.0 is therefore not made from this build: no tag is set. The fixes for the slice's
-hold path, the far clock sinks and the slice budgets went into run release-2.
+Release 1.0 is therefore not this build's commit, 4b9ce76, but 9a6a867 (run release-2). The
+fixes for the slice's hold path, the far clock sinks and the slice budgets went into that run.

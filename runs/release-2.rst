@@ -209,7 +209,7 @@ signed off until a clean ``make signoff`` at that commit passes.
 Release
 -------
 
-Release 1.0 is commit 9a6a867, tagged ``v1.0``: the slice is signed off (SIGNOFF PASS, also with
+Release 1.0 is commit 9a6a867: the slice is signed off (SIGNOFF PASS, also with
 ``--release``) and the top is not (SIGNOFF FAIL on slack and record in ``make signoff``).
 ``signoff run signoff/sjf_top.toml --release -j 3`` on the release build had failed slack with
 the same seven setup and five hold endpoints when this record was written, and had not finished

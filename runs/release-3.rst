@@ -154,5 +154,5 @@ runs (82 minutes)::
 
     SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-With the slice's ``--release`` PASS above, both levels of release 1.1 pass ``--release``. The
-commit carries the tag ``v1.1``.
+With the slice's ``--release`` PASS above, both levels of release 1.1 (commit 2336e87) pass
+``--release``.

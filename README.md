@@ -9,9 +9,10 @@ over a register ring, and scan.
 
 ![sjf_top routed, run release-5](runs/images/sjf_top_route.png)
 
-**Release 1.2 is commit cc06169 (tag `v1.2`), built and judged by run release-5**: one
-`make signoff` from a fresh clone into an empty build folder, with no step by hand, which ends
-without error (runs/release-5.rst).
+**Release 1.2, commit cc06169, is the release signed off, built and judged by run
+release-5**: one `make signoff` from a fresh clone into an empty build folder, with no step by
+hand, which ends without error (runs/release-5.rst). It stays the signed-off release until
+release 1.3 passes a run of its own.
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
@@ -20,7 +21,7 @@ without error (runs/release-5.rst).
   +7.5 ps at SS, hold +3.6 ps at FF), with every slice port inside its budget, and so does every
   other own target check, the clock skew over both levels among them (95.0 ps against 100 ps).
 
-Since release 1.1 (commit 2336e87, tag `v1.1`, run release-3) the slice's timing views carry
+Since release 1.1 (commit 2336e87, run release-3) the slice's timing views carry
 slew limits on their inputs, the top's clock tree is SLVT with one more trunk buffer, the top's
 flow times the slices with budget views whose input setup and hold are raised to the port
 budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
@@ -29,6 +30,17 @@ first two of these (commit 6672e77) and missed sign-off at the top by 0.35 ps of
 slice pin. The commits after cc06169 change records and the ECO's report line only
 (commit b8d3260: each corner's worst slack is read from the timer's worst paths, which the swaps
 never read). signoff/pending lists the items still open.
+
+## Releases
+
+A release is named by its commit, and the repository carries no tags.
+
+| Release | Commit | Run | Verdicts |
+|---|---|---|---|
+| 1.0 | 9a6a867 | release-2 | slice SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack, record); flat timing and the clock skew over both levels missed |
+| 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
+| 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
+| 1.3 | none yet | none yet | in progress |
 
 ## Targets and results
 
