@@ -480,19 +480,21 @@ Sizes
 ~~~~~
 
 The requirements estimate about 20,000 cells for a slice and about 18,000 for the top. The flow
-synthesizes each level flat, and on the frozen RTL it gives these counts, in which a macro counts
-as one cell and so does each slice instance in the top:
+synthesizes each level flat, and on the RTL of release 1.3 it gives these counts, in which a
+macro counts as one cell and so does each slice instance in the top:
 
-=============  ==============  ================  =============  ===============
-Level          Estimate        Cells, flat       Flops, flat    Cells by unit
-=============  ==============  ================  =============  ===============
-Slice          about 20,000    18,212            2,873          19,676
-Top            about 18,000    40,057            8,040          41,662
-Whole design   about 98,000    112,901           19,532         120,362
-=============  ==============  ================  =============  ===============
+=============  ==============  ================  =============  ===============  ==============
+Level          Estimate        Cells, flat       Flops, flat    Cells by unit    Release 1.2
+=============  ==============  ================  =============  ===============  ==============
+Slice          about 20,000    18,212            2,873          19,676           the same
+Top            about 18,000    31,925            7,232          33,342           40,057 flat
+Whole design   about 98,000    104,769           18,724         112,042          112,901 flat
+=============  ==============  ================  =============  ===============  ==============
 
 The whole design counts four slices and the top without its four slice instances. The slice is
-within its estimate, and the top is more than twice its own. The counts by unit come from a
+within its estimate, and the top is 1.8 times its own. Release 1.3 rebuilt six units of the top
+(Top datapath above) for the top's count and the pending row ``top_cells``, after the RTL freeze,
+and run area-1 records each step and the attempts that did not reach 30,000 cells. The counts by unit come from a
 second synthesis of the same sources with the flow's synthesis script, cells and excluded cells,
 in which every module is kept and mapped on its own, while constants and unused ports are still
 carried across module ports. ``scripts/unit_sizes.sh`` runs it and generated the two tables
@@ -502,15 +504,14 @@ below.
 Top unit                                 Instances                                Cells   Flops
 =======================================  =======================================  ======  =====
 Ingress                                  ``u_ingress``                            1,599   561
-Key window and hash lanes                ``u_key_window``, with four hash lanes   10,125  1,458
-                                         of 332 cells
-Dispatch                                 ``u_dispatch``                           9,567   1,051
+Key window and hash lanes                ``u_key_window``, with four hash lanes   7,999   930
+Dispatch                                 ``u_dispatch``                           6,701   1,051
 Reorder buffer banks, macros included    ``u_rob_0`` to ``u_rob_3``               491     0
-Reorder buffer route                     ``u_rob_route``                          4,005   643
-Response receivers                       ``g_receiver[*].u_receiver``, eight of   8,680   3,272
-                                         1,085 cells and 409 flops
-Merge                                    ``u_merge``                              3,693   226
-Output stage                             ``u_output``                             2,857   787
+Reorder buffer route                     ``u_rob_route``                          3,981   679
+Response receivers                       ``g_receiver[*].u_receiver``, eight of   6,864   2,928
+                                         858 cells and 366 flops
+Merge                                    ``u_merge``                              3,591   226
+Output stage                             ``u_output``                             1,475   789
 Test control                             ``u_test_control``                       95      21
 Test port                                ``u_test_port``                          115     29
 Ring node and status synchronizers       ``u_ring_node``, ``u_idle_sync``,        116     21
@@ -519,8 +520,8 @@ Resets                                   ``u_reset``                            
 Memory test controller                   ``u_mbist``                              197     28
 Slices, one cell each                    ``u_slice_*``                            4       0
 Glue in ``sjf_top``                                                               63      0
-Sum of the units                                                                  41,662  8,119
-Flat netlist of the flow                                                          40,057  8,040
+Sum of the units                                                                  33,342  7,285
+Flat netlist of the flow                                                          31,925  7,232
 =======================================  =======================================  ======  =====
 
 =======================================  =======================================  ======  =====
@@ -545,22 +546,20 @@ Sum of the units                                                                
 Flat netlist of the flow                                                          18,212  2,873
 =======================================  =======================================  ======  =====
 
-The key window, dispatch and the eight response receivers hold 68% of the top's cells and 71% of
-its flops. The receivers' entries serve the registered ready loop of the links, and the key
-window and dispatch keep registered views of the next keys prepared for every dispatch count, so
-that the dispatch decision fits in one cycle. The RTL was not changed to approach the estimates,
-and these counts replace them.
+The key window, dispatch and the eight response receivers still hold 65% of the top's cells and
+67% of its flops. The receivers' entries serve the registered ready loop of the links, and the
+key window and dispatch keep registered views of the next keys prepared for every dispatch count,
+so that the dispatch decision fits in one cycle. A fifth of the top's flat cells are flops, which
+the link widths and the protocol's queue depths set, and ASAP7's scan flops have only an
+inverted output, which costs an inverter wherever a flop drives a pin or a wide select.
 
-The units add up to 1,605 cells (4.0%) more than the flat top and 1,464 (8.0%) more than the
+The units add up to 1,417 cells (4.4%) more than the flat top and 1,464 (8.0%) more than the
 flat slice. Most of the difference is buffers and inverters at module ports, because a module
 mapped on its own buffers each output for a standard load, and it restores the polarity of
-ASAP7's flops, which have only an inverted output, inside the module instead of folding it into
-the logic that reads the port. The units hold 1,004 buffers and 475 inverters more than the flat
-top, and 513 buffers, 600 inverters and 351 other cells more than the flat slice. The slice's
-flops match the flat netlist exactly. The flat top holds 79 flops fewer. It merges the eleven
-reset synchronizers into one for each clock (18 flops) and removes the dropped flag, which the
-top never reads, from the result register and the eight entries of each response receiver (72
-flops), while its merge and reorder-buffer route hold 11 flops more than here.
+ASAP7's flops inside the module instead of folding it into the logic that reads the port. The
+slice's flops match the flat netlist exactly. The flat top holds 53 flops fewer. It drops the
+dropped flag, which the top never reads, from the 64 receiver entries, while its merge and
+reorder-buffer route hold 11 flops more than here.
 
 The slice outline was first set from synthesis: 2,095 um2 of cells, 209 um2 for the scan swap,
 371 um2 for five buffers on each of the 848 macro inputs, 15% of repair growth, 20 um2 of clock
@@ -576,11 +575,15 @@ cells, taps and buffers included, beside the 8,427 um2 of macros, 53.2% of the p
 Outline             Core (um)               Die (um)               Die area
 ==================  ======================  =====================  ============
 Slice               145.26 x 145.26         147.42 x 147.42        21,733 um2
-Die, four slices    357.05 x 298.89 (core)  359.21 x 301.05        108,139 um2
+Die, release 1.2    357.05 x 298.89 (core)  359.21 x 301.05        108,140 um2
+Die, release 1.3    338.15 x 298.89 (core)  340.31 x 301.05        102,450 um2
 ==================  ======================  =====================  ============
 
-The die keeps its size, because the spine between the slices needs its 60 um of width for the
-top's 8,000 flops and the reorder buffer, so the 1.08 um that each slice gives up widens the
-spine and the slot between the slice rows. The first pass was built on the 148.5 um slice, and
-the flow takes the frozen outline from the next pass on. From the freeze on, an RTL change needs
-a reason from a report, a review or a failing test.
+Up to release 1.2 the die kept its size around the frozen slices, and the spine between them
+was 62.208 um wide. The rebuilt top of release 1.3 needs less room, and the spine is 43.308 um,
+seven M5 strap pitches narrower, so the straps keep their places against its edges. Routing past
+the reorder-buffer banks sets that width, not cell area: at 43.308 um global routing has no
+overflow, and at 40.608 um the vertical wiring on M3 and M5 in the two lanes beside the banks
+overflows (run spine-1). The first pass was built on the 148.5 um slice, and the flow takes the
+frozen outline from the next pass on. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test.
