@@ -240,6 +240,26 @@ routing, and the table says so.
      - 0
      - 0
      - 7,320 um2 of cells; flat timing met at both corners, every slice port within budget; skew 95.0 ps
+   * - area-1
+     - 5c9605a (trial t2, release 1.2's floorplan)
+     - sjf_top
+     - global route, with this pass's slice views and budget views
+     - +10.6 (budget views)
+     - 0
+     - no violation at FF (budget views)
+     - 0
+     - not run
+     - 31,925 cells at synthesis (release 1.2: 40,049); 43,639 instances after global route
+   * - spine-1
+     - 32,142-cell RTL before 5c9605a, spine 43.308 um
+     - sjf_top
+     - global route, placed on the slice's interface views
+     - +10.0 (budget views)
+     - 0
+     - +8.7 ps at FF (budget views)
+     - 0 (40.608 um: 27)
+     - not run
+     - 102,450 um2 die; 45,702 cells after global route; 7 slice pins over their slew limit
 
 Records
 -------
@@ -260,3 +280,5 @@ Records
    budget-1
    release-4
    release-5
+   area-1
+   spine-1
