@@ -353,3 +353,10 @@ and the receivers' bound (eight of eight entries reached, never more).
        path was measured in trial t2.
      - The bench's runs and trial t2 of run area-1.
 
+
+Sign-off's bench, coverage and mutant checks on the release 1.3 RTL (``--only
+bench,coverage,mutants -j 6``, run area-1) catch 28 of 30 mutants (93.3%) and 18 of 20 control
+mutants (90%) at the top, and cover 99.8% of lines and 99.6% of branches. The four survivors are
+of row T2's kinds: 2 and 90 add filter and chain reads in a slice whose data nothing uses, 27
+changes a window kind used only on an empty reorder buffer, and 101 an empty flag that cannot
+be set after a request is sent. Mutant 95's buffer count went with the old output stage.

@@ -91,19 +91,18 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- The budget views' floors are a few picoseconds stricter than the budgets where a path starts
-  at one of the top's input ports, which gets no reconvergence credit: the top's flow ends with
-  13 such hold checks on the budget views (the worst -12.7 ps, `scan_in[11]` to
-  `u_slice_ne/scan_in[2]`), which the real views and flat timing meet (that input arrives
-  15.4 ps above its least budget at FF). The flow's final report therefore shows a hold miss
-  that sign-off does not have (run release-5).
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's margins
   are 7.8 ps of setup and 3.6 ps of hold, and flat timing's 3.6 ps of hold at FF.
 - The clock skew over both levels is 95.0 ps against 100 ps at SS, and at the fast corner the
   top's registers land 13.6 ps before the slices' (run release-5).
-- The top is 40,049 cells at synthesis against the estimated 18,000 (doc/plan.rst, Sizes).
-- Weaknesses that stay listed: flat synthesis merges the eleven reset synchronizers; top mutants
-  3, 27, 90, 95 and 101 cannot be seen at the ports (doc/design_review.rst, T2); the gate-level
+- The top is 31,925 cells at synthesis against the 30,000 aimed at in release 1.3 and the
+  estimated 18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts
+  beyond it).
+- The response receivers hold exactly the link protocol's bound of `QUEUE_DEPTH + 4`
+  responses, with no entry to spare, so a retiming stage on a response link would need one
+  more (doc/interface.rst, Links).
+- Weaknesses that stay listed: top mutants 2, 27, 90 and 101 cannot be seen at the ports
+  (doc/design_review.rst, T2); the gate-level
   simulations have no clock-tree delay; the top's ECO swaps thresholds only, since a buffering
   trial left 391 router violations; a top detailed route needs about 22 GB, so no second one
   fits beside it on this machine, and a trial's route beside a release build was killed for
