@@ -124,6 +124,7 @@ top-eco: top-final
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(top_eco_orfs) do-6_final.sdc do-6_report do-gds
+	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 
 # hand-off views of the top, each corner in a session of its own, with the slices' real views
 top-views: top-eco

@@ -9,18 +9,18 @@ view, which counts the same cells as the real views within a few. Every kept var
 every cycle at the ports, the links and the reorder-buffer pins, so the bench's figures stay
 those of release 1.2.
 
-==========================================================  =======  ===========
-Variant                                                     Cells    Change
-==========================================================  =======  ===========
-Release 1.2 RTL                                             40,057
-Hash after the window select, one select per link           35,722   -4,335
-Responses captured into queue entries, merge selects turned 32,669   -3,053
-First and second positions formed after the view register   32,766   +97, dropped
-Output beats written in place, read by a one-hot select     32,142   -527
-Route read-ahead moved with the retire pointer              31,992   -150
-Probe row read from its bank                                31,877   -115
-Reset synchronizers kept apart                              31,925   +48
-==========================================================  =======  ===========
+============================================================  =======  ============
+Variant                                                       Cells    Change
+============================================================  =======  ============
+Release 1.2 RTL                                               40,057
+Hash after the window select, one select per link             35,722   -4,335
+Responses captured into queue entries, merge selects turned   32,669   -3,053
+First and second positions formed after the view register     32,766   +97, dropped
+Output beats written in place, read by a one-hot select       32,142   -527
+Route read-ahead moved with the retire pointer                31,992   -150
+Probe row read from its bank                                  31,877   -115
+Reset synchronizers kept apart                                31,925   +48
+============================================================  =======  ============
 
 The last row is commit 5c9605a. Small edits move ABC's result by up to about 250 cells either
 way, so the last three steps are within that spread of each other. By unit
@@ -60,7 +60,7 @@ global routing at 4 threads:
 =========================  ==========================  ===================
 Figure                     Release 1.2 (budget-1, 3)   Trial t2
 =========================  ==========================  ===================
-Instances at global route  52,445                      43,639
+Instances at global route                                     52,445   43,639
 Setup, budget views (ps)   +8.1                        +10.6
 Hold, budget views (ps)    -3.8                        0 violations
 Overflow                   0                           0

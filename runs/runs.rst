@@ -260,6 +260,26 @@ routing, and the table says so.
      - 0 (40.608 um: 27)
      - not run
      - 102,450 um2 die; 45,702 cells after global route; 7 slice pins over their slew limit
+   * - release-6
+     - a87f8db
+     - sjf_slice
+     - GDS after ECO, full sign-off: SIGNOFF PASS, release 1.2's slice file by file
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - as release-3
+   * - release-6
+     - a87f8db (release 1.3)
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF FAIL (electrical, 1.2 ps of slew at one slice pin; record)
+     - +5.2 (func, SS)
+     - 0
+     - +3.2 ps at FF
+     - 0
+     - 0
+     - 6,265 um2 of cells, 102,450 um2 die; flat setup -0.6 ps, three slice ports over budget; skew 116.9 ps
 
 Records
 -------
@@ -282,3 +302,4 @@ Records
    release-5
    area-1
    spine-1
+   release-6

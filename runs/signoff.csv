@@ -14,9 +14,9 @@ sjf_slice,synth_cells,18204
 sjf_slice,timed_endpoints,13392
 sjf_slice,wire_length_um,190833
 sjf_top,bench_probe_rows_per_cycle,3.37
-sjf_top,cell_area_um2,7215.23
-sjf_top,core_area_um2,106718
-sjf_top,die_area_um2,108140
+sjf_top,cell_area_um2,6264.57
+sjf_top,core_area_um2,101069
+sjf_top,die_area_um2,102450
 sjf_top,excepted_endpoints,84
 sjf_top,exceptions,14
 sjf_top,hold_slack_ns,0.004641
@@ -24,6 +24,6 @@ sjf_top,max_delays_ns,1.233
 sjf_top,period_ns,0.833
 sjf_top,power_mw,288.368
 sjf_top,setup_slack_ns,0.005374
-sjf_top,synth_cells,40049
-sjf_top,timed_endpoints,35210
-sjf_top,wire_length_um,400067
+sjf_top,synth_cells,31917
+sjf_top,timed_endpoints,31962
+sjf_top,wire_length_um,358024

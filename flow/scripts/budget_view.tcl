@@ -36,6 +36,7 @@
 # own paths allow. The floors therefore come from the budgets alone, never from the view's value.
 set budget_setup_margin 2.0
 set budget_hold_margin 6.0
+set ::budget_port_offset 10.0
 
 # the arrival of one transition at a pin or port for a data path launched by a clock, in ps, as
 # the latest (max) or earliest (min) over the pin's paths; empty without one
@@ -117,14 +118,6 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
         continue
       }
       foreach {check side} {setup max hold min} {
-        # The top drives the chain inputs straight from its own scan_in ports. Its hold check on
-        # such a path has no reconvergence credit, so a floor would ask about 16 ps more than
-        # the budget (run release-5). Their hold stays the real view's, and flat timing holds
-        # them to the least budget.
-        if {$check eq "hold" && [string match {scan_in*} $name]} {
-          utl::info FLW 953 "budget view: $name hold left at the real view's"
-          continue
-        }
         set reference_arrival [budget_clock_arrival $reference $clock $side]
         foreach transition {rise fall} {
           set at_port [budget_arrival [sta::get_port_pin $port] $clock $transition $side]
@@ -148,6 +141,15 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
             set floor [expr {$period - $setup_uncertainty - $allowed + $setup_margin}]
           } else {
             set floor [expr {$allowed - $hold_uncertainty + $hold_margin}]
+            # The top drives the chain inputs straight from its own scan_in ports, so its hold
+            # check there has no reconvergence credit and counts from the clock's late arrival
+            # at the slice's clock pin, about 10 ps after the middle that the budget counts from
+            # (run budget-1). Left out, the floor asked 16 ps more than the budget (run
+            # release-5), and with no floor at all two chain inputs came 1.0 and 4.6 ps under
+            # their least budget (run release-6).
+            if {[string match {scan_in*} $name]} {
+              set floor [expr {$floor - $::budget_port_offset}]
+            }
           }
           utl::info FLW 968 [format "budget view: %s %s %s %s budget %.1f mean %.1f wire %.1f floor %.1f" \
             $name $clock $check $transition $budget $mean $wire $floor]

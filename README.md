@@ -14,6 +14,25 @@ release-5**: one `make signoff` from a fresh clone into an empty build folder, w
 hand, which ends without error (runs/release-5.rst). It stays the signed-off release until
 release 1.3 passes a run of its own.
 
+**Release 1.3 is built but not signed off** (commit a87f8db, run release-6, runs/release-6.rst).
+It rebuilds the top's datapath in fewer cells with every cycle kept (31,917 cells against
+40,049) and narrows the spine from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The
+slice is release 1.2's, compared file by file, and signs off again. The top misses sign-off by
+1.2 ps of slew at one slice pin (`u_slice_se/req_data[33]`, 31.2 ps against 30 ps at FF) and on
+the record of figures, which this release moves on purpose and which is now recorded from that
+build. The project's flat timing misses by 0.6 ps of setup with three slice ports outside their
+budgets, and the clock skew over both levels is 116.9 ps against 100 ps.
+
+![sjf_top routed, run release-6](runs/images/sjf_top_route_release-6.png)
+
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-6) |
+|---|---|---|
+| Top cells at synthesis | 40,049 | 31,917 |
+| Top cell area after routing | 7,319.5 um2 | 6,264.6 um2 |
+| Spine width | 62.208 um | 43.308 um |
+| Die area | 108,140 um2 | 102,450 um2 |
+| Bench-workload power, with the slices | 293.3 mW | 290.2 mW |
+
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
   +3.6 ps at FF), also with `--release`.
@@ -27,9 +46,8 @@ flow times the slices with budget views whose input setup and hold are raised to
 budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
 chain pins are on the north edge (runs tree-1, release-4 and budget-1). Run release-4 built the
 first two of these (commit 6672e77) and missed sign-off at the top by 0.35 ps of slew at one
-slice pin. The commits after cc06169 change records and the ECO's report line only
-(commit b8d3260: each corner's worst slack is read from the timer's worst paths, which the swaps
-never read). signoff/pending lists the items still open.
+slice pin. Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst and
+runs/release-6.rst, and signoff/pending lists the items still open.
 
 ## Releases
 
@@ -40,7 +58,7 @@ A release is named by its commit, and the repository carries no tags.
 | 1.0 | 9a6a867 | release-2 | slice SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack, record); flat timing and the clock skew over both levels missed |
 | 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
-| 1.3 | none yet | none yet | in progress |
+| 1.3 | a87f8db | release-6 | slice SIGNOFF PASS; top SIGNOFF FAIL (electrical: 1.2 ps of slew at one slice pin; record); flat timing and the clock skew over both levels missed; not signed off |
 
 ## Targets and results
 
@@ -64,9 +82,9 @@ column says otherwise.
 | Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-5 |
 | Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-5 |
 | Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-5 |
-| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% | release-1 (slice), bench-3 (top) |
+| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% (release 1.3: 93.3%, 90%) | release-1 (slice), bench-3 and release-6 (top) |
 | Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
-| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049; doc/plan.rst breaks them down by unit | release-5 |
+| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049 (release 1.3: 31,917); doc/plan.rst breaks them down by unit | release-5, release-6 |
 | Power, bench workload | none set | slice 60.4 mW, top with its slices 293.3 mW | release-5 |
 
 ## Using it
@@ -91,10 +109,16 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold; the top's margins
-  are 7.8 ps of setup and 3.6 ps of hold, and flat timing's 3.6 ps of hold at FF.
-- The clock skew over both levels is 95.0 ps against 100 ps at SS, and at the fast corner the
-  top's registers land 13.6 ps before the slices' (run release-5).
+- Release 1.3 (run release-6) is not signed off: one slice pin is 1.2 ps over its slew limit at
+  FF after detailed routing, flat timing misses setup by 0.6 ps at SS through
+  `u_slice_se/rsp_data`, whose capture in gated queue entries uses more than its budget, two
+  chain inputs are 1.0 and 4.6 ps under their least budget at FF, and the clock skew over both
+  levels is 116.9 ps against 100 ps (signoff/pending). A stronger driver with incremental routing
+  did not route within two passes, and a larger slew margin at global routing gained nothing.
+- Committed after run release-6 and not yet built: the chain inputs' hold floors in the budget
+  views, 10 ps below release 1.2's for the missing reconvergence credit, and the per-corner final
+  timing report of the top, which agrees with sign-off where the stock report does not.
+- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
 - The top is 31,925 cells at synthesis against the 30,000 aimed at in release 1.3 and the
   estimated 18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts
   beyond it).
