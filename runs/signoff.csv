@@ -17,7 +17,7 @@ sjf_top,bench_probe_rows_per_cycle,3.37
 sjf_top,cell_area_um2,6264.57
 sjf_top,core_area_um2,101069
 sjf_top,die_area_um2,102450
-sjf_top,excepted_endpoints,84
+sjf_top,excepted_endpoints,156
 sjf_top,exceptions,14
 sjf_top,hold_slack_ns,0.004641
 sjf_top,max_delays_ns,1.233
