@@ -38,6 +38,13 @@ set budget_setup_margin 2.0
 set budget_hold_margin 6.0
 set ::budget_port_offset 10.0
 
+# The parent's repair holds its slew margin at the slow corner, where the slice's input limit is
+# 55 ps, but at the fast corner, where the limit is 30 ps, only the limit itself: on the top of run
+# release-6 a slice pin was at 28.65 ps of 30 after global routing and at 31.2 ps after detailed
+# routing. The fast budget view therefore gives each input four fifths of the view's limit, so
+# that the parent leaves a fifth of the fast limit for routing.
+set budget_slew_share [dict create fast 0.8]
+
 # the arrival of one transition at a pin or port for a data path launched by a clock, in ps, as
 # the latest (max) or earliest (min) over the pin's paths; empty without one
 proc budget_arrival {pin clock transition side} {
@@ -209,4 +216,28 @@ proc write_budget_view {lib_file out_file floors} {
   puts -nonewline $stream [join $result "\n"]
   close $stream
   return $raised
+}
+
+# Scales every input pin's max_transition in a Liberty view by the share, in place, and returns
+# how many pins took it; a view without any fails.
+proc scale_input_slew_limits {lib_file share} {
+  set stream [open $lib_file r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set result {}
+  set count 0
+  foreach line $lines {
+    if {[regexp {^(\s*)max_transition : ([0-9.]+);$} $line -> indent limit]} {
+      set line [format "%smax_transition : %.2f;" $indent [expr {$limit * $share}]]
+      incr count
+    }
+    lappend result $line
+  }
+  if {$count == 0} {
+    utl::error FLW 907 "budget view: no input max_transition in $lib_file"
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  return $count
 }

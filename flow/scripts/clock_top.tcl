@@ -43,11 +43,21 @@ set count [expr {int(ceil(double($rise) / $step))}]
 for {set index 0} {$index <= $count} {incr index} {
   lappend stops [list $spine_x [expr {$foot_y + $rise * $index / $count}]]
 }
-# One more buffer 4 um east of the last stop delays the top's registers against the slices', which
-# branch off ahead of the last two buffers. With SLVT buffers in the top's tree as in the slice's,
-# that balanced the two levels at the tree stage to +9 ps (slow) and -7 ps (fast), where the
-# tree builder's LVT tree without it gave -1 and -26 ps (run tree-1).
-lappend stops [list [expr {$spine_x + [ord::microns_to_dbu 4]}] $end_y]
+# Further buffers 4 um apart east of the last stop delay the top's registers against the slices',
+# which branch off ahead of the last stop. With SLVT buffers in the top's tree as in the slice's,
+# one such buffer balanced the two levels at the tree stage to +9 ps (slow) and -7 ps (fast),
+# where the tree builder's LVT tree without it gave -1 and -26 ps (run tree-1). The smaller top of
+# release 1.3 has a shallower tree, and with one buffer its registers landed at a mean of
+# 396.2 ps at the slow corner, from 381.3 ps, against the slices' 407.8 to 414.5 ps and their
+# latest flop at 498.2 ps: 116.9 ps over both levels (run release-6). CLOCK_TRUNK_DELAY_STOPS
+# sets how many.
+set delay_stops $::env(CLOCK_TRUNK_DELAY_STOPS)
+if {$delay_stops < 1} {
+  utl::error FLW 908 "clock trunk: CLOCK_TRUNK_DELAY_STOPS must be at least 1, not $delay_stops"
+}
+for {set index 1} {$index <= $delay_stops} {incr index} {
+  lappend stops [list [expr {$spine_x + [ord::microns_to_dbu [expr {4 * $index}]]}] $end_y]
+}
 
 # The root net keeps the clock port; every sink but the slices moves to the tap net at the
 # trunk's end.
@@ -91,9 +101,9 @@ utl::info FLW 962 "clock trunk: $index buffers from the clock port to\
 
 # slice branches
 # A slice's registers lie its own tree deep below its clock pin, so each slice pin is fed by a
-# buffer of its own beside it, from the net ahead of the trunk's last two buffers, and the tree
+# buffer of its own beside it, from the net ahead of the trunk's last spine stop, and the tree
 # below the tap then lands the top's registers about when the slices' registers see the edge.
-set branch [[[$block findInst clock_trunk_[expr {$index - 2}]] findITerm A] getNet]
+set branch [[[$block findInst clock_trunk_[expr {$index - 1 - $delay_stops}]] findITerm A] getNet]
 foreach iterm $slice_pins {
   set slice [$iterm getInst]
   set name [$slice getName]

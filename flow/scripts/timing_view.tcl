@@ -35,9 +35,15 @@ if {[info exists ::env(BUDGET_VIEWS_DIR)]} {
   source $::env(PROJECT_FLOW)/scripts/budget_view.tcl
   set floors [budget_floors [all_inputs -no_clocks] $budget_setup_margin $budget_hold_margin \
     $::env(BUDGET_SETUP_UNCERTAINTY) $::env(BUDGET_HOLD_UNCERTAINTY)]
-  set raised [write_budget_view $view $::env(BUDGET_VIEWS_DIR)/[file tail $view] $floors]
+  set budget_view $::env(BUDGET_VIEWS_DIR)/[file tail $view]
+  set raised [write_budget_view $view $budget_view $floors]
   if {$raised == 0} {
     utl::error FLW 985 "budget view $corner: no setup or hold value rose to its budget"
   }
   utl::info FLW 970 "budget view $corner: $raised setup and hold values raised to their budgets"
+  if {[dict exists $budget_slew_share $corner]} {
+    set share [dict get $budget_slew_share $corner]
+    set pins [scale_input_slew_limits $budget_view $share]
+    utl::info FLW 900 "budget view $corner: input max_transition at $share of the view's on $pins pins"
+  }
 }

@@ -86,6 +86,11 @@ export TNS_END_PERCENT = 100
 # The hook builds the trunk, and the tree builder works from the trunk's end. Timing repair
 # waits for the port budgets to be read again against the built tree.
 export PRE_CTS_TCL = $(project_root)/flow/scripts/clock_top.tcl
+# Three buffers at the trunk's end, after the slices' branches, delay the top's registers by
+# about 44 ps at the slow corner against release-6's one (trial t5, at the tree stage), so that
+# the slices' latest flops, 84 ps after their mean, stay within 100 ps of the top's earliest,
+# about 15 ps before the top's mean (flow/scripts/clock_top.tcl).
+export CLOCK_TRUNK_DELAY_STOPS = 3
 export POST_CTS_TCL = $(project_root)/flow/scripts/clock_repair.tcl
 # timing repair after the tree and at global routing without buffer removal
 # (flow/scripts/keep_buffers.tcl)
@@ -94,7 +99,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(project_root)/flow/scripts/keep_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Gates whose registers land over 80 ps after the free registers are hung higher on the tree,
 # and port registers more than 30 ps from the mean move to an earlier or a later buffer, against
-# sign-off's 41.7 ps.
+# sign-off's 41.7 ps. At 40 ps the hook moved the receivers' 64 gates, which land 40 to 69 ps
+# late, three rounds running and left them 40 to 75 ps late, since a shared buffer from a higher
+# net has the wire to every gate of its leaf (trial t5).
 export GATE_SKEW_TARGET = 80
 export PORT_SKEW_TARGET = 30
 # A register further than this from its leaf buffer moves to a nearer leaf: in run release-1 one
