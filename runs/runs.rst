@@ -281,6 +281,17 @@ routing, and the table says so.
      - 0
      - 6,265 um2 of cells, 102,450 um2 die; flat setup -0.6 ps, three slice ports over budget; skew 116.9 ps
 
+   * - skew-1
+     - ed65ecb (trial t5, release-6's floorplan)
+     - sjf_top
+     - global route, with release 1.2's slice and this commit's budget views
+     - +10.0 (budget views)
+     - 0
+     - +10.0 ps (budget views)
+     - 0
+     - not run
+     - 6,530 um2 of cells after global route; top registers 48.3 ps later at SS than release-6's; no slice pin over its slew limit on the real views
+
 Records
 -------
 
@@ -303,3 +314,4 @@ Records
    area-1
    spine-1
    release-6
+   skew-1
