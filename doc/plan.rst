@@ -148,11 +148,11 @@ The top's tree starts at ``clk`` in the southwest corner, runs a trunk to the sp
 feeds the top's flops and the four slices' clock pins there. The trunk is a row of SLVT BUFx16f
 buffers placed by the flow's clock hook, the first at the foot of the spine, since no rows lie
 under the southwest slice, and the rest at most 75 um apart up the spine to just south of the
-reorder buffer, and one more buffer 4 um east of the last stop. The tree builder then works
-from the net that this last buffer drives, and from the nets behind each clock gate, with the
-slice's SLVT buffers (BUFx24 to BUFx12f). The slices' clock pins are not on that tree. Each has a
-buffer of its own beside it in the spine, fed from the net ahead of the trunk's last two buffers,
-because a slice's registers sit a whole slice tree below its pin. The top's registers, one tree below the
+reorder buffer, and three more buffers 4 um apart east of the last stop. The tree builder then
+works from the net that the last buffer drives, and from the nets behind each clock gate, with
+the slice's SLVT buffers (BUFx24 to BUFx12f). The slices' clock pins are not on that tree. Each
+has a buffer of its own beside it in the spine, fed from the net ahead of the trunk's last spine
+stop, because a slice's registers sit a whole slice tree below its pin. The top's registers, one tree below the
 tap, then see the edge about when the slices' registers do. Each slice's tree starts at its own ``clk`` and ``ring_clk``
 pins. At both levels the memories' clock pins are taken off before the tree is built, and each then
 gets a leaf buffer of its own beside its clock pin, fed from the net above the nearest register
@@ -181,8 +181,16 @@ Until run release-3 the tree builder took the platform's first threshold, LVT, f
 tree, and the slices branched off ahead of the last trunk buffer. LVT buffers speed up more than
 SLVT ones from the slow to the fast corner, so that tree, balanced against the slices at the slow
 corner, was 26 ps early at the fast one at the tree stage of release-3. The SLVT tree with the
-extra trunk buffer gave +9 ps (slow) and -7 ps (fast) at the tree stage of a trial (run tree-1);
-it is in the flow after release-3 and not yet built to the end.
+extra trunk buffer gave +9 ps (slow) and -7 ps (fast) at the tree stage of a trial (run tree-1),
+and release 1.2 built it. The smaller top of release 1.3 has a shallower tree: with one extra
+buffer its registers landed at 381.3 to 466.2 ps at the slow corner against the slices' 420.3 to
+498.2 ps, 116.9 ps over both levels (run release-6). Three extra buffers move the top's registers
+about 48 ps later at the slow corner and 38 ps at the fast one (run skew-1). The spread over both
+levels is then set by the top's own, its ungated registers 20 to 63 ps before the mean of all
+its registers and its gated ones up to 39 ps after. The later top also moves the responses'
+least budget the wrong way. The receivers' gated entries, which capture ``rsp_data`` over short
+wires, then need it held up to about 80 ps past a slice's mean clock at the slow corner, where the
+least budget allows 20 ps (estimates of run skew-1), and the flow adds no delay on those paths.
 
 The first pass (run route-2) met the window except at the clock gates. Flat timing put the free
 top flops at 362 to 391 ps and the slices' flops at 381 to 451 ps, but the flops behind the
@@ -475,6 +483,13 @@ timing read the real ones. With them, the top's repair keeping its buffers and t
 chain pins on the north edge, flat timing of run release-5 found every slice port inside its
 budget at both corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) and at
 34.4 ps against 20 ps (FF).
+
+The top's repair holds its 25% slew margin at the slow corner, where the view's input limit is
+55 ps, but at the fast corner, where it is 30 ps, only the limit itself: in run release-6 one
+slice pin had 28.65 ps at global routing and 31.2 ps after detailed routing. The fast budget view
+therefore gives each slice input 0.8 of the view's limit, 24 ps, so that the top leaves a fifth
+of the fast limit for routing (run skew-1). The budget views bound only the slice's inputs; a
+slice output's least budget, such as ``rsp_data``'s -20 ps, is held by flat timing alone.
 
 Sizes
 ~~~~~
