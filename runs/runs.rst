@@ -292,6 +292,27 @@ routing, and the table says so.
      - not run
      - 6,530 um2 of cells after global route; top registers 48.3 ps later at SS than release-6's; no slice pin over its slew limit on the real views
 
+   * - release-7
+     - ed65ecb (release 1.3)
+     - sjf_slice
+     - GDS after ECO, full sign-off: SIGNOFF PASS, release 1.2's slice file by file
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - as release-3
+   * - release-7
+     - ed65ecb (release 1.3)
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF FAIL (electrical: a stale pending row; record: cell area), both renewed after the run
+     - +6.3 (func, SS)
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - 0
+     - 6,442 um2 of cells; slice pins within their slew limit; flat setup +0.8 ps, hold -4.0 ps at FF, rsp_data past its least budget; skew 100.6 ps
+
 Records
 -------
 
@@ -315,3 +336,4 @@ Records
    spine-1
    release-6
    skew-1
+   release-7

@@ -14,7 +14,7 @@ sjf_slice,synth_cells,18204
 sjf_slice,timed_endpoints,13392
 sjf_slice,wire_length_um,190833
 sjf_top,bench_probe_rows_per_cycle,3.37
-sjf_top,cell_area_um2,6264.57
+sjf_top,cell_area_um2,6442.26
 sjf_top,core_area_um2,101069
 sjf_top,die_area_um2,102450
 sjf_top,excepted_endpoints,156
@@ -26,4 +26,4 @@ sjf_top,power_mw,288.368
 sjf_top,setup_slack_ns,0.005374
 sjf_top,synth_cells,31917
 sjf_top,timed_endpoints,31962
-sjf_top,wire_length_um,358024
+sjf_top,wire_length_um,354472

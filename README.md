@@ -14,24 +14,27 @@ release-5**: one `make signoff` from a fresh clone into an empty build folder, w
 hand, which ends without error (runs/release-5.rst). It stays the signed-off release until
 release 1.3 passes a run of its own.
 
-**Release 1.3 is built but not signed off** (commit a87f8db, run release-6, runs/release-6.rst).
+**Release 1.3 is built but not signed off** (commit ed65ecb, run release-7, runs/release-7.rst).
 It rebuilds the top's datapath in fewer cells with every cycle kept (31,917 cells against
 40,049) and narrows the spine from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The
-slice is release 1.2's, compared file by file, and signs off again. The top misses sign-off by
-1.2 ps of slew at one slice pin (`u_slice_se/req_data[33]`, 31.2 ps against 30 ps at FF) and on
-the record of figures, which this release moves on purpose and which is now recorded from that
-build. The project's flat timing misses by 0.6 ps of setup with three slice ports outside their
-budgets, and the clock skew over both levels is 116.9 ps against 100 ps.
+slice is release 1.2's, compared file by file, and signs off again. The top's layout passes
+every sign-off check that judges it, the slew at the slice pins among them (28.7 ps against
+30 ps at FF). Its run still ends SIGNOFF FAIL on two written records of that commit, a pending
+row for release-6's slew miss that nothing fails under any more and the record's cell area,
+which the slew repair moved by 2.8%. Both were renewed after the run, so a build of the same
+flow is the one that can sign 1.3 off. The project's flat timing misses hold by 4.0 ps at FF on
+one chain input and the slices' `rsp_data` miss their least budget, and the clock skew over
+both levels is 100.6 ps against 100 ps.
 
-![sjf_top routed, run release-6](runs/images/sjf_top_route_release-6.png)
+![sjf_top routed, run release-7](runs/images/sjf_top_route_release-7.png)
 
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-6) |
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-7) |
 |---|---|---|
 | Top cells at synthesis | 40,049 | 31,917 |
-| Top cell area after routing | 7,319.5 um2 | 6,264.6 um2 |
+| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 |
 | Spine width | 62.208 um | 43.308 um |
 | Die area | 108,140 um2 | 102,450 um2 |
-| Bench-workload power, with the slices | 293.3 mW | 290.2 mW |
+| Bench-workload power, with the slices | 293.3 mW | 291.0 mW |
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
@@ -46,8 +49,8 @@ flow times the slices with budget views whose input setup and hold are raised to
 budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
 chain pins are on the north edge (runs tree-1, release-4 and budget-1). Run release-4 built the
 first two of these (commit 6672e77) and missed sign-off at the top by 0.35 ps of slew at one
-slice pin. Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst and
-runs/release-6.rst, and signoff/pending lists the items still open.
+slice pin. Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst,
+runs/skew-1.rst and runs/release-7.rst, and signoff/pending lists the items still open.
 
 ## Releases
 
@@ -59,6 +62,7 @@ A release is named by its commit, and the repository carries no tags.
 | 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | a87f8db | release-6 | slice SIGNOFF PASS; top SIGNOFF FAIL (electrical: 1.2 ps of slew at one slice pin; record); flat timing and the clock skew over both levels missed; not signed off |
+| 1.3 | ed65ecb | release-7 | slice SIGNOFF PASS; top SIGNOFF FAIL (electrical: a stale pending row; record: cell area), both written records renewed after the run; flat timing and the clock skew over both levels (100.6 ps) missed; not signed off |
 
 ## Targets and results
 
@@ -109,15 +113,16 @@ slice also buffering on an incremental global route with only the changed nets r
 
 ## Open items
 
-- Release 1.3 (run release-6) is not signed off: one slice pin is 1.2 ps over its slew limit at
-  FF after detailed routing, flat timing misses setup by 0.6 ps at SS through
-  `u_slice_se/rsp_data`, whose capture in gated queue entries uses more than its budget, two
-  chain inputs are 1.0 and 4.6 ps under their least budget at FF, and the clock skew over both
-  levels is 116.9 ps against 100 ps (signoff/pending). A stronger driver with incremental routing
-  did not route within two passes, and a larger slew margin at global routing gained nothing.
-- Committed after run release-6 and not yet built: the chain inputs' hold floors in the budget
-  views, 10 ps below release 1.2's for the missing reconvergence credit, and the per-corner final
-  timing report of the top, which agrees with sign-off where the stock report does not.
+- Release 1.3 (run release-7, commit ed65ecb) is not signed off. Its top failed sign-off only on
+  a stale pending row and on the record's cell area, both renewed after the run; the next build
+  of the same flow has to pass to sign it off. Flat timing misses hold by 4.0 ps at FF from
+  `scan_in[39]`, whose input delay counts from the whole design's mean clock while its register
+  lands 47.7 ps later, and the slices' `rsp_data` come 49 to 60 ps past their least budget at SS,
+  captured by the receivers' gated entries. The clock skew over both levels is 100.6 ps against
+  100 ps, all of it the top's own spread (signoff/pending). The skew and the responses' budget
+  both come from the receivers' gated entries landing late, and the hold miss from the top's
+  registers landing after the slices'; run skew-1 records the trials on those gates and the
+  next step.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
 - The top is 31,925 cells at synthesis against the 30,000 aimed at in release 1.3 and the
   estimated 18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts
