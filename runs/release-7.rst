@@ -15,8 +15,9 @@ FAIL on two written records of the commit: signoff/pending still held the row of
 miss, which nothing failed under any more, and the record of figures held release-6's cell area.
 Both are renewed after this run (the row is gone, and runs/signoff.csv holds this build's cell
 area and wire length). Release 1.3 is therefore not signed off, and release 1.2 stays the signed-off
-release. The next build of the same flow is expected to give these databases again, since the
-thread count is pinned, and is the one that can sign 1.3 off.
+release. The next build of the same flow is the one that can sign 1.3 off; it should give the same
+figures, since trial t5 and this run, at the same thread count, agreed in every database up to
+the tree stage and in every metric after global routing.
 
 Slice
 -----
@@ -27,7 +28,7 @@ ECO stage and the views. Sign-off in ``make signoff``::
 
     SIGNOFF PASS sjf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its views were compared with the build of release 1.2's commit cc06169 made in the last session:
+Its views were compared with the build of release 1.2's commit cc06169 made beside run release-6:
 LEF, netlist, the Liberty views at three corners, the chain list and both SDC files are identical
 bytes, the final netlist is identical, the SPEF is identical but for its date line, and
 ``strmcmp`` finds the two GDS files equal. The budget views differ by design (chain-input hold
