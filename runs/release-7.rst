@@ -66,8 +66,10 @@ Sign-off in ``make signoff`` (``-j 8``, 2,296 s)::
 
 Every other check passed: setup +6.3 ps at SS, hold +2.3 ps at FF, port register skew 23.9 ps,
 clock slew 36.6 ps, IR drop 0.884% (VSS), 291.0 mW with the slices, DRC, LVS, crossings, mutants
-and coverage. The cell area grew by 177.7 um2 (2.8%) over release-6's, mostly the 657 buffers that
-placement's repair put on slice input nets to hold the fast budget view's limit.
+and coverage. The cell area grew by 177.7 um2 (2.8%) over release-6's. Counted by instance name in the two
+final databases, the top has 726 more repair buffers, most of them from the slew repair on the
+slice input nets (657 after placement in trial t5, against 82), and 536 more hold buffers, about
+two thirds and one third of the added area; the logic cells are the same.
 
 The top was also run with ``--release`` beside the build. A first run, started before the slice's
 own sign-off had written its result, failed ``levels`` (no run of the slice had judged its GDS

@@ -21,7 +21,7 @@ slice is release 1.2's, compared file by file, and signs off again. The top's la
 every sign-off check that judges it, the slew at the slice pins among them (28.7 ps against
 30 ps at FF). Its run still ends SIGNOFF FAIL on two written records of that commit, a pending
 row for release-6's slew miss that nothing fails under any more and the record's cell area,
-which the slew repair moved by 2.8%. Both were renewed after the run, so a build of the same
+which the slew repair and hold buffers moved by 2.8%. Both were renewed after the run, so a build of the same
 flow is the one that can sign 1.3 off. The project's flat timing misses hold by 4.0 ps at FF on
 one chain input and the slices' `rsp_data` miss their least budget, and the clock skew over
 both levels is 100.6 ps against 100 ps.
