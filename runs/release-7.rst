@@ -71,10 +71,13 @@ final databases, the top has 726 more repair buffers, most of them from the slew
 slice input nets (657 after placement in trial t5, against 82), and 536 more hold buffers, about
 two thirds and one third of the added area; the logic cells are the same.
 
-The top was also run with ``--release`` beside the build. A first run, started before the slice's
+The top was also run with ``--release`` on this build. A first run, started before the slice's
 own sign-off had written its result, failed ``levels`` (no run of the slice had judged its GDS
-yet) and read the power without the slices (49.4 mW); both are the order of the runs. It failed
-electrical and record as above.
+yet) and read the power without the slices (49.4 mW), both from the order of the runs. A second
+run after the build (``-j 8``, ending 04:57) passed ``levels`` and ``power`` and failed only as
+above::
+
+    SIGNOFF FAIL sjf_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 Other steps and the own targets
 -------------------------------
