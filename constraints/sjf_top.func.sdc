@@ -38,6 +38,20 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# Place and route hold the inputs of the top's own chains longer than these constraints ask. The
+# input delays count from the top's own registers' mean clock arrival, and flat timing of both
+# levels counts them from the whole design's, which lay 21.6 ps earlier at the fast corner in run
+# release-7 (the top's registers at 321.6 ps, the slices' at 299.5 to 300.6 ps): scan_in[39] missed
+# hold there by 4.0 ps while the top's own timing met it. The flow sets SJF_INPUT_HOLD_MARGIN;
+# sign-off, the final timing report and the hand-off views leave it unset. The stream inputs take no
+# margin: with 25 ps, their hold buffers took setup into u_ingress.beat_data 24.2 ps short at the
+# slow corner (run early-1). Nor do the chains through the slices, whose slice pins have budgets of
+# their own.
+set input_hold 0
+if {[info exists ::env(SJF_INPUT_HOLD_MARGIN)]} {
+  set input_hold $::env(SJF_INPUT_HOLD_MARGIN)
+}
+
 # ingress stream
 set ingress_inputs [get_ports {in_tvalid in_tdata[*] in_tkeep[*] in_tuser[*]}]
 set_input_delay {*}$core_clock -max 375 $ingress_inputs
@@ -62,29 +76,48 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 [get_ports ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports ring_out]
 
-# scan ports, chains 8, 17, 26, 35 and 63 hold the ring flops
+# scan ports, chains 8, 17, 26, 35 and 63 hold the ring flops; chains 0 to 35 pass through the
+# slices, 36 to 63 hold the top's own flops
 set ring_chains {8 17 26 35 63}
 set scan_core_inputs [get_ports scan_en]
 set scan_core_outputs {}
 set scan_ring_inputs {}
 set scan_ring_outputs {}
+# the inputs' hold: the slices' chains with none, the top's chains with the flow's margin
+set scan_core_held {}
+set scan_core_top {}
+set scan_ring_held {}
+set scan_ring_top {}
 for {set chain 0} {$chain < 64} {incr chain} {
+  set port [get_ports "scan_in\[$chain\]"]
   if {$chain in $ring_chains} {
-    lappend scan_ring_inputs [get_ports "scan_in\[$chain\]"]
+    lappend scan_ring_inputs $port
     lappend scan_ring_outputs [get_ports "scan_out\[$chain\]"]
+    if {$chain >= 36} {
+      lappend scan_ring_top $port
+    } else {
+      lappend scan_ring_held $port
+    }
   } else {
-    lappend scan_core_inputs [get_ports "scan_in\[$chain\]"]
+    lappend scan_core_inputs $port
     lappend scan_core_outputs [get_ports "scan_out\[$chain\]"]
+    if {$chain >= 36} {
+      lappend scan_core_top $port
+    } else {
+      lappend scan_core_held $port
+    }
   }
 }
 
 set_input_delay {*}$core_clock -max 415 $scan_core_inputs
-set_input_delay {*}$core_clock -min 0 $scan_core_inputs
+set_input_delay {*}$core_clock -min 0 [concat [get_ports scan_en] $scan_core_held]
+set_input_delay {*}$core_clock -min [expr {-$input_hold}] $scan_core_top
 set_output_delay {*}$core_clock -max 415 $scan_core_outputs
 set_output_delay {*}$core_clock -min 0 $scan_core_outputs
 
 set_input_delay {*}$ring_clock -max 415 $scan_ring_inputs
-set_input_delay {*}$ring_clock -min 0 $scan_ring_inputs
+set_input_delay {*}$ring_clock -min 0 $scan_ring_held
+set_input_delay {*}$ring_clock -min [expr {-$input_hold}] $scan_ring_top
 set_output_delay {*}$ring_clock -max 415 $scan_ring_outputs
 set_output_delay {*}$ring_clock -min 0 $scan_ring_outputs
 

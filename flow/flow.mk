@@ -13,12 +13,14 @@ slice_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/slice/config.mk WORK_HOME=$(flow_
 slice_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
   WORK_HOME=$(flow_build)/slice
-# The top's place and route time the slices with their budget views (flow/scripts/budget_view.tcl).
+# The top's place and route time the slices with their budget views, and its hold analysis with
+# their early views (flow/scripts/budget_view.tcl).
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
-  SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views)
+  SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) SLICE_EARLY_TIMING=$(slice_budget_views)/early
 top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/top/config.mk \
-  WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views)
+  WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) \
+  SLICE_EARLY_TIMING=$(slice_budget_views)/early
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 # the routed slice after the ECO repair, from which its views and sign-off are taken
@@ -76,12 +78,16 @@ slice-eco: slice-final
 top_sdc := $(flow_dir)/../constraints/sjf_top.func.sdc
 top_setup_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' $(top_sdc))
 top_hold_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(top_sdc))
+# and the top's early cell derate, which the top applies to the slices' arcs too
+top_early_derate := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cell_delay$$/\1/p' $(top_sdc))
 
 slice-views: slice-eco
 	$(if $(and $(top_setup_uncertainty),$(top_hold_uncertainty)),,$(error no clock uncertainty found in $(top_sdc)))
+	$(if $(top_early_derate),,$(error no early cell derate found in $(top_sdc)))
 	$(foreach corner,slow fast typ,$(slice_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
 	  BUDGET_VIEWS_DIR=$(slice_budget_views) BUDGET_SETUP_UNCERTAINTY=$(top_setup_uncertainty) \
-	  BUDGET_HOLD_UNCERTAINTY=$(top_hold_uncertainty) RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	  BUDGET_HOLD_UNCERTAINTY=$(top_hold_uncertainty) BUDGET_EARLY_DERATE=$(top_early_derate) \
+	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
 	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_slice.func.sdc constraints/sjf_slice.shift.sdc $(slice_views)/
@@ -129,7 +135,7 @@ top-eco: top-final
 # hand-off views of the top, each corner in a session of its own, with the slices' real views
 top-views: top-eco
 	$(foreach corner,slow fast typ,$(top_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(top_views) \
-	  SLICE_TIMING=$(slice_views) RUN_LOG_NAME_STEM=view_$(corner) && ) true
+	  SLICE_TIMING=$(slice_views) SLICE_EARLY_TIMING= RUN_LOG_NAME_STEM=view_$(corner) && ) true
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(top_views) \
 	  RUN_LOG_NAME_STEM=view_abstract
 	cp constraints/sjf_top.func.sdc constraints/sjf_top.shift.sdc $(top_views)/

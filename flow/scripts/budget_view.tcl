@@ -241,3 +241,169 @@ proc scale_input_slew_limits {lib_file share} {
   close $stream
   return $count
 }
+
+# Output budgets: the early views.
+#
+# An output's least budget m bounds how early the parent may need it to change: at the slice's
+# last cell before the pin, the parent's hold requirement lies at most m - U before the slice's
+# mean clock arrival L (U the hold uncertainty). The real view's clock-to-output is the slice's own
+# delay, later than L by the launching register's clock-to-output and the path behind it, so the
+# parent's hold repair closes only to that. On the top of run release-7 the receivers' gated
+# entries, clocked 57 ps and more after the slices' mean, took rsp_data with hold to spare on
+# the real views, but 49 to 60 ps past its least budget of -20 ps at the slow corner.
+#
+# The early view is the budget view with each output's clock-to-output capped at what the budget
+# allows, for the parent's hold analysis only (the parent reads it with read_liberty -min):
+#   C = (L + U - m + w - margin) / d
+# where w is the wire delay from the last cell to the pin (the earliest) and d the parent's early
+# cell derate, which the parent applies to the slice's arcs as well. The parent's check then
+# counts from the clock's early arrival at the slice's clock pin, a few ps before the middle that
+# the budget counts from, and takes back the common part of the tree; the margin is 2 ps.
+# m is read from the output's own hold requirement in the slice's constraints, with the slice's
+# hold uncertainty taken out: the required time less the reference register's early clock arrival.
+set budget_output_margin 2.0
+
+# the required time of one transition at an output port for a hold check against a clock, in ps
+# from that clock's edge, as the latest over the port's paths; empty without one
+proc budget_hold_required {pin clock transition} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator $transition min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> path_clock mark] ||
+        $path_clock ne $clock || [string match "*(clock*" [$path tag]]} {
+      continue
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [sta::time_sta_ui [expr {[$path required] - [[sta::find_clock $clock] time $edge]}]]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# the output's last cell inside the slice: the leaf pin that drives the port's net, or empty
+proc budget_last_cell {port} {
+  set driver ""
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    utl::error FLW 909 "budget view: no net named as the port [get_full_name $port]"
+  }
+  set iterator [$net connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_leaf] && [get_property $pin direction] eq "output"} {
+      set driver $pin
+    }
+  }
+  $iterator finish
+  return $driver
+}
+
+# The caps, as a dict {pin {clock {rise|fall ps}}}, at the loaded corner, for the clock of each
+# output's output delay. It sets the hold uncertainty to zero, so it comes after the floors.
+proc budget_output_caps {ports margin hold_uncertainty early_derate} {
+  set clocks {}
+  foreach key [array names ::clock_arrival::chosen] {
+    lassign [split $key ","] clock
+    dict set clocks $clock $::clock_arrival::chosen($key)
+  }
+  if {[dict size $clocks] == 0} {
+    utl::error FLW 913 "budget view: the constraints chose no reference register (at_mean_arrival)"
+  }
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set caps {}
+  dict for {clock reference} $clocks {
+    set mean [mean_clock_arrival $clock]
+    # an output delay's hold requirement counts from the reference register's early arrival
+    set reference_arrival [budget_clock_arrival $reference $clock min]
+    foreach port $ports {
+      set name [get_full_name $port]
+      set port_pin [sta::get_port_pin $port]
+      foreach transition {rise fall} {
+        set required [budget_hold_required $port_pin $clock $transition]
+        if {$required eq ""} {
+          continue
+        }
+        set driver [budget_last_cell $port]
+        if {$driver eq ""} {
+          utl::error FLW 914 "budget view: $name has a hold requirement but no driving cell"
+        }
+        set at_port [budget_arrival $port_pin $clock $transition min]
+        set at_driver [budget_arrival $driver $clock $transition min]
+        if {$at_port eq "" || $at_driver eq ""} {
+          utl::error FLW 916 "budget view: no early arrival of $clock at $name or its driver"
+        }
+        set wire [expr {$at_port - $at_driver}]
+        set least [expr {$reference_arrival - $required}]
+        set cap [expr {($mean + $hold_uncertainty - $least + $wire - $margin) / $early_derate}]
+        utl::info FLW 917 [format "budget view: %s %s %s least %.1f mean %.1f wire %.1f clock-to-output %.1f cap %.1f" \
+          $name $clock $transition $least $mean $wire $at_port $cap]
+        dict set caps $name $clock $transition $cap
+      }
+    }
+  }
+  return $caps
+}
+
+# Writes a copy of a Liberty view in which each cell_rise and cell_fall value of an output's
+# rising_edge arc from a clock is at most its cap, and returns how many values fell. A pin and
+# clock may have one such arc only.
+proc write_early_view {lib_file out_file caps} {
+  set stream [open $lib_file r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set result {}
+  set pin ""
+  set related ""
+  set arc 0
+  set current ""
+  set lowered 0
+  set seen [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set related ""
+      set arc 0
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+      set arc 0
+    } elseif {[regexp {^\s*timing_type : rising_edge;} $line]} {
+      set arc 1
+      dict incr seen "$pin $related"
+      if {[dict get $seen "$pin $related"] > 1} {
+        utl::error FLW 918 "budget view: two rising_edge arcs of $pin from $related in $lib_file"
+      }
+    } elseif {[regexp {^\s*timing_type : } $line]} {
+      set arc 0
+    } elseif {$arc && [regexp {^\s*cell_(rise|fall)\(} $line -> current]} {
+    } elseif {$arc && [regexp {^\s*(rise|fall)_transition\(} $line]} {
+      set current ""
+    } elseif {$arc && $current ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers] &&
+              [dict exists $caps $pin $related $current]} {
+      set cap [dict get $caps $pin $related $current]
+      set values {}
+      foreach value [split $numbers ","] {
+        if {$value > $cap} {
+          set value [format %.5f $cap]
+          incr lowered
+        }
+        lappend values $value
+      }
+      set line "${indent}values(\"[join $values ,]\");"
+    }
+    lappend result $line
+  }
+  dict for {name clocks} $caps {
+    dict for {clock transitions} $clocks {
+      if {![dict exists $seen "$name $clock"]} {
+        utl::error FLW 919 "budget view: no rising_edge arc of $name from $clock in $lib_file"
+      }
+    }
+  }
+  file mkdir [file dirname $out_file]
+  set stream [open $out_file w]
+  puts -nonewline $stream [join $result "\n"]
+  close $stream
+  return $lowered
+}

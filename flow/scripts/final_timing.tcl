@@ -9,6 +9,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
+# the inputs' hold as sign-off reads it, without the flow's margin
+unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN)
 source $::env(FLOW_SDC)
 
 set report [open $::env(REPORTS_DIR)/6_final_timing.rpt w]

@@ -10,6 +10,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # The view's constraints leave the clock ports undriven and scan_en free.
 set ::env(SJF_TIMING_VIEW) 1
 set ::env(SJF_SCAN_FREE) 1
+unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -46,4 +47,13 @@ if {[info exists ::env(BUDGET_VIEWS_DIR)]} {
     set pins [scale_input_slew_limits $budget_view $share]
     utl::info FLW 900 "budget view $corner: input max_transition at $share of the view's on $pins pins"
   }
+  # the early view, for the parent's hold analysis (read with read_liberty -min)
+  set caps [budget_output_caps [all_outputs] $budget_output_margin $::env(BUDGET_HOLD_UNCERTAINTY) \
+    $::env(BUDGET_EARLY_DERATE)]
+  set early_view $::env(BUDGET_VIEWS_DIR)/early/[file tail $view]
+  set lowered [write_early_view $budget_view $early_view $caps]
+  if {$lowered == 0} {
+    utl::error FLW 920 "early view $corner: no clock-to-output value fell to its cap"
+  }
+  utl::info FLW 924 "early view $corner: $lowered clock-to-output values lowered to their caps"
 }
