@@ -45,9 +45,10 @@ set ::budget_port_offset 10.0
 # that the parent leaves a fifth of the fast limit for routing.
 set budget_slew_share [dict create fast 0.8]
 
-# the arrival of one transition at a pin or port for a data path launched by a clock, in ps, as
-# the latest (max) or earliest (min) over the pin's paths; empty without one
-proc budget_arrival {pin clock transition side} {
+# the arrival or required time (use) of one transition at a pin or port for a data path launched
+# by a clock, on the late (max) or early (min) side, in ps from the clock's edge, as the latest
+# (pick max) or earliest (pick min) over the pin's paths; empty without one
+proc budget_path_time {pin clock transition side use pick} {
   set found ""
   set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
   while {[$paths has_next]} {
@@ -57,13 +58,18 @@ proc budget_arrival {pin clock transition side} {
       continue
     }
     set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
-    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+    set time [sta::time_sta_ui [expr {[$path $use] - [[sta::find_clock $clock] time $edge]}]]
+    if {$found eq "" || ($pick eq "max" ? $time > $found : $time < $found)} {
       set found $time
     }
   }
   $paths finish
   return $found
+}
+
+# the latest (max) or earliest (min) arrival of one transition at a pin for a path of a clock
+proc budget_arrival {pin clock transition side} {
+  return [budget_path_time $pin $clock $transition $side arrival $side]
 }
 
 # the clock's latest (max) or earliest (min) arrival of its rising edge at a register's clock pin
@@ -83,8 +89,9 @@ proc budget_clock_arrival {pin clock side} {
   return $found
 }
 
-# the input's first cells inside the slice
-proc budget_first_cells {port} {
+# the leaf pins of one direction on a port's net inside the slice: an input's first cells
+# (input) or an output's last cell (output)
+proc budget_port_cells {port direction} {
   set cells {}
   set net [get_nets -quiet [get_full_name $port]]
   if {$net eq ""} {
@@ -93,7 +100,7 @@ proc budget_first_cells {port} {
   set iterator [$net connected_pin_iterator]
   while {[$iterator has_next]} {
     set pin [$iterator next]
-    if {[$pin is_leaf] && [get_property $pin direction] eq "input"} {
+    if {[$pin is_leaf] && [get_property $pin direction] eq $direction} {
       lappend cells $pin
     }
   }
@@ -101,9 +108,8 @@ proc budget_first_cells {port} {
   return $cells
 }
 
-# The floors, as a dict {pin {clock {setup|hold {rise|fall ps}}}}, at the loaded corner, for the
-# clock of each port's input delay. It leaves the ports with ideal drivers.
-proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncertainty} {
+# the reference register that the constraints chose for each clock (at_mean_arrival), as a dict
+proc budget_reference_registers {} {
   set clocks {}
   foreach key [array names ::clock_arrival::chosen] {
     lassign [split $key ","] clock
@@ -112,6 +118,13 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
   if {[dict size $clocks] == 0} {
     utl::error FLW 966 "budget view: the constraints chose no reference register (at_mean_arrival)"
   }
+  return $clocks
+}
+
+# The floors, as a dict {pin {clock {setup|hold {rise|fall ps}}}}, at the loaded corner, for the
+# clock of each port's input delay. It leaves the ports with ideal drivers.
+proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncertainty} {
+  set clocks [budget_reference_registers]
   set_drive 0 $ports
   set floors {}
   dict for {clock reference} $clocks {
@@ -119,7 +132,7 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
     foreach port $ports {
       set name [get_full_name $port]
-      set cells [budget_first_cells $port]
+      set cells [budget_port_cells $port input]
       # an input that drives no cell has no setup or hold to raise
       if {[llength $cells] == 0} {
         continue
@@ -168,13 +181,26 @@ proc budget_floors {ports setup_margin hold_margin setup_uncertainty hold_uncert
   return $floors
 }
 
+# a Liberty file's lines, and a list of lines written back as a file
+proc budget_read_lines {file} {
+  set stream [open $file r]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  return $lines
+}
+
+proc budget_write_lines {file lines} {
+  file mkdir [file dirname $file]
+  set stream [open $file w]
+  puts -nonewline $stream [join $lines "\n"]
+  close $stream
+}
+
 # Writes a copy of a Liberty view in which each setup_rising and hold_rising value of a pin against
 # a clock is at least its floor, and returns how many values rose. A pin, clock and check may
 # have one group only.
 proc write_budget_view {lib_file out_file floors} {
-  set stream [open $lib_file r]
-  set lines [split [read $stream] "\n"]
-  close $stream
+  set lines [budget_read_lines $lib_file]
   set result {}
   set pin ""
   set related ""
@@ -211,19 +237,14 @@ proc write_budget_view {lib_file out_file floors} {
     }
     lappend result $line
   }
-  file mkdir [file dirname $out_file]
-  set stream [open $out_file w]
-  puts -nonewline $stream [join $result "\n"]
-  close $stream
+  budget_write_lines $out_file $result
   return $raised
 }
 
 # Scales every input pin's max_transition in a Liberty view by the share, in place, and returns
 # how many pins took it; a view without any fails.
 proc scale_input_slew_limits {lib_file share} {
-  set stream [open $lib_file r]
-  set lines [split [read $stream] "\n"]
-  close $stream
+  set lines [budget_read_lines $lib_file]
   set result {}
   set count 0
   foreach line $lines {
@@ -236,9 +257,7 @@ proc scale_input_slew_limits {lib_file share} {
   if {$count == 0} {
     utl::error FLW 907 "budget view: no input max_transition in $lib_file"
   }
-  set stream [open $lib_file w]
-  puts -nonewline $stream [join $result "\n"]
-  close $stream
+  budget_write_lines $lib_file $result
   return $count
 }
 
@@ -263,56 +282,10 @@ proc scale_input_slew_limits {lib_file share} {
 # hold uncertainty taken out: the required time less the reference register's early clock arrival.
 set budget_output_margin 2.0
 
-# the required time of one transition at an output port for a hold check against a clock, in ps
-# from that clock's edge, as the latest over the port's paths; empty without one
-proc budget_hold_required {pin clock transition} {
-  set found ""
-  set paths [[lindex [$pin vertices] 0] path_iterator $transition min]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> path_clock mark] ||
-        $path_clock ne $clock || [string match "*(clock*" [$path tag]]} {
-      continue
-    }
-    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set time [sta::time_sta_ui [expr {[$path required] - [[sta::find_clock $clock] time $edge]}]]
-    if {$found eq "" || $time > $found} {
-      set found $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
-# the output's last cell inside the slice: the leaf pin that drives the port's net, or empty
-proc budget_last_cell {port} {
-  set driver ""
-  set net [get_nets -quiet [get_full_name $port]]
-  if {$net eq ""} {
-    utl::error FLW 909 "budget view: no net named as the port [get_full_name $port]"
-  }
-  set iterator [$net connected_pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    if {[$pin is_leaf] && [get_property $pin direction] eq "output"} {
-      set driver $pin
-    }
-  }
-  $iterator finish
-  return $driver
-}
-
 # The caps, as a dict {pin {clock {rise|fall ps}}}, at the loaded corner, for the clock of each
 # output's output delay. It sets the hold uncertainty to zero, so it comes after the floors.
 proc budget_output_caps {ports margin hold_uncertainty early_derate} {
-  set clocks {}
-  foreach key [array names ::clock_arrival::chosen] {
-    lassign [split $key ","] clock
-    dict set clocks $clock $::clock_arrival::chosen($key)
-  }
-  if {[dict size $clocks] == 0} {
-    utl::error FLW 913 "budget view: the constraints chose no reference register (at_mean_arrival)"
-  }
+  set clocks [budget_reference_registers]
   set_clock_uncertainty -hold 0 [all_clocks]
   set caps {}
   dict for {clock reference} $clocks {
@@ -323,13 +296,14 @@ proc budget_output_caps {ports margin hold_uncertainty early_derate} {
       set name [get_full_name $port]
       set port_pin [sta::get_port_pin $port]
       foreach transition {rise fall} {
-        set required [budget_hold_required $port_pin $clock $transition]
+        # the hold requirement at the port, the latest over its paths
+        set required [budget_path_time $port_pin $clock $transition min required max]
         if {$required eq ""} {
           continue
         }
-        set driver [budget_last_cell $port]
-        if {$driver eq ""} {
-          utl::error FLW 914 "budget view: $name has a hold requirement but no driving cell"
+        set driver [budget_port_cells $port output]
+        if {[llength $driver] != 1} {
+          utl::error FLW 914 "budget view: $name has a hold requirement and [llength $driver] driving cells"
         }
         set at_port [budget_arrival $port_pin $clock $transition min]
         set at_driver [budget_arrival $driver $clock $transition min]
@@ -352,9 +326,7 @@ proc budget_output_caps {ports margin hold_uncertainty early_derate} {
 # rising_edge arc from a clock is at most its cap, and returns how many values fell. A pin and
 # clock may have one such arc only.
 proc write_early_view {lib_file out_file caps} {
-  set stream [open $lib_file r]
-  set lines [split [read $stream] "\n"]
-  close $stream
+  set lines [budget_read_lines $lib_file]
   set result {}
   set pin ""
   set related ""
@@ -401,9 +373,6 @@ proc write_early_view {lib_file out_file caps} {
       }
     }
   }
-  file mkdir [file dirname $out_file]
-  set stream [open $out_file w]
-  puts -nonewline $stream [join $result "\n"]
-  close $stream
+  budget_write_lines $out_file $result
   return $lowered
 }
