@@ -488,8 +488,41 @@ The top's repair holds its 25% slew margin at the slow corner, where the view's 
 55 ps, but at the fast corner, where it is 30 ps, only the limit itself: in run release-6 one
 slice pin had 28.65 ps at global routing and 31.2 ps after detailed routing. The fast budget view
 therefore gives each slice input 0.8 of the view's limit, 24 ps, so that the top leaves a fifth
-of the fast limit for routing (run skew-1). The budget views bound only the slice's inputs; a
-slice output's least budget, such as ``rsp_data``'s -20 ps, is held by flat timing alone.
+of the fast limit for routing (run skew-1).
+
+Early views. A slice output's least budget bounds how long the top may need it held: at the slice's
+last cell before the pin, the top's hold requirement may come at most the top's hold uncertainty
+less the least budget after the slice's mean clock arrival. The real view's clock-to-output is the
+slice's own, later than that mean by the launching register's clock-to-output and the path behind
+it, so the top's hold repair closed only to what the slice gives: in run release-7 the receivers'
+gated entries, clocked 57 ps and more after the slices' mean, took ``rsp_data`` with hold to spare
+on the real views and 49 to 60 ps past its least budget of -20 ps in flat timing at SS. The view
+session therefore also writes an early view, the budget view with each output's clock-to-output
+capped at the earliest arrival that its least budget allows: the mean clock arrival plus the top's
+hold uncertainty less the least budget plus the wire from the last cell to the pin, less a 2 ps
+margin, over the top's early cell derate, which the top applies to the slice's arcs too. The least
+budget is read from the output's own hold requirement in the slice's constraints. With
+``EARLY_VIEWS=1`` the top's stages read the early views with ``read_liberty -min`` after the layer
+parasitics (flow/scripts/early_views.tcl), so that hold analysis and repair use them while setup
+keeps the budget views; sign-off, the final timing report and the hand-off views read neither. Run
+early-1 built the top so on release-7's slice: flat timing found all 76 slice ports within their
+budgets at both corners (release-7: six over), for 1.6% more cell area in the flow's report (6,637.0
+against 6,530.4 um2). It also missed in four places by a few picoseconds: the top's final report and
+flat timing 1.2 ps of hold at FF at a register-file input, flat timing 3.3 ps of setup at SS at
+``out_tdata`` and 2.5 ps of hold at FF at the stream inputs, and the clock skew over both levels
+grew from 100.6 to 109.3 ps, since the receivers' gated entries landed 11 ps later. The flow
+therefore leaves the early views off (``EARLY_VIEWS=0``) until a build closes those; release 1.3 is
+built without them.
+
+The top's own chain inputs. The top's input delays count from the mean clock arrival at the top's
+registers, and flat timing counts them from the whole design's, which lay 21.6 ps earlier at FF in
+run release-7, where ``scan_in[39]`` missed hold by 4.0 ps. With ``EARLY_VIEWS=1`` place and route
+also give the inputs of chains 36 to 63 25 ps more hold (``SJF_INPUT_HOLD_MARGIN``, which sign-off
+does not set); in run early-1 no chain input was then among the ten worst hold paths of flat timing
+at FF, the tenth at +1.1 ps. The stream inputs take none: with 25 ps their hold buffers cost 24.2 ps
+of setup into ``u_ingress.beat_data`` at SS at the tree stage (run early-1), and with none, flat
+timing found them 1.4 ps and more to spare at FF in release-7 and 1.4 to 2.5 ps short in run
+early-1.
 
 Sizes
 ~~~~~

@@ -313,6 +313,17 @@ routing, and the table says so.
      - 0
      - 6,442 um2 of cells; slice pins within their slew limit; flat setup +0.8 ps, hold -4.0 ps at FF, rsp_data past its least budget; skew 100.6 ps
 
+   * - early-1
+     - 4c32431 (trial, release-7's slice)
+     - sjf_top
+     - GDS after ECO and flat timing, built stage by stage; sign-off not run
+     - +5.1 (flow's final report, SS)
+     - 0
+     - -1.2 ps at FF (a register-file input)
+     - 0
+     - 0
+     - 6,637 um2 of cells (flow); every slice port within budget; flat setup -3.3 ps, hold -2.5 ps; skew 109.3 ps
+
 Records
 -------
 
@@ -337,3 +348,4 @@ Records
    release-6
    skew-1
    release-7
+   early-1

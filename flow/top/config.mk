@@ -16,8 +16,8 @@ export SDC_FILE = $(project_root)/constraints/sjf_top.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export PROJECT_FLOW = $(project_root)/flow
 export SJF_SCAN_FREE = 1
-# the inputs' extra hold in place and route (constraints/sjf_top.func.sdc)
-export SJF_INPUT_HOLD_MARGIN = 25
+# the inputs' extra hold in place and route (constraints/sjf_top.func.sdc), from the command line
+export SJF_INPUT_HOLD_MARGIN
 
 # slice views and memories
 SLICE_VIEWS ?= $(project_root)/build/slice/views
@@ -43,8 +43,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib \
   $(SLICE_TIMING)/sjf_slice_typ.lib
 
-# The stages read the slices' early views for hold after the layer parasitics (the hook's only
-# place after the design is loaded): flow/scripts/early_views.tcl.
+# With SLICE_EARLY_TIMING set, the stages read the slices' early views for hold after the layer
+# parasitics (the hook's only place after the design is loaded): flow/scripts/early_views.tcl.
 export LAYER_PARASITICS_FILE = $(project_root)/flow/scripts/early_views.tcl
 export SLICE_EARLY_TIMING
 
