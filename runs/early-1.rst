@@ -25,6 +25,9 @@ A first check of OpenSTA's handling: with a second Liberty file of the slice rea
 ``read_liberty -corner C -min``, after the design is loaded, hold paths from a slice pin took the
 second file's arc and setup paths the first file's, at both corners.
 
+The writer's and the hook's guards were seen to fail once each, on a view without the output's
+arc (FLW-0919) and on a missing early view (FLW-0925).
+
 The top ran from synthesis at 8 threads. Synthesis, floorplan and global placement gave the
 same databases as release-7 (sha1 sums agree; the netlist differs only in source paths).
 

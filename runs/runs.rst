@@ -324,6 +324,27 @@ routing, and the table says so.
      - 0
      - 6,637 um2 of cells (flow); every slice port within budget; flat setup -3.3 ps, hold -2.5 ps; skew 109.3 ps
 
+   * - release-8
+     - 8b7e7d2 (release 1.3)
+     - sjf_slice
+     - GDS after ECO, full sign-off: SIGNOFF PASS, also with ``--release``; release 1.2's slice file by file
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - as release-3
+   * - release-8
+     - 8b7e7d2 (release 1.3)
+     - sjf_top
+     - GDS after ECO, full sign-off: SIGNOFF PASS, also with ``--release``; release 1.3 signed off
+     - +6.3 (func, SS)
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - 0
+     - release-7's build byte for byte; flat setup +0.8 ps, hold -4.0 ps at FF, rsp_data past its least budget; skew 100.6 ps
+
 Records
 -------
 
@@ -349,3 +370,4 @@ Records
    skew-1
    release-7
    early-1
+   release-8

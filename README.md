@@ -7,50 +7,47 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run release-5](runs/images/sjf_top_route.png)
+![sjf_top routed, run release-8](runs/images/sjf_top_route_release-8.png)
 
-**Release 1.2, commit cc06169, is the release signed off, built and judged by run
-release-5**: one `make signoff` from a fresh clone into an empty build folder, with no step by
-hand, which ends without error (runs/release-5.rst). It stays the signed-off release until
-release 1.3 passes a run of its own.
+**Release 1.3, commit 8b7e7d2, is the release signed off, built and judged by run release-8**:
+one `make signoff` from a fresh clone into an empty build folder, with no step by hand, in which
+both levels end SIGNOFF PASS, also with `--release` (runs/release-8.rst). It rebuilds the top's
+datapath in fewer cells with every cycle kept (31,917 cells against 40,049) and narrows the spine
+from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The slice is release 1.2's, compared
+file by file. Three own targets stay open and are listed in signoff/pending: the project's flat
+timing misses hold by 4.0 ps at FF on one chain input and the slices' `rsp_data` miss their
+least budget; the clock skew over both levels is 100.6 ps against 100 ps; and the top is 31,925
+cells at synthesis against the 30,000 aimed at. Release 1.2 (commit cc06169, run release-5)
+stays buildable from its commit.
 
-**Release 1.3 is built but not signed off** (commit ed65ecb, run release-7, runs/release-7.rst).
-It rebuilds the top's datapath in fewer cells with every cycle kept (31,917 cells against
-40,049) and narrows the spine from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The
-slice is release 1.2's, compared file by file, and signs off again. The top's layout passes
-every sign-off check that judges it, the slew at the slice pins among them (28.7 ps against
-30 ps at FF). Its run still ends SIGNOFF FAIL on two written records of that commit, a pending
-row for release-6's slew miss that nothing fails under any more and the record's cell area,
-which the slew repair and hold buffers moved by 2.8%. Both were renewed after the run, so a build of the same
-flow is the one that can sign 1.3 off. The project's flat timing misses hold by 4.0 ps at FF on
-one chain input and the slices' `rsp_data` miss their least budget, and the clock skew over
-both levels is 100.6 ps against 100 ps.
-
-![sjf_top routed, run release-7](runs/images/sjf_top_route_release-7.png)
-
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-7) |
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) |
 |---|---|---|
 | Top cells at synthesis | 40,049 | 31,917 |
 | Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 |
 | Spine width | 62.208 um | 43.308 um |
 | Die area | 108,140 um2 | 102,450 um2 |
-| Bench-workload power, with the slices | 293.3 mW | 291.0 mW |
+| Bench-workload power, with the slices | 293.3 mW | 290.9 mW |
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
-- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +7.8 ps at SS, hold
-  +3.6 ps at FF), also with `--release`.
-- The project's own flat timing of both levels together **passes** at both corners (setup
-  +7.5 ps at SS, hold +3.6 ps at FF), with every slice port inside its budget, and so does every
-  other own target check, the clock skew over both levels among them (95.0 ps against 100 ps).
+- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +6.3 ps at SS, hold
+  +2.3 ps at FF), also with `--release`.
+- The project's own flat timing of both levels together **misses**: setup +0.8 ps at SS, hold
+  -4.0 ps at FF, with 4 slice ports over their budgets at SS and 6 at FF, and the clock skew over
+  both levels is 100.6 ps against 100 ps. Every other own target check passes.
+
+Since release 1.3's commit the flow can also hold the slices' outputs to their least budgets
+with early views of the slice (`EARLY_VIEWS=1`, off by default). Run early-1 built the top so
+and brought every slice port within its budget, but its top missed hold by 1.2 ps in its own
+final report, flat timing missed by a few picoseconds at the stream ports, and the skew over
+both levels grew to 109.3 ps (runs/early-1.rst); no release is built with it.
 
 Since release 1.1 (commit 2336e87, run release-3) the slice's timing views carry
 slew limits on their inputs, the top's clock tree is SLVT with one more trunk buffer, the top's
 flow times the slices with budget views whose input setup and hold are raised to the port
 budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
-chain pins are on the north edge (runs tree-1, release-4 and budget-1). Run release-4 built the
-first two of these (commit 6672e77) and missed sign-off at the top by 0.35 ps of slew at one
-slice pin. Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst,
-runs/skew-1.rst and runs/release-7.rst, and signoff/pending lists the items still open.
+chain pins are on the north edge (runs tree-1, release-4 and budget-1). Release 1.3's changes are
+recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst, runs/skew-1.rst,
+runs/release-7.rst and runs/release-8.rst, and signoff/pending lists the items still open.
 
 ## Releases
 
@@ -60,36 +57,37 @@ A release is named by its commit, and the repository carries no tags.
 |---|---|---|---|
 | 1.0 | 9a6a867 | release-2 | slice SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack, record); flat timing and the clock skew over both levels missed |
 | 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
-| 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
+| 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off, superseded by 1.3 |
 | 1.3 | a87f8db | release-6 | slice SIGNOFF PASS; top SIGNOFF FAIL (electrical: 1.2 ps of slew at one slice pin; record); flat timing and the clock skew over both levels missed; not signed off |
 | 1.3 | ed65ecb | release-7 | slice SIGNOFF PASS; top SIGNOFF FAIL (electrical: a stale pending row; record: cell area), both written records renewed after the run; flat timing and the clock skew over both levels (100.6 ps) missed; not signed off |
+| 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate. Figures are from run release-5 (commit cc06169, release 1.2) unless the last
+pin is an estimate. Figures are from run release-8 (commit 8b7e7d2, release 1.3) unless the last
 column says otherwise.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS | release-5 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +7.8 ps | release-5 |
-| Hold at FF | 0 ps | slice +1.6 ps, top +3.6 ps | release-5 |
-| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-5 |
-| Top outline | 108,140 um2 | 108,139.6 um2 | release-5 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.177% VDD, 0.181% VSS; top 0.762% VDD, 0.705% VSS; summed 0.94% VDD, 0.886% VSS | release-5 |
-| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 26.3 ps (SS) | release-5 |
-| Clock slew at TT | 60 ps | slice 24.1 ps, top 33.0 ps | release-5 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 485.2 ps, skew 95.0 ps; ring_clk 231.4 ps, 11.8 ps | release-5 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +7.5 ps (SS), hold +3.6 ps (FF); all 76 slice ports within their budgets at both corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) | release-5 |
-| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-5 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-5 |
-| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (a bank of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-5 |
-| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-5 |
-| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 85% (release 1.3: 93.3%, 90%) | release-1 (slice), bench-3 and release-6 (top) |
-| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-1, bench-2 |
-| Cells at synthesis | slice about 20,000, top about 18,000 | slice 18,204, top 40,049 (release 1.3: 31,917); doc/plan.rst breaks them down by unit | release-5, release-6 |
-| Power, bench workload | none set | slice 60.4 mW, top with its slices 293.3 mW | release-5 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, both also with `--release` | release-8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +6.3 ps | release-8 |
+| Hold at FF | 0 ps | slice +1.6 ps, top +2.3 ps | release-8 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-8 |
+| Top outline | 108,140 um2 (103,000 aimed at in release 1.3) | 102,449.7 um2 (340.308 by 301.05 um, spine 43.308 um) | release-8 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.181%, top 0.884% (the worse rail of each); summed VDD 0.956%, VSS 1.06% | release-8 |
+| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 23.9 ps (SS) | release-8 |
+| Clock slew at TT | 60 ps | slice 24.1 ps, top 36.6 ps | release-8 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 517.8 ps, skew **100.6 ps, missed**; ring_clk 241.9 ps, 37.4 ps | release-8 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | **missed**: setup +0.8 ps (SS), hold -4.0 ps (FF) at `scan_in[39]`; 4 slice ports over their budgets at SS and 6 at FF, `rsp_data` of all four slices among them | release-8 |
+| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-8 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-8 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-8 |
+| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-8 |
+| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-8 |
+| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-8 |
+| Cells at synthesis | slice about 20,000, top about 18,000 (30,000 aimed at in release 1.3) | slice 18,204, top **31,917**; doc/plan.rst breaks them down by unit | release-8 |
+| Power, bench workload | none set | slice 60.4 mW, top with its slices 290.9 mW | release-8 |
 
 ## Using it
 
@@ -107,22 +105,25 @@ Python 3, and rumur for `make model`.
 | `make targets`, `make gate` | The own target checks, and the gate-level simulations (scan shift, four-state, `make gate-bist` for the memory test of all 36 macros with planted faults), on the built databases |
 | `make bench`, `make model` | The testbench on the RTL without sign-off, and the Murphi models (outside CI) |
 
+`EARLY_VIEWS=1` on any of these builds the top with the slices' early views and the top's own
+chain inputs held 25 ps longer (doc/plan.rst, Slice ports; run early-1); it is off by default,
+and no release is built with it.
+
 `build/` holds every result and is never committed. The flow's stages are listed in
 `flow/flow.mk`. Each level ends in an ECO stage on the routed database: threshold swaps, and in the
 slice also buffering on an incremental global route with only the changed nets routed again.
 
 ## Open items
 
-- Release 1.3 (run release-7, commit ed65ecb) is not signed off. Its top failed sign-off only on
-  a stale pending row and on the record's cell area, both renewed after the run; the next build
-  of the same flow has to pass to sign it off. Flat timing misses hold by 4.0 ps at FF from
-  `scan_in[39]`, whose input delay counts from the whole design's mean clock while its register
-  lands 47.7 ps later, and the slices' `rsp_data` come 49 to 60 ps past their least budget at SS,
-  captured by the receivers' gated entries. The clock skew over both levels is 100.6 ps against
-  100 ps, all of it the top's own spread (signoff/pending). The skew and the responses' budget
-  both come from the receivers' gated entries landing late, and the hold miss from the top's
-  registers landing after the slices'; run skew-1 records the trials on those gates and the
-  next step.
+- Flat timing of release 1.3 misses hold by 4.0 ps at FF from `scan_in[39]`, whose input delay
+  counts from the whole design's mean clock while its register lands 47.7 ps later, and the
+  slices' `rsp_data` come 49 to 60 ps past their least budget at SS, captured by the receivers'
+  gated entries. The clock skew over both levels is 100.6 ps against 100 ps, all of it the top's
+  own spread (signoff/pending). Run skew-1 records the trials on the receivers' clock gates. Run
+  early-1 held the slices' outputs to their budgets in the top's flow and brought every slice
+  port within budget, but left the top 1.2 ps short of hold at a register-file input, flat timing
+  a few picoseconds short at the stream ports and the skew at 109.3 ps; its settings are in the
+  flow, off by default, with the next steps in its record.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
 - The top is 31,925 cells at synthesis against the 30,000 aimed at in release 1.3 and the
   estimated 18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts
@@ -130,12 +131,13 @@ slice also buffering on an incremental global route with only the changed nets r
 - The response receivers hold exactly the link protocol's bound of `QUEUE_DEPTH + 4`
   responses, with no entry to spare, so a retiming stage on a response link would need one
   more (doc/interface.rst, Links).
-- Weaknesses that stay listed: top mutants 2, 27, 90 and 101 cannot be seen at the ports
-  (doc/design_review.rst, T2); the gate-level
-  simulations have no clock-tree delay; the top's ECO swaps thresholds only, since a buffering
-  trial left 391 router violations; a top detailed route needs about 22 GB, so no second one
-  fits beside it on this machine, and a trial's route beside a release build was killed for
-  memory (run budget-1).
+- Weaknesses that stay listed: four mutants survive at the top, 2, 27, 90 and 100 as run
+  release-8 numbers them (the empty flag is 101 in run area-1), none of them seen at the ports
+  (doc/design_review.rst, T2); the gate-level simulations have no clock-tree delay; the top's ECO
+  swaps thresholds only, since a buffering trial left 391 router violations; a top detailed route
+  needs about 21 GB, so two side by side fill this machine's 47 GB: in run budget-1 a trial's
+  route beside a release build was killed for memory, and in runs release-8 and early-1 both
+  finished, with the trial's processes first in line for the out-of-memory choice.
 
 ## Documents
 
