@@ -113,9 +113,14 @@ are of other kinds:
   stream inputs' side of the same reference, and ``u_dispatch.rob_wdata[51]`` into ``u_rob_1``,
   1.2 ps short, as in the top's own report.
 - Skew: the receivers' gated entries, the latest registers, landed 11.0 ps later than in
-  release-7, and the top's mean 6.1 ps later. The tree stage started from release-7's placement,
-  and the hold buffers on the response paths sit among the receivers' entries; this run did not
-  trace where the difference arises.
+  release-7, and the top's mean 6.1 ps later. Read after the run on the databases of this run and
+  of release-8 (release-7's build), at the slow corner: after the tree stage and after global
+  routing, on estimated parasitics, the clock arrives at ``g_receiver[6]``'s gates and entries at
+  the same times to the tenth of a picosecond in both, so the tree's cells and places are the same.
+  On the routed parasitics the gates' clock pins see it 10.9 ps later (420.2 against 409.3 ps),
+  the lag growing down the path: 3.6 ps at ``clock_trunk_2``'s output, 4.6 ps at the tap's root
+  buffer, 8.8 ps at the next level and 10.7 ps at the leaf buffer. The difference
+  is in the clock nets' routed wires, with 2.1% more wire in all, not in the tree.
 
 An ECO-only variant (``eco2``, not in the flow) gave the stream ports 10 ps of margin in the ECO's
 constraints, inputs' hold and outputs' setup. It swapped four cells to RVT for hold, and flat
@@ -132,8 +137,8 @@ its own final report, flat timing misses at the stream ports, and the skew over 
 The flow therefore keeps the code with ``EARLY_VIEWS=0`` by default (the commit of this record),
 and release 1.3 is built without it. The next steps are a margin on the stream ports from the flow's
 start (outputs' setup more than 10 ps, inputs' hold with the in_tdata setup limit in view), hold
-buffering in the ECO stage for the last few picoseconds, and a trace of where the receivers'
-entries lost the 11 ps.
+buffering in the ECO stage for the last few picoseconds, and clock wiring that the added data
+cells cannot lengthen (the receivers' entries lost their 11 ps in the routed clock nets).
 
 .. image:: images/sjf_top_route_early-1.png
    :width: 480
