@@ -88,8 +88,12 @@ first in line for the kernel's out-of-memory choice; neither was stopped. It too
 
 The per-corner final report, with sign-off's constraints (runs/early-1/final_timing_excerpt.rpt),
 agrees: slow setup +5.11 ps, fast hold -1.20 ps at ``u_rob_1.u_macro/wdata_in[5]``, a register-file
-input behind ``u_dispatch.rob_wdata``, where release-7 had +2.33 ps as its worst. The top's own
-sign-off was not run on this trial; by that report it would miss hold.
+input behind ``u_dispatch.rob_wdata``, where release-7 had +2.33 ps as its worst. Sign-off was run
+on this build afterwards for four checks only (``--only slack,electrical,clocks,corners``):
+electrical, clocks and corners passed, and slack failed hold at FF in both modes by 1.2 ps at that
+input, 1 of 15,604 endpoints::
+
+    fail hold/func/FF: -0.001197 ns (at least 0), u_dispatch.rob_wdata[51]$_SDFF_PP0_/QN to u_rob_1.u_macro/wdata_in[5]; 1 of 15604 endpoints miss
 
 Flat timing of both levels (``scripts/flat_timing.sh``; summaries in runs/early-1/):
 
