@@ -5,7 +5,7 @@ Flat timing of run release-7 missed in two places that the top's own timing met:
 ``rsp_data`` came 49 to 60 ps past its least budget of -20 ps at the slow corner (16 to 29 ps at
 the fast one), with ``u_slice_nw`` ``test_req`` and ``req_ready`` 4.4 and 4.3 ps under their least of
 0 at FF, and ``scan_in[39]`` missed hold by 4.0 ps at FF. This run builds the top of commit
-4c32431 (the code as in b18110a), whose flow then held both in place and route by default
+4c32431 (the code as in cfbc7f6), whose flow then held both in place and route by default
 (doc/plan.rst, Slice ports: Early views, and The top's own chain inputs), on the slice of run
 release-7. It is a trial: the
 top was built stage by stage outside ``make signoff``, beside the build of run release-8.
