@@ -34,6 +34,13 @@ if {[info exists ::env(SJF_TIMING_VIEW)]} {
 set_load 10 [get_ports {out_tvalid out_tdata[*] out_tkeep[*]}]
 set_load 5 [get_ports {in_tready ring_out scan_out[*]}]
 
+# Place and route split nets of more than SJF_MAX_FANOUT loads, which sign-off leaves unset: in
+# trial t2 of run capture-1 the 129 loads of u_key_window.head_q[0] took its edge to 326.8 ps at
+# SS after routing, against the cells' 320 ps, with no stage left to buffer it.
+if {[info exists ::env(SJF_MAX_FANOUT)] && $::env(SJF_MAX_FANOUT) ne ""} {
+  set_max_fanout $::env(SJF_MAX_FANOUT) [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]

@@ -212,8 +212,12 @@ uses the port step alone. The hook's log lists every move and the offsets before
 
 Before both steps the hook also moves any register or clock gate more than 40 um from its leaf
 buffer to the nearest leaf buffer of the same tree. The step reads only leaf nets: the ring clock's
-small tree hung four reset synchronizer flops on a level-two net 76 um from its buffer in trial t2
-of run capture-1, with a 70 ps edge at TT, which that step does not see. The tree builder's sink clustering had left
+small tree hung four reset synchronizer flops on a level-two net 74 um from its buffer in trial t2
+of run capture-1, with a 70 ps edge at TT, which that step does not see, and that tree has no leaf
+near them. At the top, every clock net's registers still further than 40 um from the net's driver
+after that step therefore get a BUFx12f of their own at their centre, driven from the same net
+(``FAR_SINK_BUFFER``); on t2's tree the step finds those four flops and nothing else, and the
+buffer adds its delay to them alone. The tree builder's sink clustering had left
 one receiver register of the top 89 um from its leaf in run release-1, where its clock slew was
 85 ps against the 60 ps limit. In run release-2 the step moved seven sinks of the top, the
 furthest 149.6 um from its leaf, and none of the slice, whose furthest sink was 31.7 um away.
@@ -283,7 +287,12 @@ The placer places each entry's registers between the result register's bits and 
 selects, as before: in release-8 each entry's 42 registers span 4 to 13 um by 40 to 62 um. It left
 the direct gates of trial t2 about 19 um from their registers' centre, up to 39 um from the
 farthest, and at TT seven flops of ``g_receiver[5]`` saw a 61 to 63 ps edge against sign-off's
-60 ps; run capture-1 records a first attempt at that. The flow sets no region for the registers. The gate balance step of the
+60 ps. Once the tree is built, the clock hook therefore moves each direct gate to its registers'
+centre, by up to 20 um on t2's tree, and the legalization after the repair gives it a site; its
+clock pin stays on its leaf net, whose buffer then drives the longer wire. Trial t3 of run
+capture-1 had moved the gates before the tree instead, and the tree builder then fed the memory
+test controller's gate from a leaf far from it, which put its registers 45 ps late. The flow sets
+no region for the registers. The gate balance step of the
 hook still measures every gate's registers against the free ones and moves a gate more than 80 ps
 late, and the far-sink step, which works on the tree builder's leaf nets, leaves the direct nets
 alone.
@@ -418,6 +427,16 @@ macros and the response receivers and merge near the east-west centre line, then
 stage, test control, the ring node and the reset synchronizers at the south end. The top's
 outline follows from two slice outlines side by side with the spine between them and two
 stacked, with plain channels within 12 um.
+
+The top's global placement runs without the placer's routability mode. In every top run up to
+trial t2 of run capture-1 that mode ended with 'could not reach target' and went back to its
+least congested snapshot: its estimate had 36% of the tiles over capacity, while the global
+router then found no overflow and filled at most 43% of any layer (M3 in t2). What it left was
+its cell inflation, 1.1% in release-8, 5.3% in t2 and 8 to 9% in the runs whose placement
+diverged (GPL-0305), as trial t3 did at two densities and trial t4 of run capture-2 at 0.20.
+Place and route also split any net of more than 64 loads (``SJF_MAX_FANOUT``, which sign-off
+does not set): in t2 the 129 loads of ``u_key_window.head_q[0]`` took its edge to 326.8 ps at SS
+after routing, against the cells' 320 ps, with no later stage that buffers.
 
 Power grid
 ~~~~~~~~~~
@@ -659,6 +678,25 @@ grew from 100.6 to 109.3 ps, since the receivers' gated entries landed 11 ps lat
 built without the early views. From release 1.4 on the flow always reads them: the result
 register of each receiver lands among the free registers, 30 to 40 ps after the slices' mean
 clock at SS, so the responses need hold delay in the top that only the early views ask for.
+
+Output budgets for setup. A slice output's budget bounds how much of the cycle the top may take
+after the slice's last cell before the pin, counted from the slice's mean clock arrival. The real
+view's clock-to-output is the launching register's own, so an output whose register lands after
+that mean meets the top's setup while the top takes more than the budget: in trial t2 of run
+capture-1 ``u_slice_se/test_req`` took 545.5 ps of its 520 ps at SS, its register 29.4 ps after
+the slice's mean, and the top's own report had the path 29.9 ps inside its setup. The view session
+therefore raises the clock-to-output of each output that the top captures in its own registers
+(``req_*``, ``rsp_*`` and ``test_*``) in the budget view to at least the latest arrival that its
+budget allows: the mean plus the period less the top's setup uncertainty and the budget, plus the
+wire from the last cell to the pin and a 2 ps margin, over the top's late cell derate
+(flow/scripts/budget_view.tcl). The budget is read from the output's setup requirement in the
+slice's constraints: 500 ps for the link outputs and 520 ps for ``test_req``. ``ring_out`` and the
+chain outputs keep their real values, since each also reaches the next slice's input, whose own
+budget view already holds that input to its share: trial t3 of run capture-1 raised them too, and
+the ring's two budgets of 2,500 ps then left the top none of the cycle (-82 ps at
+``u_slice_se/ring_in`` at the tree stage). The early views are written before the floors, and with
+the real views they stay byte for byte as before (checked at all three corners on release-7's
+slice); the floors raise 905, 1,274 and 1,185 values of the slow, fast and typical budget views.
 
 The top's own chain inputs. The top's input delays count from the mean clock arrival at the top's
 registers, and flat timing counts them from the whole design's, which lay 21.6 ps earlier at FF in

@@ -79,15 +79,16 @@ slice-eco: slice-final
 top_sdc := $(flow_dir)/../constraints/sjf_top.func.sdc
 top_setup_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -setup \([0-9.]*\) .*/\1/p' $(top_sdc))
 top_hold_uncertainty := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*/\1/p' $(top_sdc))
-# and the top's early cell derate, which the top applies to the slices' arcs too
+# and the top's early and late cell derates, which the top applies to the slices' arcs too
 top_early_derate := $(shell sed -n 's/^set_timing_derate -early \([0-9.]*\) -cell_delay$$/\1/p' $(top_sdc))
+top_late_derate := $(shell sed -n 's/^set_timing_derate -late \([0-9.]*\) -cell_delay$$/\1/p' $(top_sdc))
 
 slice-views: slice-eco
 	$(if $(and $(top_setup_uncertainty),$(top_hold_uncertainty)),,$(error no clock uncertainty found in $(top_sdc)))
-	$(if $(top_early_derate),,$(error no early cell derate found in $(top_sdc)))
+	$(if $(and $(top_early_derate),$(top_late_derate)),,$(error no early or late cell derate found in $(top_sdc)))
 	$(foreach corner,slow fast typ,$(slice_eco_orfs) $(view_run) CORNERS=$(corner) VIEWS_DIR=$(slice_views) \
 	  BUDGET_VIEWS_DIR=$(slice_budget_views) BUDGET_SETUP_UNCERTAINTY=$(top_setup_uncertainty) \
-	  BUDGET_HOLD_UNCERTAINTY=$(top_hold_uncertainty) BUDGET_EARLY_DERATE=$(top_early_derate) \
+	  BUDGET_HOLD_UNCERTAINTY=$(top_hold_uncertainty) BUDGET_EARLY_DERATE=$(top_early_derate) BUDGET_LATE_DERATE=$(top_late_derate) \
 	  RUN_LOG_NAME_STEM=view_$(corner) && ) true
 	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/abstract_view.tcl VIEWS_DIR=$(slice_views) \
 	  RUN_LOG_NAME_STEM=view_abstract

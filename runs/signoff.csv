@@ -25,5 +25,5 @@ sjf_top,period_ns,0.833
 sjf_top,power_mw,288.368
 sjf_top,setup_slack_ns,0.005374
 sjf_top,synth_cells,31917
-sjf_top,timed_endpoints,31962
+sjf_top,timed_endpoints,33434
 sjf_top,wire_length_um,354472

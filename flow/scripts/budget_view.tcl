@@ -285,47 +285,88 @@ set budget_output_margin 2.0
 # The caps, as a dict {pin {clock {rise|fall ps}}}, at the loaded corner, for the clock of each
 # output's output delay. It sets the hold uncertainty to zero, so it comes after the floors.
 proc budget_output_caps {ports margin hold_uncertainty early_derate} {
+  return [budget_output_limits $ports min $margin $hold_uncertainty $early_derate]
+}
+
+# Output budgets for setup. An output's budget B bounds how much of the cycle the parent may take
+# after the slice's last cell before the pin, counted from the slice's mean clock arrival L. The
+# real view's clock-to-output is the launching register's own, so an output whose register lands
+# after L met the parent's setup while it took more than B: u_slice_se/test_req took 545.5 ps of
+# its 520 ps at SS in trial t2 of run capture-1, its register 29.4 ps after L. The budget view
+# therefore raises each output's clock-to-output to at least the latest arrival that B allows,
+# (L + T - U - B + w + margin) / D, where U is the parent's setup uncertainty, w the wire from the
+# last cell to the pin (the latest) and D the parent's late cell derate, which it applies to the
+# slice's arcs. B is read from the output's setup requirement in the slice's constraints, with the
+# slice's setup uncertainty taken out: the reference register's late clock arrival plus the
+# period less the required time. It sets the setup uncertainty to zero, so it comes after the
+# input floors and the early view's caps.
+proc budget_output_floors {ports margin setup_uncertainty late_derate} {
+  return [budget_output_limits $ports max $margin $setup_uncertainty $late_derate]
+}
+
+# The caps (side min) or floors (side max) of both procedures above: the requirement at each port
+# from the reference register's arrival on that side, the wire from the port's driver, and the
+# limit on the driver's clock-to-output.
+proc budget_output_limits {ports side margin uncertainty derate} {
   set clocks [budget_reference_registers]
-  set_clock_uncertainty -hold 0 [all_clocks]
-  set caps {}
+  if {$side eq "min"} {
+    set check hold
+    set_clock_uncertainty -hold 0 [all_clocks]
+  } else {
+    set check setup
+    set_clock_uncertainty -setup 0 [all_clocks]
+  }
+  set arrival_side [expr {$side eq "min" ? "early" : "late"}]
+  set limits {}
   dict for {clock reference} $clocks {
     set mean [mean_clock_arrival $clock]
-    # an output delay's hold requirement counts from the reference register's early arrival
-    set reference_arrival [budget_clock_arrival $reference $clock min]
+    set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
+    set reference_arrival [budget_clock_arrival $reference $clock $side]
     foreach port $ports {
       set name [get_full_name $port]
       set port_pin [sta::get_port_pin $port]
       foreach transition {rise fall} {
-        # the hold requirement at the port, the latest over its paths
-        set required [budget_path_time $port_pin $clock $transition min required max]
+        # the requirement at the port, the tightest over its paths: the latest hold or the
+        # earliest setup requirement
+        set required [budget_path_time $port_pin $clock $transition $side required \
+          [expr {$side eq "min" ? "max" : "min"}]]
         if {$required eq ""} {
           continue
         }
         set driver [budget_port_cells $port output]
         if {[llength $driver] != 1} {
-          utl::error FLW 914 "budget view: $name has a hold requirement and [llength $driver] driving cells"
+          utl::error FLW [expr {$side eq "min" ? 914 : 945}] \
+            "budget view: $name has a $check requirement and [llength $driver] driving cells"
         }
-        set at_port [budget_arrival $port_pin $clock $transition min]
-        set at_driver [budget_arrival $driver $clock $transition min]
+        set at_port [budget_arrival $port_pin $clock $transition $side]
+        set at_driver [budget_arrival $driver $clock $transition $side]
         if {$at_port eq "" || $at_driver eq ""} {
-          utl::error FLW 916 "budget view: no early arrival of $clock at $name or its driver"
+          utl::error FLW [expr {$side eq "min" ? 916 : 946}] \
+            "budget view: no $arrival_side arrival of $clock at $name or its driver"
         }
         set wire [expr {$at_port - $at_driver}]
-        set least [expr {$reference_arrival - $required}]
-        set cap [expr {($mean + $hold_uncertainty - $least + $wire - $margin) / $early_derate}]
-        utl::info FLW 917 [format "budget view: %s %s %s least %.1f mean %.1f wire %.1f clock-to-output %.1f cap %.1f" \
-          $name $clock $transition $least $mean $wire $at_port $cap]
-        dict set caps $name $clock $transition $cap
+        if {$side eq "min"} {
+          set least [expr {$reference_arrival - $required}]
+          set limit [expr {($mean + $uncertainty - $least + $wire - $margin) / $derate}]
+          utl::info FLW 917 [format "budget view: %s %s %s least %.1f mean %.1f wire %.1f clock-to-output %.1f cap %.1f" \
+            $name $clock $transition $least $mean $wire $at_port $limit]
+        } else {
+          set budget [expr {$reference_arrival + $period - $required}]
+          set limit [expr {($mean + $period - $uncertainty - $budget + $wire + $margin) / $derate}]
+          utl::info FLW 949 [format "budget view: %s %s %s budget %.1f mean %.1f wire %.1f clock-to-output %.1f floor %.1f" \
+            $name $clock $transition $budget $mean $wire $at_port $limit]
+        }
+        dict set limits $name $clock $transition $limit
       }
     }
   }
-  return $caps
+  return $limits
 }
 
 # Writes a copy of a Liberty view in which each cell_rise and cell_fall value of an output's
-# rising_edge arc from a clock is at most its cap, and returns how many values fell. A pin and
-# clock may have one such arc only.
-proc write_early_view {lib_file out_file caps} {
+# rising_edge arc from a clock is at most its limit (cap) or at least it (floor), and returns how
+# many values moved. A pin and clock may have one such arc only.
+proc write_output_limits {lib_file out_file caps {mode cap}} {
   set lines [budget_read_lines $lib_file]
   set result {}
   set pin ""
@@ -356,7 +397,7 @@ proc write_early_view {lib_file out_file caps} {
       set cap [dict get $caps $pin $related $current]
       set values {}
       foreach value [split $numbers ","] {
-        if {$value > $cap} {
+        if {$mode eq "cap" ? $value > $cap : $value < $cap} {
           set value [format %.5f $cap]
           incr lowered
         }

@@ -543,7 +543,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   }]
 }
 # The constraints are read as sign-off reads them, with scan_en held, not as the flow leaves it.
-unset -nocomplain ::env(SJF_SCAN_FREE) ::env(SJF_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(SJF_SCAN_FREE) ::env(SJF_INPUT_HOLD_MARGIN) ::env(SJF_MAX_FANOUT)
 read_sdc $::env(SDC_FILE)
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename ::$command {}

@@ -13,8 +13,13 @@ source $::env(FLOW_SDC)
 source $::env(PROJECT_FLOW)/scripts/far_sinks.tcl
 if {[info exists ::env(CLOCK_GATE_DIRECT_LIMIT)]} {
   hang_direct_gates ICGx8DC_ASAP7_75t_SL
+  centre_direct_gates ICGx8DC_ASAP7_75t_SL
 }
 rehang_far_sinks $::env(FAR_SINK_LIMIT)
+# registers with no leaf near them, on a buffer of their own (the top only)
+if {[info exists ::env(FAR_SINK_BUFFER)]} {
+  buffer_far_sinks $::env(FAR_SINK_LIMIT) $::env(FAR_SINK_BUFFER)
+}
 estimate_parasitics -placement
 
 # gated and port registers brought level with the rest of the tree

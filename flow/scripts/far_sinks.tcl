@@ -78,6 +78,27 @@ proc rehang_far_sinks {limit_um} {
 # registers directly has no subtree to make up for that, so its registers would land a level or
 # more early: one receiver gate on a level-one net of trial t1 (run capture-1) put its entries
 # 30 ps before every other register. Such a gate moves to the nearest leaf buffer of its tree.
+# The tree's repair of long wires can also put a buffer of its own between a tree net and a gate
+# (trial t4 of run capture-2 put the memory test controller's gate behind one, on net8814): the
+# tree net is then the first one above such buffers, and a gate below a leaf stays where it is.
+proc tree_net_above {net} {
+  for {set step 0} {$step < 8} {incr step} {
+    if {[regexp {^clknet_} [$net getName]]} {
+      return $net
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc hang_direct_gates {master_name} {
   set leaves [leaf_buffers]
   set moved 0
@@ -86,8 +107,15 @@ proc hang_direct_gates {master_name} {
       continue
     }
     set iterm [$inst findITerm CLK]
-    set net_name [[$iterm getNet] getName]
+    set tree_net [tree_net_above [$iterm getNet]]
+    if {$tree_net eq ""} {
+      utl::error FLW 1005 "direct gates: no tree net above [[$iterm getNet] getName] for [$inst getName]"
+    }
+    set net_name [$tree_net getName]
     if {[regexp {^clknet_leaf_} $net_name]} {
+      if {$tree_net ne [$iterm getNet]} {
+        utl::info FLW 1006 "direct gates: [$inst getName] stays on [[$iterm getNet] getName], below $net_name"
+      }
       continue
     }
     set gate_at [bbox_centre [$inst getBBox]]
@@ -114,5 +142,113 @@ proc hang_direct_gates {master_name} {
     utl::info FLW 930 [format "direct gates: %s from %s to %s at %.1f um" [$inst getName] $net_name \
       [$best getName] [ord::dbu_to_microns $best_distance]]
   }
+  return $moved
+}
+
+# The tree builder also hangs registers straight on a branch net of a small tree, where no leaf of
+# the tree lies near them: the ring clock's four reset synchronizer flops of u_reset.g_slice[0] and
+# g_slice[1] sat 74 um from their branch buffer in trial t2 of run capture-1, with a 70 ps edge at
+# TT against sign-off's 60. Each clock net's registers that lie further than the limit from its
+# driver, once the step above has run, get a buffer of their own at their centre, driven from the
+# same net. The buffer adds its delay to those registers only.
+proc buffer_far_sinks {limit_um master_name} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master_name]
+  if {$buffer_master eq "NULL"} {
+    utl::error FLW 1000 "far sinks: no cell $master_name"
+  }
+  set limit [ord::microns_to_dbu $limit_um]
+  set far_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_at [bbox_centre [[$driver getInst] getBBox]]
+    set far {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || ![$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      if {[manhattan [bbox_centre [$inst getBBox]] $driver_at] > $limit} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] > 0} {
+      lappend far_nets [list $net $far]
+    }
+  }
+  set added 0
+  foreach entry $far_nets {
+    lassign $entry net far
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+      lassign [bbox_centre [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$buffer_master getWidth]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$buffer_master getHeight]) / 2}]
+    set name clock_far_$added
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+    utl::info FLW 1001 [format "far sinks: %d registers of %s on %s at (%.1f, %.1f) um" \
+      [llength $far] [$net getName] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  utl::info FLW 1002 "far sinks: $added buffers for registers with no leaf within $limit_um um"
+  return $added
+}
+
+# A gate that drives its registers directly stood 15 to 18 um from their centre in trial t2 of
+# run capture-1, so that its furthest register was up to 33 um away, and seven registers of the
+# g_receiver[5] gates took an edge of 61 to 63 ps at TT against sign-off's 60. Once the tree is
+# built, each such gate moves to its registers' centre; its clock pin stays on its leaf net, whose
+# buffer drives the longer wire, and the legalization after the repair finds it a site.
+proc centre_direct_gates {master_name} {
+  set moved 0
+  set worst 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [bbox_centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      utl::error FLW 1003 "direct gates: [$inst getName] drives no register"
+    }
+    set master [$inst getMaster]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$master getWidth]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$master getHeight]) / 2}]
+    set distance [manhattan [bbox_centre [$inst getBBox]] [list [expr {$x + [$master getWidth] / 2}] \
+      [expr {$y + [$master getHeight] / 2}]]]
+    set worst [expr {max($worst, $distance)}]
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 1004 [format "direct gates: %d moved to their registers' centre, the furthest by %.1f um" \
+    $moved [ord::dbu_to_microns $worst]]
   return $moved
 }

@@ -9,8 +9,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
-# the inputs' hold as sign-off reads it, without the flow's margin
-unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN)
+# the constraints as sign-off reads them, without the flow's hold margin and fanout limit
+unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN) ::env(SJF_MAX_FANOUT)
 source $::env(FLOW_SDC)
 
 set report [open $::env(REPORTS_DIR)/6_final_timing.rpt w]

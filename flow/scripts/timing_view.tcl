@@ -10,7 +10,7 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # The view's constraints leave the clock ports undriven and scan_en free.
 set ::env(SJF_TIMING_VIEW) 1
 set ::env(SJF_SCAN_FREE) 1
-unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN)
+unset -nocomplain ::env(SJF_INPUT_HOLD_MARGIN) ::env(SJF_MAX_FANOUT)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -51,9 +51,21 @@ if {[info exists ::env(BUDGET_VIEWS_DIR)]} {
   set caps [budget_output_caps [all_outputs] $budget_output_margin $::env(BUDGET_HOLD_UNCERTAINTY) \
     $::env(BUDGET_EARLY_DERATE)]
   set early_view $::env(BUDGET_VIEWS_DIR)/early/[file tail $view]
-  set lowered [write_early_view $budget_view $early_view $caps]
+  set lowered [write_output_limits $budget_view $early_view $caps cap]
   if {$lowered == 0} {
     utl::error FLW 920 "early view $corner: no clock-to-output value fell to its cap"
   }
   utl::info FLW 924 "early view $corner: $lowered clock-to-output values lowered to their caps"
+  # The outputs' setup budgets, in the budget view only, for the outputs that the parent captures
+  # in its own registers within the cycle. ring_out and the chain outputs also reach the next
+  # slice's input, whose budget view already asks for its own share: with floors on both ends, trial
+  # t3 of run capture-1 left the top none of the ring's cycle (-82 ps at u_slice_se/ring_in).
+  set captured [get_ports -quiet {req_* rsp_* test_*} -filter "direction == output"]
+  set output_floors [budget_output_floors $captured $budget_output_margin \
+    $::env(BUDGET_SETUP_UNCERTAINTY) $::env(BUDGET_LATE_DERATE)]
+  set raised [write_output_limits $budget_view $budget_view $output_floors floor]
+  if {$raised == 0} {
+    utl::error FLW 950 "budget view $corner: no clock-to-output value rose to its budget"
+  }
+  utl::info FLW 953 "budget view $corner: $raised clock-to-output values raised to their budgets"
 }

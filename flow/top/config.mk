@@ -16,6 +16,8 @@ export SDC_FILE = $(project_root)/constraints/sjf_top.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export PROJECT_FLOW = $(project_root)/flow
 export SJF_SCAN_FREE = 1
+# the flow's fanout limit (constraints/sjf_top.func.sdc)
+export SJF_MAX_FANOUT = 64
 # the inputs' extra hold in place and route (constraints/sjf_top.func.sdc), from the command line
 export SJF_INPUT_HOLD_MARGIN
 
@@ -81,6 +83,12 @@ export MAX_ROUTING_LAYER = M7
 # moves with every change of the netlist or the slices' views: 0.2 diverged on release 1.3's
 # netlist (run spine-1), and on release 1.4's 0.21 diverged and 0.20 placed (run capture-1).
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Every top run so far ended the placer's routability mode with 'could not reach target' and went
+# back to its least congested snapshot: its estimate put 36% of the tiles over capacity, while the
+# global router then found no overflow and used at most 43% of any layer (M3, trial t2 of run
+# capture-1). The runs that diverged were those where that mode had inflated the cells most (8 to
+# 9% against 5.3% in t2 and 1.1% in release-8), so the top places without it.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The top's 8,000 shift links each take a hold buffer at a 20 ps margin, which runs the
 # repair out of buffers, so the top keeps 10 ps.
 export HOLD_SLACK_MARGIN = 10
@@ -118,6 +126,8 @@ export PORT_SKEW_TARGET = 30
 # A register further than this from its leaf buffer moves to a nearer leaf: in run release-1 one
 # receiver register hung 89 um from its leaf and its clock slew reached 85 ps.
 export FAR_SINK_LIMIT = 40
+# and a register with no leaf within that distance gets a buffer of its own (flow/scripts/far_sinks.tcl)
+export FAR_SINK_BUFFER = BUFx12f_ASAP7_75t_SL
 # Setup repair keeps 10 ps in hand for the loss from routing.
 export SETUP_SLACK_MARGIN = 10
 
