@@ -415,10 +415,12 @@ reset were found correct. The findings are on timing, cost and wording.
      - The clock slew of a direct gate's net was asserted, not measured, and no flow step would
        repair it.
      - minor
-     - Two gates an entry halve each net's load and length.
-     - Open: sign-off's clocks check on trial t2 of run capture-1 found seven flops of four
-       half-entry gates of ``g_receiver[5]`` at 60.9 to 63.0 ps at TT against 60 ps, the gates
-       about 19 um from their flops' centre.
+     - Two gates an entry halve each net's load and length, and once the tree is built the flow
+       moves each direct gate to its flops' centre (flow/scripts/far_sinks.tcl).
+     - Sign-off's clocks check on trial t2 of run capture-1 found seven flops of four half-entry
+       gates of ``g_receiver[5]`` at 60.9 to 63.0 ps at TT against 60 ps, the gates about 19 um
+       from their flops' centre; with the move, the clocks check of run release-9's top passed,
+       slew at TT included.
    * - C5
      - The plan gave a synthesis count that no record held.
      - minor

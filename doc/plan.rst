@@ -216,8 +216,10 @@ small tree hung four reset synchronizer flops on a level-two net 74 um from its 
 of run capture-1, with a 70 ps edge at TT, which that step does not see, and that tree has no leaf
 near them. At the top, every clock net's registers still further than 40 um from the net's driver
 after that step therefore get a BUFx12f of their own at their centre, driven from the same net
-(``FAR_SINK_BUFFER``); on t2's tree the step finds those four flops and nothing else, and the
-buffer adds its delay to them alone. The tree builder's sink clustering had left
+(``FAR_SINK_BUFFER``); on t2's tree the step finds those four flops and nothing else, and on the
+tree of run release-9 (trial t4 of run capture-2) it buffers four groups: those four flops, two
+more ring-clock flops and two single registers at the spine's north end. Each buffer adds its
+delay to its own registers alone. The tree builder's sink clustering had left
 one receiver register of the top 89 um from its leaf in run release-1, where its clock slew was
 85 ps against the 60 ps limit. In run release-2 the step moved seven sinks of the top, the
 furthest 149.6 um from its leaf, and none of the slice, whose furthest sink was 31.7 um away.

@@ -384,6 +384,46 @@ routing, and the table says so.
      - not run
      - 401 on routing again unchanged with the non-default rules, 0 without; 454 after the buffering ECO
      - not written
+   * - capture-2 t4
+     - e2dcaee (trial, release 1.2's slice with the new budget views)
+     - sjf_top
+     - global routing, judged; its detailed route killed for memory
+     - +9.5 (flow's report)
+     - 0
+     - +10.0 ps (flow's report)
+     - 0
+     - not run
+     - 6,363 um2 of cells; top's clock spread 67.0 ps at SS; every slice output within its least budget in the judge
+   * - capture-2 ECO
+     - t2's routed top, five probes of the buffering ECO
+     - sjf_top
+     - ECO with buffering: no probe routed clean
+     - +6.3 before routing
+     - 0
+     - +5.0 ps before routing
+     - not run
+     - 1,968 to 12,652 violations when stopped; DRT-1231 at SDFHx1 SE pins
+     - not written
+   * - release-9
+     - e2dcaee
+     - sjf_slice
+     - GDS after ECO, full sign-off: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - release-8's slice byte for byte (GDS by strmcmp, SPEF but its date)
+   * - release-9
+     - e2dcaee
+     - sjf_top
+     - GDS after a swaps-only ECO, full sign-off: SIGNOFF FAIL on the record alone
+     - +9.05 (func, SS)
+     - 0
+     - +2.39 ps at FF
+     - 0
+     - 0
+     - 6,275 um2 (record 6,442, 2.6% off); flat +9.1 / +2.4 ps, all 76 slice ports within budget; skew 72.8 ps
 
 Records
 -------
@@ -412,3 +452,5 @@ Records
    early-1
    release-8
    capture-1
+   capture-2
+   release-9

@@ -35,30 +35,31 @@ stays buildable from its commit.
   -4.0 ps at FF, with 4 slice ports over their budgets at SS and 6 at FF, and the clock skew over
   both levels is 100.6 ps against 100 ps. Every other own target check passes.
 
-**Release 1.4 is in progress and not yet built as a release.** Its receivers capture each
-response on a result register clocked from the main tree and write it into the gated entries at
-the next edge; gates of 48 flops or fewer drive them without a clock subtree, each entry has two,
-and the top's flow always reads the slices' early views (doc/plan.rst, Response capture and the
-receivers' gates; runs/capture-1.rst). The slice is release 1.2's. Trial t2 of run capture-1,
-built from commit 500ea7c with the placement density now in the flow, gave these figures against
-release 1.3's:
+**Release 1.4 is built but not yet signed off.** Its receivers capture each response on a
+result register clocked from the main tree and write it into the gated entries at the next edge;
+gates of 48 flops or fewer drive them without a clock subtree, each entry has two, the top's
+flow reads the slices' early views, and the budget views hold the outputs that the top captures to
+their budgets (doc/plan.rst, Response capture and the receivers' gates, and Slice ports; runs
+capture-1 and capture-2). The slice is release 1.2's. Run release-9, one `make signoff` of commit
+e2dcaee from a fresh clone into an empty build folder (runs/release-9.rst), meets every own
+target check, flat timing and the clock skew over both levels among them, and the slice signs off;
+the top's sign-off passed 29 checks and failed one, the record, whose cell area was release 1.3's
+(6,275.3 um2 built against 6,442.3 recorded, 2.6% where 2% is allowed). The record is renewed from
+that build, and release 1.4 is the next clean build of the commit that holds it.
 
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Trial t2 (run capture-1) |
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4's commit e2dcaee (run release-9, not a release) |
 |---|---|---|---|
-| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 77.2 ps |
-| Clock insertion, SS | 485.2 ps | 517.8 ps | 493.1 ps |
-| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +6.3 / +5.0 ps |
-| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 75 and 76 |
-| Top cells at synthesis | 40,049 | 31,917 | 31,788 |
+| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps |
+| Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps |
+| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +9.1 / +2.4 ps |
+| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 |
+| Top cells at synthesis | 40,049 | 31,917 | 31,780 |
+| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 |
 | Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (record) |
 
-![clock arrival by group at SS, trial t2 of run capture-1](runs/images/clock_arrival_capture-1_t2.png)
-
-The trial is not a release: `u_slice_se/test_req` takes 545.5 ps of its 520 ps budget at SS,
-and a full sign-off run of its top passed 26 checks but failed the clock check (slew at TT) and
-the electrical check (slew on one 129-load net), besides two that such a probe cannot pass
-(levels, and the record, whose timed endpoints the change moves by 4.6%); runs/capture-1.rst gives
-the causes and the next steps.
+![clock arrival by group at SS, run release-9](runs/images/clock_arrival_release-9.png)
+![sjf_top routed, run release-9](runs/images/sjf_top_route_release-9.png)
 
 Since release 1.1 (commit 2336e87, run release-3) the slice's timing views carry
 slew limits on their inputs, the top's clock tree is SLVT with one more trunk buffer, the top's
@@ -83,7 +84,8 @@ Release 1.2 is the release that meets every target that sign-off and the project
 checks measure, all but the top's cell count aimed at from release 1.3 on. Release 1.3 has the smaller die (102,450 against 108,140 um2) and the smaller
 top (31,917 cells against 40,049), and misses the clock skew over both levels and flat timing.
 Builds of release 1.3's code that were not signed off (commit a87f8db, run release-6, and commit
-ed65ecb, run release-7) are listed in runs/runs.rst.
+ed65ecb, run release-7) are listed in runs/runs.rst, as is run release-9, the build of release
+1.4's commit e2dcaee, which meets every own target at release 1.3's die but is not signed off.
 
 ## Targets and results
 
@@ -101,8 +103,8 @@ column says otherwise.
 | Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.181%, top 0.884% (the worse rail of each); summed VDD 0.956%, VSS 1.06% | release-8 |
 | Port register skew | 41.65 ps | slice 39.4 ps (FF), top 23.9 ps (SS) | release-8 |
 | Clock slew at TT | 60 ps | slice 24.1 ps, top 36.6 ps | release-8 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 517.8 ps, skew **100.6 ps, missed**; ring_clk 241.9 ps, 37.4 ps | release-8 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | **missed**: setup +0.8 ps (SS), hold -4.0 ps (FF) at `scan_in[39]`; 4 slice ports over their budgets at SS and 6 at FF, `rsp_data` of all four slices among them | release-8 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 517.8 ps, skew **100.6 ps, missed**; ring_clk 241.9 ps, 37.4 ps. Release 1.4's commit: clk 489.7 ps, 72.8 ps; ring_clk 245.6 ps, 45.1 ps | release-8; release-9 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | **missed**: setup +0.8 ps (SS), hold -4.0 ps (FF) at `scan_in[39]`; 4 slice ports over their budgets at SS and 6 at FF, `rsp_data` of all four slices among them. Release 1.4's commit: met, setup +9.1 ps, hold +2.4 ps, all 76 ports within budget at both corners | release-8; release-9 |
 | Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-8 |
 | Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-8 |
 | Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-8 |
@@ -136,37 +138,31 @@ timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- Release 1.4 is not yet built as a release (runs/capture-1.rst). Its trial t2 meets the clock
-  skew over both levels (77.2 ps) and flat timing except one slice output: `u_slice_se/test_req`
-  takes 545.5 ps of its 520 ps budget at SS, since the budget views bound only the slices'
-  inputs and that output's launching flop lands 29.4 ps after the slice's mean clock. Sign-off on the
-  trial's top fails its clock slew at TT (70.1 ps against 60 ps at four reset synchronizer flops
-  on a branch net of the ring clock tree, and up to 63 ps on one receiver gate's net) and its
-  electrical check (326.8 ps against 320 ps of slew on one 129-load net that the swaps-only ECO
-  cannot mend). Release 1.3 keeps flat timing and the clock skew in signoff/pending with
-  release-8's figures.
-- The top's ECO stage still swaps thresholds only. Run capture-1 found one cause of its router
-  violations: routing release-8's routed top again with nothing changed gave 401 spacing
-  violations with the tree's non-default rules and none without them. With the rules taken off,
-  buffering still left 454 violations on release-8's top and 2,846 on trial t2's, most of them
-  shorts of the new buffers' nets, after pins without access points (DRT-1231) on unchanged nets.
-- A first attempt at those three misses (trial t3: output floors in the budget views, direct
-  gates at their registers' centre, the far-sink step on branch nets, a fanout limit of 64) was
-  stopped at the tree stage and is not in the flow: the floors ask the impossible of the ring's
-  pass-through paths, the memory test controller's gate landed late, and one stream input lost
-  89.7 ps of setup to hold buffers (runs/capture-1.rst, Trial t3).
-- Global placement of the top diverges (GPL-0305) at densities that move with each change of the
-  netlist or the slices' views; the flow's 0.20 placed trial t2's inputs.
+- Release 1.4 is not yet signed off: run release-9 of its commit e2dcaee failed the top's record
+  alone (cell area 2.6% under release 1.3's figure). The record is renewed from that build; the
+  next clean `make signoff` of the commit that holds it is the release build. Release 1.3 keeps
+  flat timing and the clock skew in signoff/pending with release-8's figures, beside release-9's.
+- The top's ECO stage still swaps thresholds only. Five more probes of a buffering ECO on trial
+  t2's routed top (run capture-2) found that neither detaching the wires nor the guides cause its
+  router violations; each stopped with the router finding no access point at an SDFHx1 scan pin
+  on M2 among kept wires (DRT-1231), also with new cells placed a site clear and the nets over the
+  changed pins' cells routed again. On release-9 the swaps left the chain inputs `scan_in[7]` and
+  `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps inside the budget views' 6 ps hold margin at FF
+  (flat timing: within budget; sign-off: hold met), which a buffer would mend.
+- The top's own final report, read with the budget views, puts those two pins under their
+  requirement while flat timing and sign-off find them met; the difference is the budget views'
+  6 ps hold margin, which flat timing's budget figure does not add.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
-- The top is 31,925 cells at synthesis in release 1.3 (31,788 in trial t2) against the 30,000
-  aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst, Sizes; run area-1 records the
-  rebuild and three attempts beyond it).
+- The top is 31,917 cells at synthesis in release 1.3 and 31,780 in run release-9 (within the
+  32,500 that release 1.4 allows) against the 30,000 aimed at in release 1.3 and the estimated
+  18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts beyond it).
 - Weaknesses that stay listed: four mutants survive at the top, 2, 27, 90 and 100 as run
   release-8 numbers them (the empty flag is 101 in run area-1), none of them seen at the ports
   (doc/design_review.rst, T2); the gate-level simulations have no clock-tree delay; a top detailed
   route needs about 21 GB, so two side by side fill this machine's 47 GB: in run budget-1 a trial's
-  route beside a release build was killed for memory, and in runs release-8 and early-1 both
-  finished, with the trial's processes first in line for the out-of-memory choice.
+  route beside a release build was killed for memory, as was trial t4's beside run release-9
+  and an ECO probe (run capture-2), and in runs release-8 and early-1 both finished, with the
+  trial's processes first in line for the out-of-memory choice.
 
 ## Documents
 
