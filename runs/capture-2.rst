@@ -7,8 +7,10 @@ four misses: ``u_slice_se/test_req`` 25.5 ps over its 520 ps budget at SS, the c
 them), one 129-load net over the cells' slew limit, and a global placement that diverges with
 every other input (GPL-0305). This run changes the flow for each (commit e2dcaee; doc/plan.rst
 says why for each change), judges trial t4 of the top on release 1.2's slice at the tree stage
-and at global routing, routes it, and starts the release build from the same commit (run
-release-9). It also probes the top's buffering ECO twice more.
+and at global routing, and starts the release build from the same commit (run release-9), whose
+top repeats t4 through global routing checksum for checksum. t4's own detailed route was killed
+for memory beside that build, which routed its copy. The run also probes the top's buffering ECO
+five more times.
 
 Trial t4
 --------

@@ -53,12 +53,29 @@ with the slices' real views, passes hold. Sign-off in ``make signoff`` (``-j 8``
       not applicable: frozen, antenna, rebuilt, faults
       fail cell_area_um2: 6275.3, recorded as 6442.3 (within 129)
 
-Setup +9.05 ps at SS, hold +2.39 ps at FF, IR drop and DRC and LVS passed, the clocks check
-(slew at TT included) and the electrical check passed, 291.9 mW with the slices, cell area
+Setup +9.05 ps at SS, hold +2.39 ps at FF, IR drop 0.779%, port register skew 18.8 ps, clock
+slew 39.6 ps (the clocks check, slew at TT included, and the electrical check passed), DRC and LVS
+clean, 291.9 mW with the slices, cell area
 6,275.3 um2, wire length 355,280 um, 31,780 cells at synthesis by sign-off's count, 33,434 timed
 endpoints. The record's timed endpoints had been renewed before the build from trial t2 of run
 capture-1 (the same RTL) and match; its cell area had not, and trial t4's global routing
 (6,363.4 um2) had read within 2% of it.
+
+The top was also run with ``--release`` on this build (``-j 4``, from 20:09 to 21:20, after the
+slice's own sign-off had written its result and beside the build's own sign-off of the top)::
+
+    SIGNOFF FAIL sjf_top (not signed off): 29 passed; failed: record;
+      not applicable: frozen, antenna, rebuilt, faults
+
+The record was then renewed from this build with ``signoff run signoff/sjf_top.toml --record``
+(``-j 6``, from 20:46 to 21:32), which wrote the top's figures to runs/signoff.csv in place of
+release-8's (cell area, wire length, power, both slacks and the synthesis count moved) and judged
+every other check again::
+
+    SIGNOFF PASS sjf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+That run compares no figure with a record, so it does not sign the build off; the next clean
+build of the commit that holds the renewed record is release 1.4's.
 
 Other steps and the own targets
 -------------------------------

@@ -14,16 +14,16 @@ sjf_slice,synth_cells,18204
 sjf_slice,timed_endpoints,13392
 sjf_slice,wire_length_um,190833
 sjf_top,bench_probe_rows_per_cycle,3.37
-sjf_top,cell_area_um2,6442.26
+sjf_top,cell_area_um2,6275.28
 sjf_top,core_area_um2,101069
 sjf_top,die_area_um2,102450
 sjf_top,excepted_endpoints,156
 sjf_top,exceptions,14
-sjf_top,hold_slack_ns,0.004641
+sjf_top,hold_slack_ns,0.002394
 sjf_top,max_delays_ns,1.233
 sjf_top,period_ns,0.833
-sjf_top,power_mw,288.368
-sjf_top,setup_slack_ns,0.005374
-sjf_top,synth_cells,31917
+sjf_top,power_mw,291.891
+sjf_top,setup_slack_ns,0.009051
+sjf_top,synth_cells,31780
 sjf_top,timed_endpoints,33434
-sjf_top,wire_length_um,354472
+sjf_top,wire_length_um,355283

@@ -16,7 +16,7 @@ datapath in fewer cells with every cycle kept (31,917 cells against 40,049) and 
 from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The slice is release 1.2's, compared
 file by file. Three own targets stay open and are listed in signoff/pending: the project's flat
 timing misses hold by 4.0 ps at FF on one chain input and the slices' `rsp_data` miss their
-least budget; the clock skew over both levels is 100.6 ps against 100 ps; and the top is 31,925
+least budget; the clock skew over both levels is 100.6 ps against 100 ps; and the top is 31,917
 cells at synthesis against the 30,000 aimed at. Release 1.2 (commit cc06169, run release-5)
 stays buildable from its commit.
 
