@@ -117,8 +117,7 @@ variant, before the swaps-only ECO), each with the tree's non-default rules take
   routed again taken off as well (``eco_pins.diff``; 3,707 such cells and 9,325 nets): the passes
   went from 15,969 to 2,361 violations, as a fresh route does, and in the third the router again
   found no access point at ``stored_data_q[226]``'s SE pin; the retry, which also routes again the
-  nets over that cell (none), was at 1,968 violations in its first pass when the session's runs
-  ended.
+  nets over that cell (none), was at 1,968 violations in its first pass when it was stopped.
 
 In every probe on t2's top the repair also split the scan enable nets (the trial's configuration
 sets the flow's fanout limit of 64, which t2 was built without), so many changed nets end on
