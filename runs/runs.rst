@@ -424,6 +424,26 @@ routing, and the table says so.
      - 0
      - 0
      - 6,275 um2 (record 6,442, 2.6% off); flat +9.1 / +2.4 ps, all 76 slice ports within budget; skew 72.8 ps
+   * - release-10
+     - d733825 (release 1.4)
+     - sjf_slice
+     - GDS after ECO, full sign-off: SIGNOFF PASS
+     - +2.4 (func, SS)
+     - 0
+     - +1.6 ps at FF
+     - 0
+     - 0
+     - release-8's slice byte for byte (GDS by strmcmp, SPEF but its date)
+   * - release-10
+     - d733825 (release 1.4)
+     - sjf_top
+     - GDS after a swaps-only ECO, full sign-off: SIGNOFF PASS, also with ``--release``
+     - +9.05 (func, SS)
+     - 0
+     - +2.39 ps at FF
+     - 0
+     - 0
+     - 6,275 um2, release-9's top byte for byte (GDS by strmcmp); flat +9.1 / +2.4 ps, all 76 slice ports within budget; skew 72.8 ps
 
 Records
 -------
@@ -454,3 +474,4 @@ Records
    capture-1
    capture-2
    release-9
+   release-10

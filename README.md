@@ -7,47 +7,22 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run release-8](runs/images/sjf_top_route_release-8.png)
+![sjf_top routed, run release-10](runs/images/sjf_top_route_release-10.png)
 
-**Release 1.3, commit 8b7e7d2, is the release signed off, built and judged by run release-8**:
+**Release 1.4, commit d733825, is the release signed off, built and judged by run release-10**:
 one `make signoff` from a fresh clone into an empty build folder, with no step by hand, in which
-both levels end SIGNOFF PASS, also with `--release` (runs/release-8.rst). It rebuilds the top's
-datapath in fewer cells with every cycle kept (31,917 cells against 40,049) and narrows the spine
-from 62.208 to 43.308 um (die 102,450 um2 against 108,140). The slice is release 1.2's, compared
-file by file. Three own targets stay open and are listed in signoff/pending: the project's flat
-timing misses hold by 4.0 ps at FF on one chain input and the slices' `rsp_data` miss their
-least budget; the clock skew over both levels is 100.6 ps against 100 ps; and the top is 31,917
-cells at synthesis against the 30,000 aimed at. Release 1.2 (commit cc06169, run release-5)
-stays buildable from its commit.
+both levels end SIGNOFF PASS, the top also with `--release`, and every own target check passes
+(runs/release-10.rst). Its receivers capture each response on a result register clocked from the
+main tree and write it into the gated entries at the next edge; gates of 48 flops or fewer drive
+them without a clock subtree, each entry has two, the top's flow reads the slices' early views,
+and the budget views hold the outputs that the top captures to their budgets (doc/plan.rst,
+Response capture and the receivers' gates, and Slice ports; runs capture-1 and capture-2). This
+brings back the clock skew over both levels (72.8 ps) and flat timing with every slice port
+within its budget, which release 1.3 missed, at release 1.3's die. The slice is release 1.2's,
+compared file by file. Release 1.3 (commit 8b7e7d2, run release-8) and release 1.2 (commit
+cc06169, run release-5) stay buildable from their commits.
 
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) |
-|---|---|---|
-| Top cells at synthesis | 40,049 | 31,917 |
-| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 |
-| Spine width | 62.208 um | 43.308 um |
-| Die area | 108,140 um2 | 102,450 um2 |
-| Bench-workload power, with the slices | 293.3 mW | 290.9 mW |
-
-- `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
-- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +6.3 ps at SS, hold
-  +2.3 ps at FF), also with `--release`.
-- The project's own flat timing of both levels together **misses**: setup +0.8 ps at SS, hold
-  -4.0 ps at FF, with 4 slice ports over their budgets at SS and 6 at FF, and the clock skew over
-  both levels is 100.6 ps against 100 ps. Every other own target check passes.
-
-**Release 1.4 is built but not yet signed off.** Its receivers capture each response on a
-result register clocked from the main tree and write it into the gated entries at the next edge;
-gates of 48 flops or fewer drive them without a clock subtree, each entry has two, the top's
-flow reads the slices' early views, and the budget views hold the outputs that the top captures to
-their budgets (doc/plan.rst, Response capture and the receivers' gates, and Slice ports; runs
-capture-1 and capture-2). The slice is release 1.2's. Run release-9, one `make signoff` of commit
-e2dcaee from a fresh clone into an empty build folder (runs/release-9.rst), meets every own
-target check, flat timing and the clock skew over both levels among them, and the slice signs off;
-the top's sign-off passed 29 checks and failed one, the record, whose cell area was release 1.3's
-(6,275.3 um2 built against 6,442.3 recorded, 2.6% where 2% is allowed). The record is renewed from
-that build, and release 1.4 is the next clean build of the commit that holds it.
-
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4's commit e2dcaee (run release-9, not a release) |
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) |
 |---|---|---|---|
 | Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps |
 | Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps |
@@ -55,19 +30,23 @@ that build, and release 1.4 is the next clean build of the commit that holds it.
 | Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 |
 | Top cells at synthesis | 40,049 | 31,917 | 31,780 |
 | Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 |
+| Spine width | 62.208 um | 43.308 um | 43.308 um |
 | Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (record) |
+| Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-![clock arrival by group at SS, run release-9](runs/images/clock_arrival_release-9.png)
-![sjf_top routed, run release-9](runs/images/sjf_top_route_release-9.png)
+- `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed.
+- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +9.05 ps at SS, hold
+  +2.39 ps at FF), also with `--release`.
+- The project's own flat timing of both levels together is met: setup +9.1 ps at SS, hold
+  +2.4 ps at FF, all 76 slice ports within their budgets at both corners.
 
-Since release 1.1 (commit 2336e87, run release-3) the slice's timing views carry
-slew limits on their inputs, the top's clock tree is SLVT with one more trunk buffer, the top's
-flow times the slices with budget views whose input setup and hold are raised to the port
-budgets, its timing repair keeps the buffers that repair_design placed, and the north slices'
-chain pins are on the north edge (runs tree-1, release-4 and budget-1). Release 1.3's changes are
-recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst, runs/skew-1.rst,
-runs/release-7.rst and runs/release-8.rst, and signoff/pending lists the items still open.
+![clock arrival by group at SS, run release-10](runs/images/clock_arrival_release-10.png)
+
+Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst,
+runs/skew-1.rst, runs/release-7.rst and runs/release-8.rst, release 1.4's in runs/capture-1.rst,
+runs/capture-2.rst, runs/release-9.rst and runs/release-10.rst, and signoff/pending lists the
+items still open.
 
 ## Releases
 
@@ -79,40 +58,40 @@ A release is named by its commit, and the repository carries no tags.
 | 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
+| 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, the top also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
 
-Release 1.2 is the release that meets every target that sign-off and the project's own target
-checks measure, all but the top's cell count aimed at from release 1.3 on. Release 1.3 has the smaller die (102,450 against 108,140 um2) and the smaller
-top (31,917 cells against 40,049), and misses the clock skew over both levels and flat timing.
-Builds of release 1.3's code that were not signed off (commit a87f8db, run release-6, and commit
-ed65ecb, run release-7) are listed in runs/runs.rst, as is run release-9, the build of release
-1.4's commit e2dcaee, which meets every own target at release 1.3's die but is not signed off.
+Release 1.4 is the release that meets every target that sign-off and the project's own target
+checks measure, all but the top's cell count aimed at from release 1.3 on (31,780 against
+30,000); release 1.2 meets the same. Releases 1.3 and 1.4 have the smaller die (102,450 against
+108,140 um2), and release 1.4 the smallest top (31,780 cells at synthesis). Builds that were not
+signed off (commit a87f8db, run release-6; commit ed65ecb, run release-7; commit e2dcaee, run
+release-9, which failed the top's record alone) are listed in runs/runs.rst.
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate. Figures are from run release-8 (commit 8b7e7d2, release 1.3) unless the last
-column says otherwise.
+pin is an estimate. Figures are from run release-10 (commit d733825, release 1.4).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, both also with `--release` | release-8 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +6.3 ps | release-8 |
-| Hold at FF | 0 ps | slice +1.6 ps, top +2.3 ps | release-8 |
-| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-8 |
-| Top outline | 108,140 um2 (103,000 aimed at in release 1.3) | 102,449.7 um2 (340.308 by 301.05 um, spine 43.308 um) | release-8 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.181%, top 0.884% (the worse rail of each); summed VDD 0.956%, VSS 1.06% | release-8 |
-| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 23.9 ps (SS) | release-8 |
-| Clock slew at TT | 60 ps | slice 24.1 ps, top 36.6 ps | release-8 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 517.8 ps, skew **100.6 ps, missed**; ring_clk 241.9 ps, 37.4 ps. Release 1.4's commit: clk 489.7 ps, 72.8 ps; ring_clk 245.6 ps, 45.1 ps | release-8; release-9 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | **missed**: setup +0.8 ps (SS), hold -4.0 ps (FF) at `scan_in[39]`; 4 slice ports over their budgets at SS and 6 at FF, `rsp_data` of all four slices among them. Release 1.4's commit: met, setup +9.1 ps, hold +2.4 ps, all 76 ports within budget at both corners | release-8; release-9 |
-| Probe rows per cycle, a tenth matching | >= 3.0 | 3.37 (bench workload run; sign-off's goals check) | release-8 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-8 |
-| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-8 |
-| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-8 |
-| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-8 |
-| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-8 |
-| Cells at synthesis | slice about 20,000, top about 18,000 (30,000 aimed at in release 1.3) | slice 18,204, top **31,917**; doc/plan.rst breaks them down by unit | release-8 |
-| Power, bench workload | none set | slice 60.4 mW, top with its slices 290.9 mW | release-8 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, the top also with `--release` | release-10 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +9.05 ps | release-10 |
+| Hold at FF | 0 ps | slice +1.6 ps, top +2.39 ps | release-10 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-10 |
+| Top outline | 108,140 um2 (103,000 aimed at in release 1.3; 102,450 in release 1.4) | 102,449.7 um2 (340.308 by 301.05 um, spine 43.308 um) | release-10 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.181%, top 0.779% (the worse rail of each); summed VDD 0.956%, VSS 0.87% | release-10 |
+| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 18.8 ps (SS) | release-10 |
+| Clock slew at TT | 60 ps | slice 24.1 ps, top 39.6 ps | release-10 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 489.7 ps, skew 72.8 ps; ring_clk 245.6 ps, 45.1 ps | release-10 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +9.1 ps (SS), hold +2.4 ps (FF), all 76 slice ports within budget at both corners | release-10 |
+| Probe rows per cycle, a tenth matching | >= 3.0 (3.3 in release 1.4) | 3.37 (bench workload run; sign-off's goals check) | release-10 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-10 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-10 |
+| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-10 |
+| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-10 |
+| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-10 |
+| Cells at synthesis | slice about 20,000, top about 18,000 (30,000 aimed at in release 1.3, at most 32,500 in release 1.4) | slice 18,204, top **31,780**; doc/plan.rst breaks them down by unit | release-10 |
+| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.9 mW | release-10 |
 
 ## Using it
 
@@ -138,31 +117,25 @@ timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- Release 1.4 is not yet signed off: run release-9 of its commit e2dcaee failed the top's record
-  alone (cell area 2.6% under release 1.3's figure). The record is renewed from that build; the
-  next clean `make signoff` of the commit that holds it is the release build. Release 1.3 keeps
-  flat timing and the clock skew in signoff/pending with release-8's figures, beside release-9's.
-- The top's ECO stage still swaps thresholds only. Five more probes of a buffering ECO on trial
-  t2's routed top (run capture-2) found that neither detaching the wires nor the guides cause its
-  router violations; each stopped with the router finding no access point at an SDFHx1 scan pin
-  on M2 among kept wires (DRT-1231), also with new cells placed a site clear and the nets over the
-  changed pins' cells routed again. On release-9 the swaps left the chain inputs `scan_in[7]` and
-  `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps inside the budget views' 6 ps hold margin at FF
-  (flat timing: within budget; sign-off: hold met), which a buffer would mend.
-- The top's own final report, read with the budget views, puts those two pins under their
-  requirement while flat timing and sign-off find them met; the difference is the budget views'
-  6 ps hold margin, which flat timing's budget figure does not add.
+- The top's ECO stage swaps thresholds only. The probes of a buffering ECO in runs capture-1
+  and capture-2 each stopped with the router finding no access point at an SDFHx1 scan pin among
+  kept wires (DRT-1231), or with hundreds of violations left; signoff/pending lists it as
+  `top_eco_buffering`.
+- In release 1.4 the top's own final report, read with the budget views, puts the chain inputs
+  `scan_in[7]` and `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps under their hold requirement at
+  FF, while flat timing and sign-off find them met; the difference is the budget views' 6 ps hold
+  margin, which flat timing's budget figure does not add.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
-- The top is 31,917 cells at synthesis in release 1.3 and 31,780 in run release-9 (within the
-  32,500 that release 1.4 allows) against the 30,000 aimed at in release 1.3 and the estimated
-  18,000 (doc/plan.rst, Sizes; run area-1 records the rebuild and three attempts beyond it).
+- The top is 31,780 cells at synthesis in release 1.4 (within the 32,500 that release 1.4
+  allows) against the 30,000 aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst,
+  Sizes; run area-1 records the rebuild and three attempts beyond it).
 - Weaknesses that stay listed: four mutants survive at the top, 2, 27, 90 and 100 as run
-  release-8 numbers them (the empty flag is 101 in run area-1), none of them seen at the ports
+  release-10 numbers them (the empty flag is 101 in run area-1), none of them seen at the ports
   (doc/design_review.rst, T2); the gate-level simulations have no clock-tree delay; a top detailed
-  route needs about 21 GB, so two side by side fill this machine's 47 GB: in run budget-1 a trial's
-  route beside a release build was killed for memory, as was trial t4's beside run release-9
-  and an ECO probe (run capture-2), and in runs release-8 and early-1 both finished, with the
-  trial's processes first in line for the out-of-memory choice.
+  route needs about 18 to 21 GB, so two side by side fill this machine's 47 GB: in run budget-1 a
+  trial's route beside a release build was killed for memory, as was trial t4's beside run
+  release-9 and an ECO probe (run capture-2), and in runs release-8 and early-1 both finished,
+  with the trial's processes first in line for the out-of-memory choice.
 
 ## Documents
 
