@@ -19,14 +19,18 @@ slice_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_T
 top_early = SLICE_EARLY_TIMING=$(slice_budget_views)/early SJF_INPUT_HOLD_MARGIN=25
 top_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
   SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) $(top_early)
-top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=eco DESIGN_CONFIG=$(flow_dir)/top/config.mk \
+top_variant_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(1) DESIGN_CONFIG=$(flow_dir)/top/config.mk \
   WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) $(top_early)
+top_eco_orfs = $(call top_variant_orfs,eco)
+# the top's first ECO round, with buffering and every net routed again in detail
+top_reroute_orfs = $(call top_variant_orfs,reroute)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 # the routed slice after the ECO repair, from which its views and sign-off are taken
 slice_final = $(flow_build)/slice/results/asap7/sjf_slice/eco
 top_results = $(flow_build)/top/results/asap7/sjf_top/base
+top_reroute = $(flow_build)/top/results/asap7/sjf_top/reroute
 top_final = $(flow_build)/top/results/asap7/sjf_top/eco
 slice_views = $(flow_build)/slice/views
 # the slice's views with setup and hold raised to its port budgets, for the top's flow only
@@ -128,9 +132,17 @@ top-route: top-cts
 top-final: top-route
 	$(top_orfs) finish
 
+# The top's ECO takes two rounds. The first buffers and resizes on the routed database and routes
+# every net again in detail on the incremental global route, since with the unchanged nets' wires
+# kept the router stopped on pins without access points (runs capture-1 and capture-2). That
+# route moves every net's parasitics, so the second round, on the new extraction, swaps
+# thresholds only and keeps every wire (run eco-1).
 top-eco: top-final
-	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
-	  RUN_LOG_NAME_STEM=6_0_eco
+	$(top_reroute_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
+	  ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_0_eco
+	$(top_reroute_orfs) do-6_final.sdc do-6_report
+	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_reroute) \
+	  ECO_BUFFERING=0 RUN_LOG_NAME_STEM=6_0_eco
 	$(top_eco_orfs) do-6_final.sdc do-6_report do-gds
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 

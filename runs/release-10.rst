@@ -4,12 +4,12 @@ Release 1.4, commit d733825 (release-10)
 ``make signoff`` in a fresh clone of commit d733825 into an empty build folder, with nothing
 done by hand, from 22:04 to 02:12 at 8 threads (248 minutes). The commit carries the RTL and
 flow of run release-9 (commit e2dcaee) and the record renewed from that build. From 22:07 to
-00:23 it shared the machine with the two rounds of an ECO probe of the top at 4 threads, from 00:30
-with that probe's sign-off, flat timing and target checks (``-j 4`` and ``-j 6``), and from 02:13
-with ``make check`` of the working tree at a lower priority.
+00:23 it shared the machine with the two rounds of run eco-1 at 4 threads, from 00:30 with that run's
+sign-off, flat timing and target checks of its result (``-j 4`` and ``-j 6``), and from 02:13 with
+``make check`` of the working tree at a lower priority.
 
-**Both levels end SIGNOFF PASS**, the top also with ``--release``, and every own target check
-passes. This is release 1.4.
+**Both levels end SIGNOFF PASS**, also with ``--release``, and every own target check passes.
+This is release 1.4.
 
 The build repeats run release-9: every placement and routing stage's database at both levels has
 the same checksum in the flow's log; the two synthesis steps of each level differ there only by
@@ -24,6 +24,10 @@ Slice
 Stage times at 8 threads: synthesis 0.7 min, floorplan 1.4 min, placement 4.6 min, tree
 2.1 min, global route 3.3 min, detailed route 21.7 min (12.6 GB), final report 2.2 min, then the
 ECO stage and the views. Sign-off in ``make signoff``::
+
+    SIGNOFF PASS sjf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and with ``--release`` on this build (``-j 4``, from 02:32 to 02:56, after the build had ended)::
 
     SIGNOFF PASS sjf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
@@ -109,7 +113,7 @@ Top sign-off                                PASS                PASS            
 ==========================================  ==================  ==================  ==================
 
 What is left open: the top's ECO stage swaps thresholds only (signoff/pending,
-``top_eco_buffering``); the top's cell count
+``top_eco_buffering``; run eco-1 buffers in two rounds, after this release); the top's cell count
 (31,780 at synthesis, within the 32,500 that release 1.4 allows, against the 30,000 aimed at in
 release 1.3); the difference between the top's own final report and flat timing at the two chain
 inputs named above.

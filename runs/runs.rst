@@ -424,10 +424,20 @@ routing, and the table says so.
      - 0
      - 0
      - 6,275 um2 (record 6,442, 2.6% off); flat +9.1 / +2.4 ps, all 76 slice ports within budget; skew 72.8 ps
+   * - eco-1
+     - release-9's routed top, the top's ECO in two rounds (flow after d733825)
+     - sjf_top
+     - GDS after buffering with every net routed again, then threshold swaps; SIGNOFF PASS
+     - +13.17 (func, SS)
+     - 0
+     - +4.54 ps at FF (flow's report)
+     - 0
+     - 0 router violations
+     - 6,280.4 um2; flat +13.2 / +4.9 ps, all 76 slice ports within budget; skew 71.9 ps
    * - release-10
      - d733825 (release 1.4)
      - sjf_slice
-     - GDS after ECO, full sign-off: SIGNOFF PASS
+     - GDS after ECO, full sign-off: SIGNOFF PASS, also with ``--release``
      - +2.4 (func, SS)
      - 0
      - +1.6 ps at FF
@@ -474,4 +484,5 @@ Records
    capture-1
    capture-2
    release-9
+   eco-1
    release-10

@@ -346,10 +346,15 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
+# With ECO_ROUTE_ALL, every net is routed again in detail on its new global route, and no wire is
+# kept. With kept wires, the top's router met pins without access points on nets that the repair
+# had not changed (DRT-1231) in five probes of run capture-2, and each retry began its first pass
+# again from the start.
+set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
 set rerouted 0
 dict for {name wire} $wires {
   set net [$block findNet [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]]
-  set changed [expr {$net eq "NULL" || [dict get $routed_pins $name] ne [net_pins $net]}]
+  set changed [expr {$route_all || $net eq "NULL" || [dict get $routed_pins $name] ne [net_pins $net]}]
   if {!$changed} {
     foreach iterm [$net getITerms] {
       if {[dict exists $moved [[$iterm getInst] getName]]} {

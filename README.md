@@ -11,7 +11,7 @@ over a register ring, and scan.
 
 **Release 1.4, commit d733825, is the release signed off, built and judged by run release-10**:
 one `make signoff` from a fresh clone into an empty build folder, with no step by hand, in which
-both levels end SIGNOFF PASS, the top also with `--release`, and every own target check passes
+both levels end SIGNOFF PASS, also with `--release`, and every own target check passes
 (runs/release-10.rst). Its receivers capture each response on a result register clocked from the
 main tree and write it into the gated entries at the next edge; gates of 48 flops or fewer drive
 them without a clock subtree, each entry has two, the top's flow reads the slices' early views,
@@ -35,7 +35,7 @@ cc06169, run release-5) stay buildable from their commits.
 | Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-- `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed.
+- `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +9.05 ps at SS, hold
   +2.39 ps at FF), also with `--release`.
 - The project's own flat timing of both levels together is met: setup +9.1 ps at SS, hold
@@ -58,7 +58,7 @@ A release is named by its commit, and the repository carries no tags.
 | 1.1 | 2336e87 | release-3 | slice and top SIGNOFF PASS, also with `--release`; flat timing missed (setup -25.2 ps at SS, slice ports over budget) |
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
-| 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, the top also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
+| 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
 
 Release 1.4 is the release that meets every target that sign-off and the project's own target
 checks measure, all but the top's cell count aimed at from release 1.3 on (31,780 against
@@ -74,7 +74,7 @@ pin is an estimate. Figures are from run release-10 (commit d733825, release 1.4
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, the top also with `--release` | release-10 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, both also with `--release` | release-10 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +9.05 ps | release-10 |
 | Hold at FF | 0 ps | slice +1.6 ps, top +2.39 ps | release-10 |
 | Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-10 |
@@ -110,21 +110,26 @@ Python 3, ImageMagick for `make clock-picture`, and rumur for `make model`.
 | `make bench`, `make model` | The testbench on the RTL without sign-off, and the Murphi models (outside CI) |
 
 `build/` holds every result and is never committed. The flow's stages are listed in
-`flow/flow.mk`. Each level ends in an ECO stage on the routed database: threshold swaps, and
-in the slice also buffering and sizing on an incremental global route with only the changed nets
-routed again. `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
+`flow/flow.mk`. Each level ends in an ECO stage on the routed database. The slice's swaps
+thresholds, then buffers and sizes on an incremental global route with only the changed nets
+routed again. Release 1.4's top (commit d733825) swaps thresholds only. Since that release the
+top's ECO takes two rounds: buffering and sizing with every net routed again in detail on the
+incremental global route, then threshold swaps on the new extraction (run eco-1, on release-9's
+routed top at 4 threads); no release has been built with it yet. `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
 timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- The top's ECO stage swaps thresholds only. The probes of a buffering ECO in runs capture-1
-  and capture-2 each stopped with the router finding no access point at an SDFHx1 scan pin among
-  kept wires (DRT-1231), or with hundreds of violations left; signoff/pending lists it as
-  `top_eco_buffering`.
+- The top's buffering ECO keeps no wire: with the unchanged nets' wires kept, as in the slice's
+  ECO, the router stopped on SDFHx1 scan pins that it found without an access point (DRT-1231) in
+  every probe of runs capture-1 and capture-2. The flow since release 1.4 routes every net again
+  in the first round, which took 92 minutes at 4 threads in run eco-1 and moves every wire; that
+  run then met timing with threshold swaps alone and signed the top off. signoff/pending lists it as `top_eco_buffering`.
 - In release 1.4 the top's own final report, read with the budget views, puts the chain inputs
   `scan_in[7]` and `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps under their hold requirement at
   FF, while flat timing and sign-off find them met; the difference is the budget views' 6 ps hold
-  margin, which flat timing's budget figure does not add.
+  margin, which flat timing's budget figure does not add. Run eco-1's two-round ECO left no
+  failing endpoint in any of the three.
 - The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
 - The top is 31,780 cells at synthesis in release 1.4 (within the 32,500 that release 1.4
   allows) against the 30,000 aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst,
@@ -134,7 +139,8 @@ timing (it needs ImageMagick's `convert`).
   (doc/design_review.rst, T2); the gate-level simulations have no clock-tree delay; a top detailed
   route needs about 18 to 21 GB, so two side by side fill this machine's 47 GB: in run budget-1 a
   trial's route beside a release build was killed for memory, as was trial t4's beside run
-  release-9 and an ECO probe (run capture-2), and in runs release-8 and early-1 both finished,
+  release-9 and an ECO probe (run capture-2), and in runs release-8 and early-1 both finished, as
+  did release-10's top route where it overlapped run eco-1's first round for about ten minutes,
   with the trial's processes first in line for the out-of-memory choice.
 
 ## Documents
