@@ -20,10 +20,12 @@ violations, the third at 0. On the top, the ECOs of capture-1 and capture-2 rout
 nets again and the first pass ended at 3,394 to 8,231 violations (19,019 where 9,325 more nets
 were routed again), against 22,329 in the first pass of the top's own detailed route. In the logs
 read (capture-1's ECO, release-9's own route and round 1 below), pin access ran for about 22,600
-groups and found an access point for every standard-cell pin (``#stdCellPinNoAp = 0``). The stops came later, in the pass that rips up the nets around
-each violation, at the scan pins of SDFHx1 flops (SE and SI) on nets whose wires had been kept.
-The cause inside the router was not found; what the logs support is that the more kept nets a
-pass rips up, the likelier the stop, and that a route with no kept wire does not stop.
+groups and found an access point for every standard-cell pin (``#stdCellPinNoAp = 0``). The
+stops came later, in the second or third pass, which rip up the nets around each violation, at
+the scan pins of SDFHx1 flops (SE and SI) on nets whose wires had been kept. The cause inside the
+router was not found. What the logs show is that the slice's ECO, whose passes had tens of
+violations, did not stop, that every top ECO with thousands did, and that round 1 below, with no
+kept wire, did not.
 
 Round 1: buffering, every net routed again
 ------------------------------------------
@@ -35,7 +37,7 @@ swaps to SLVT, 31 to RVT, the same as release-9's swaps-only ECO). On the global
 which left its estimate at +9.05 ps and +5.17 ps with no violation. Of the 41,130 nets, all were
 routed again on the incremental global route: 92 minutes (peak 18.8 GB), passes of 22,422, 4,916,
 4,730, 245, 18, 1, 1 and 0 violations, as a fresh route goes. On the new extraction, setup was
--14.24 ps at SS (13 endpoints, the worst ``u_dispatch.req_data[919]`` and
+-14.24 ps at SS (13 endpoints, the worst at ``u_dispatch.req_data[919]``, and
 ``u_slice_ne/scan_in[0]`` at -11.0 ps), hold -0.45 ps at FF and three slice inputs over the
 budget views' slew limit: the route moved every net's parasitics, and the repair's gain with them.
 
