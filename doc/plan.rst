@@ -529,6 +529,97 @@ follows the first synthesis: a slice has about 2,900 flops, of which about 60 ar
 ``ring_clk``, and the top about 8,100, so eight core chains of about 355 flops and one ring chain
 serve a slice, and 27 core chains of about 300 flops and one ring chain serve the top.
 
+Spare cells and late changes
+----------------------------
+
+Both levels carry groups of spare cells from release 1.5 on, so that a late fix can be made in
+metal alone, keeping every cell, tap and fill cell where it stands. A fix uses the spares near
+the logic that it changes, reconnects their pins in metal, and leaves the rest of the layout as
+it was.
+
+Each group holds the same 14 cells, listed in flow/spares.txt, which the flow and the spare
+count both read:
+
+===========  ===================  =====  =============================================================
+Kind         Cell                 Count  Late fix served
+===========  ===================  =====  =============================================================
+inverter     INVx2_ASAP7_75t_L    2      An inverted term or select, the polarity of a new flop's QN
+nand         NAND2x1_ASAP7_75t_L  2      A missed AND term, or with an inverter a qualified enable
+nor          NOR2x1_ASAP7_75t_L   2      A missed OR term, or a term forced off by a new disable
+aoi          AOI22x1_ASAP7_75t_L  1      A 2:1 mux into a path, with an inverter on the select
+oai          OAI21x1_ASAP7_75t_L  1      An extra enable on an OR of two terms
+xor          XOR2x1_ASAP7_75t_L   1      A term inverted under control, or one bit of a compare
+hold         BUFx2_ASAP7_75t_R    1      Hold delay, in the flow's slower threshold
+drive        BUFx4_ASAP7_75t_L    1      Slew repair on a long or heavily loaded patch net
+flop         SDFHx1_ASAP7_75t_L   1      An extra state bit, the design's own scan flop
+tie_high     TIEHIx1_ASAP7_75t_R  1      Ties the nand, aoi and oai inputs
+tie_low      TIELOx1_ASAP7_75t_R  1      Ties every other input, the flop's included
+===========  ===================  =====  =============================================================
+
+The logic cells are LVT, the threshold that most of the design's logic uses, because a threshold
+swap changes a base layer and is not open to a metal-only fix. The hold buffer is RVT for more
+delay per cell. The group takes 1.53 um2.
+
+The flow places the groups after global placement, before the repair and legalization of the
+placement stage. A grid of 24 um bins is laid over each level's core. Every bin that holds a
+standard cell takes one group, and a bin with more than one cell per um2 takes two, so the
+groups follow the logic and are densest where it is. Each group is placed at the centroid of its
+bin's cells, or of its half of them in a dense bin, and the legalizer then finds it room among
+them. The pitch keeps any patch wire to about one gate delay. The figures below are the scheme
+applied to release 1.4's global placements:
+
+=========  ======  =======================================  ============  ===================
+Level      Groups  Dense bins                               Spare cells   Greatest distance
+=========  ======  =======================================  ============  ===================
+Slice      54      The band under the memories              756, 82.7 um2 20.4 um
+Top        53      The spine from ingress to the ring node  742, 81.1 um2 19.0 um
+=========  ======  =======================================  ============  ===================
+
+The distance is the Manhattan distance from any standard cell to the nearest complete group.
+The spare cells are 3.5% of the routed slice's 21,800 standard cells and 1.9% of the top's 40,000.
+At the slice their area adds 0.38 points to the utilization of 54.08% in release 1.4. In the
+slice the dense bins cover the filter select, the walk units and the response queues. The
+memory wrappers' buffers in the channels between the memories get one group each per bin. In the
+spine nearly every bin is dense, so dispatch, the reorder buffer and merge hold two groups in
+each bin.
+
+Every input of a spare is tied to the group's own tie cell, 11 pins on the high tie and 14 on
+the low. The tie nets and every spare but the flop are marked do-not-touch, so timing repair
+neither sizes nor buffers them, and the spare outputs are left open. The flop is not marked,
+because the tree builder stops on a do-not-touch flop (ODB-0370). It lies on no timed path, so
+repair has no reason to change it, and the spare count finds it unchanged after routing. Spares enter after synthesis, so the top's cell count at
+synthesis does not include them. Their clock pins are on a constant, so the tree builder sees no
+sink and balances nothing for them. The scan stitch has run before they are placed, so no chain
+holds one. The project's own placement and scan checks accept an unchained flop only when its
+name is a spare's and its clock, data and scan pins are all on a tie net.
+
+Sign-off's equivalence checks compare outputs and register next states. A spare drives nothing,
+so no compared point reads it, and the unclocked spare flop has no observable output. Its
+structure, timing and routing checks should see the spares as ordinary cells on constant nets
+with open outputs. The first build with spares is judged by the full sign-off before a release,
+and that run settles it.
+
+In the base, a spare flop's clock, data, scan-enable and scan-input pins are all on the group's
+low tie, and QN is open. ASAP7's scan flop has no reset pin, and every flop of the design resets
+synchronously, so a fix that needs a reset builds it at D from a spare gate and the reset
+net. A fix brings the flop into the tree by moving its clock pin from the tie net to the nearest
+leaf net of its clock, as one more sink on that leaf buffer. The leaf is chosen so that its load
+stays within the clock slew limit. The flop joins a chain of its clock by taking its SI from the
+QN of a neighbouring chain flop, which then feeds the spare's QN to the next flop's SI instead,
+and its SE from that flop's scan-enable net. The chain grows by one flop, at most 400 in any
+chain, and the inversions after the spare change, so scan_chains.txt and the shift test are
+written again from the new netlist.
+
+A metal-only fix changes the signal wiring on M2 to M6 in the slice and M2 to M7 at the top,
+with the vias V1 to V6 or V7 between them. Pins and M1 inside cells stay as they are, since
+signal routing starts on M2. The supply grid, the M8 and M9 mesh and every special net are left
+alone, as are the cells, their places and the fill. The ECO destroys only the wires of the
+nets whose pins changed, and the tie nets that lose pins are among them. The detailed router
+then routes those nets among the kept wires. Sign-off's frozen check then compares the result
+with the released database for base layers, pins, pin order and outline, and reports the nets
+that were routed again. If the router rips up kept wires to clear a violation, that count shows
+it, and the held nets' wires can be turned into fixed special wiring for the ECO's route.
+
 Budgets
 -------
 
