@@ -440,3 +440,104 @@ reset were found correct. The findings are on timing, cost and wording.
      - The receiver's queue takes one spare entry for an odd bound, and the interface says so.
      - The top's unit bench built and run at ``QUEUE_DEPTH`` 3: its stream, test and reset runs
        pass.
+
+Review of the spare cells plan
+------------------------------
+
+The plan's Spare cells and late changes, with the group listing and the placement script it
+names, was read once against the requirements, the interface specification and the rest of the
+plan before the flow took the spares. The reading ran the placement script on release 1.4's
+global placement of the slice, legalized the result and checked the section's figures: the
+group's area and tie counts, the spare share, the distance and the slice's utilization. The
+top's figures, congestion in the spine, IR drop, SLVT share and sign-off's own checks on a
+layout with spares were not measured in the reading. The serious findings are on the project's
+own checks, which rejected the spare flops, and on the top's metal-only route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Each spare flop is unclocked and on no chain, so the floorplan check (scan enable,
+       chained count, unclocked registers), the scan shift test's chain trace, the scan chain
+       target and flat timing's unclocked count all fail once spares are placed, and the
+       interface said that only the reset synchronizers stay off the chains.
+     - serious
+     - Each of these checks accepts an unchained, unclocked flop only when it is named
+       ``spare_NNN_flop``, has its clock, data and scan pins on its group's low tie and QN open,
+       and counts it apart. The interface's Scan section names the spare flops.
+     - The scan chain target fails on a netlist with spares without the exemption and passes
+       with it; the slice's placement check and scan shift test on a placed slice with spares;
+       the first full build with spares.
+   * - S2
+     - A metal-only fix at the top must route among kept wires, which the top's timing ECO has
+       not done without stopping on pins without access points (DRT-1231), and marking wires
+       fixed does not keep the router off them.
+     - serious
+     - The plan says that the top's metal-only route is not proven until a rehearsal on the
+       released database routes clean, and names the fallback of routing the changed nets in a
+       scratch session with the kept nets made special.
+     - The metal-only rehearsal at both levels, judged by sign-off with a frozen section.
+   * - S3
+     - A fix cannot reconnect a spare while the spare and its tie nets are marked
+       do-not-touch.
+     - minor
+     - A fix clears the mark on the spares and tie nets that it uses first.
+     - The rehearsal's script.
+   * - S4
+     - A spare flop that joins a chain makes two shift links without hold repair, and nothing
+       writes the chain listing from a patched netlist.
+     - minor
+     - The plan times both links in shift mode at the fast corner with spare hold buffers where
+       they miss, and traces the listing again from the patched netlist.
+     - Shift-mode hold in the fix's sign-off and the scan shift test on the patched netlist.
+   * - S5
+     - The nearest leaf net can be a clock gate's output or a memory's leaf, which gates the new
+       register or shifts a memory's clock; the ring clock has leaves only near the ring node;
+       the reset of a new flop was not named.
+     - minor
+     - The plan takes a leaf of ungated registers of the same clock, never a memory's, a ring fix
+       from a group near a ring leaf, and the synchronized reset of the flop's own clock.
+     - Equivalence and crossings in the fix's sign-off.
+   * - S6
+     - The ECO machinery that a late change needs (a script on the released database, a patch
+       in eco/, its own sign-off with a frozen section) was not described, and the timing ECO
+       removes fill and swaps thresholds, both base-layer changes.
+     - minor
+     - The plan describes a fix as its own script that leaves fill and thresholds alone, with
+       its own sign-off configuration, and notes that ASAP7 has no antenna rules.
+     - The rehearsal's sign-off, frozen check included.
+   * - S7
+     - The scheme was not yet in the flow, and the slice's cell area grows by more than the 2%
+       that sign-off's record allows.
+     - minor
+     - The flow runs the spares after the scan stitch in the same hook and sets the scheme's
+       three settings at both levels; the first build with spares renews the record.
+     - The slice's placement log (FLW-1102) and the spare count target after routing.
+   * - S8
+     - Three statements were wrong: the utilization step (0.39 points, not 0.38), the claim that
+       most of the logic is LVT (most of it is RVT), and the via range (V1 to V5 in the slice,
+       V1 to V6 at the top).
+     - minor
+     - Corrected; the spares stay LVT for speed, and the plan gives the reason.
+     - Reading.
+   * - S9
+     - A 24 um grid over the slice's 145.26 um core left a 1.26 um strip of bins along the north
+       edge, whose three groups served a few cells each; the script's comment described a split
+       that the code does not make.
+     - note
+     - The core is divided evenly into bins of about 24 um (6 by 6 in the slice, 14 by 12 at
+       the top), which gives 51 and 52 groups; the comment is corrected.
+     - The flow's placement log and the group listing.
+   * - S10
+     - The requirements have every cell serve the function, and spares serve none until a fix
+       uses them.
+     - note
+     - The plan says that the RTL holds no spare and that spares are the only cells without a
+       function, kept for late fixes in metal.
+     - Reading.

@@ -444,5 +444,6 @@ own. Top chain ``c`` runs through ``u_slice_nw`` for ``c`` of 0 to 8, ``u_slice_
 17, ``u_slice_se`` for 18 to 26, ``u_slice_sw`` for 27 to 35, and through the top's own flops
 for 36 to 63. Slice chain 8 and top chain 63 hold the flops clocked by ``ring_clk``, and every
 other chain holds flops clocked by ``clk``, so no chain mixes the two domains. No chain holds
-more than 400 flops. The reset synchronizers are not in any chain. In mission mode ``scan_en``
+more than 400 flops. The reset synchronizers are not in any chain, nor are the unused spare
+flops of the layout, which are unclocked and have every input tied low. In mission mode ``scan_en``
 is low and the chains have no effect.

@@ -535,10 +535,11 @@ Spare cells and late changes
 Both levels carry groups of spare cells from release 1.5 on, so that a late fix can be made in
 metal alone, keeping every cell, tap and fill cell where it stands. A fix uses the spares near
 the logic that it changes, reconnects their pins in metal, and leaves the rest of the layout as
-it was.
+it was. The RTL holds no spare. Spares serve no function until a fix uses them, and they are the
+only cells in the layout that do not.
 
 Each group holds the same 14 cells, listed in flow/spares.txt, which the flow and the spare
-count both read:
+count (scripts/targets/spares.tcl) both read:
 
 ===========  ===================  =====  =============================================================
 Kind         Cell                 Count  Late fix served
@@ -556,69 +557,91 @@ tie_high     TIEHIx1_ASAP7_75t_R  1      Ties the nand, aoi and oai inputs
 tie_low      TIELOx1_ASAP7_75t_R  1      Ties every other input, the flop's included
 ===========  ===================  =====  =============================================================
 
-The logic cells are LVT, the threshold that most of the design's logic uses, because a threshold
-swap changes a base layer and is not open to a metal-only fix. The hold buffer is RVT for more
-delay per cell. The group takes 1.53 um2.
+Most of the design's cells are RVT (13,361 of the routed slice's 21,816 in release 1.4, against
+4,759 LVT and 3,696 SLVT). The logic spares are LVT instead, because a late fix most often lands
+on a path that is already long, and a threshold swap changes a base layer, which a metal-only
+fix cannot do. The hold buffer is RVT for more delay per cell. The group takes 1.53 um2.
 
-The flow places the groups after global placement, before the repair and legalization of the
-placement stage. A grid of 24 um bins is laid over each level's core. Every bin that holds a
-standard cell takes one group, and a bin with more than one cell per um2 takes two, so the
-groups follow the logic and are densest where it is. Each group is placed at the centroid of its
-bin's cells, or of its half of them in a dense bin, and the legalizer then finds it room among
-them. The pitch keeps any patch wire to about one gate delay. The figures below are the scheme
-applied to release 1.4's global placements:
+The flow places the groups after global placement and the scan stitch, before the repair and
+legalization of the placement stage (flow/scripts/spares.tcl). Each level's core is divided
+evenly into bins of about 24 um. Every bin that holds a standard cell takes one group, and a bin
+with more than one cell per um2 takes two, so the groups follow the logic and are densest where
+it is. Each group is placed at the centroid of its bin's cells, or of its half of them by height
+in a dense bin, and the legalizer then finds it room among them. The pitch keeps any patch wire
+to about one gate delay. The figures below are the scheme applied to release 1.4's global
+placements and legalized:
 
-=========  ======  =======================================  ============  ===================
-Level      Groups  Dense bins                               Spare cells   Greatest distance
-=========  ======  =======================================  ============  ===================
-Slice      54      The band under the memories              756, 82.7 um2 20.4 um
-Top        53      The spine from ingress to the ring node  742, 81.1 um2 19.0 um
-=========  ======  =======================================  ============  ===================
+=========  ========  ======  ==========================================  ==============  ===========
+Level      Bins      Groups  Dense bins                                  Spare cells     Distance
+=========  ========  ======  ==========================================  ==============  ===========
+Slice      6 x 6     51      The band under the memories                 714, 78.1 um2   19.2 um
+Top        14 x 12   52      The spine from ingress to the ring node     728, 79.6 um2   19.3 um
+=========  ========  ======  ==========================================  ==============  ===========
 
-The distance is the Manhattan distance from any standard cell to the nearest complete group.
-The spare cells are 3.5% of the routed slice's 21,800 standard cells and 1.9% of the top's 40,000.
-At the slice their area adds 0.38 points to the utilization of 54.08% in release 1.4. In the
-slice the dense bins cover the filter select, the walk units and the response queues. The
-memory wrappers' buffers in the channels between the memories get one group each per bin. In the
-spine nearly every bin is dense, so dispatch, the reorder buffer and merge hold two groups in
-each bin.
+The distance is the greatest Manhattan distance from any standard cell to the nearest complete
+group. Against the routed cell counts of release 1.4, the spares are 3.3% of the slice's 21,800
+standard cells and 1.8% of the top's 40,000. At the slice their area adds 0.37 points to the
+utilization of 54.08% in release 1.4. The slice's dense bins hold the filter select, the walk
+units and the response queues, and the memory wrappers' buffers in the channels between the
+memories get one group in each bin. In the spine nearly every bin is dense, so dispatch, the
+reorder buffer and merge hold two groups in each bin. The slice's cell area grows by about 2.7%,
+more than the 2% that sign-off's record allows, so the first build with spares renews the
+record.
 
 Every input of a spare is tied to the group's own tie cell, 11 pins on the high tie and 14 on
-the low. The tie nets and every spare but the flop are marked do-not-touch, so timing repair
-neither sizes nor buffers them, and the spare outputs are left open. The flop is not marked,
-because the tree builder stops on a do-not-touch flop (ODB-0370). It lies on no timed path, so
-repair has no reason to change it, and the spare count finds it unchanged after routing. Spares enter after synthesis, so the top's cell count at
-synthesis does not include them. Their clock pins are on a constant, so the tree builder sees no
-sink and balances nothing for them. The scan stitch has run before they are placed, so no chain
-holds one. The project's own placement and scan checks accept an unchained flop only when its
-name is a spare's and its clock, data and scan pins are all on a tie net.
+the low, through the nets ``spare_NNN_high`` and ``spare_NNN_low``. The tie nets and every spare
+but the flop are marked do-not-touch, so timing repair neither sizes nor buffers them, and the
+spare outputs are left open. The flop is not marked, because the tree builder stops on a
+do-not-touch flop (ODB-0370). It lies on no timed path, so repair has no reason to change it,
+and the spare count checks it after routing. Spares enter after synthesis, so the top's cell
+count at synthesis does not include them. Their clock pins are on a constant, so the tree
+builder sees no sink and balances nothing for them. No chain holds one. The project's own
+floorplan, scan and flat timing checks accept an unchained, unclocked flop only when it is named
+``spare_NNN_flop``, its clock, data and scan pins are on its group's low tie and its QN is open.
+Any other flop off a chain or without a clock still fails them.
 
 Sign-off's equivalence checks compare outputs and register next states. A spare drives nothing,
 so no compared point reads it, and the unclocked spare flop has no observable output. Its
 structure, timing and routing checks should see the spares as ordinary cells on constant nets
-with open outputs. The first build with spares is judged by the full sign-off before a release,
-and that run settles it.
+with open outputs. The first build with spares is judged by the full sign-off, and that run
+settles it.
 
 In the base, a spare flop's clock, data, scan-enable and scan-input pins are all on the group's
 low tie, and QN is open. ASAP7's scan flop has no reset pin, and every flop of the design resets
-synchronously, so a fix that needs a reset builds it at D from a spare gate and the reset
-net. A fix brings the flop into the tree by moving its clock pin from the tie net to the nearest
-leaf net of its clock, as one more sink on that leaf buffer. The leaf is chosen so that its load
-stays within the clock slew limit. The flop joins a chain of its clock by taking its SI from the
-QN of a neighbouring chain flop, which then feeds the spare's QN to the next flop's SI instead,
-and its SE from that flop's scan-enable net. The chain grows by one flop, at most 400 in any
-chain, and the inversions after the spare change, so scan_chains.txt and the shift test are
-written again from the new netlist.
+synchronously, so a fix that needs a reset builds it at D from a spare gate and the synchronized
+reset of the flop's own clock (``rst_n`` behind its synchronizer for the core clock, the ring
+reset for ``ring_clk``). A fix first clears do-not-touch on the spares and tie nets that it
+uses. It brings the flop into the tree by moving its clock pin from the tie net to a leaf net of
+its clock that drives ungated registers, as one more sink on that leaf buffer. A leaf behind a
+clock gate or a memory's own leaf is never used, since the first would gate the new register and
+the second shifts a memory's clock. The leaf is the nearest such one whose load stays within the
+clock slew limit. The core clock has leaves all over both levels. The ring clock has only a few,
+near the ring node, so a ring fix takes a group near one of them.
 
-A metal-only fix changes the signal wiring on M2 to M6 in the slice and M2 to M7 at the top,
-with the vias V1 to V6 or V7 between them. Pins and M1 inside cells stay as they are, since
-signal routing starts on M2. The supply grid, the M8 and M9 mesh and every special net are left
-alone, as are the cells, their places and the fill. The ECO destroys only the wires of the
-nets whose pins changed, and the tie nets that lose pins are among them. The detailed router
-then routes those nets among the kept wires. Sign-off's frozen check then compares the result
-with the released database for base layers, pins, pin order and outline, and reports the nets
-that were routed again. If the router rips up kept wires to clear a violation, that count shows
-it, and the held nets' wires can be turned into fixed special wiring for the ECO's route.
+A flop that must join a chain takes its SI from the QN of a neighbouring flop on the same clock
+and drives the SI of the flop that followed it, after any hold buffer already on that link. Both
+new links are timed in shift mode at the fast corner and take spare hold buffers where they miss.
+The chain grows by one flop, at most 400 in any chain, and the inversions after the spare change,
+so the chain listing is traced again from the patched netlist (tests/gate/scan_trace.tcl) and
+the hand-off views' copy is renewed.
+
+A metal-only fix changes the signal wiring on M2 to M6 in the slice and M2 to M7 at the top, with
+the vias V1 to V5 or V6 between them. Pins and M1 inside cells stay as they are, since signal
+routing starts on M2. The supply grid, the M8 and M9 mesh and every special net are left alone,
+as are the cells, their places and the fill. ASAP7 has no antenna rules, so a rerouted net needs
+no diode. A fix is a script on the released routed database, with any RTL change as a patch in
+eco/, and has its own sign-off configuration with a frozen section that compares the result with
+the released database for base layers, pins, pin order and outline, and names the layers that
+must not change. It does not remove fill or swap thresholds, as the timing ECO stage does. The
+script destroys only the wires of the nets whose pins changed, the tie nets that lose pins among
+them, and the detailed router routes those nets among the kept wires. Sign-off reports the nets
+that were routed again. The router may rip up kept wires in its later passes to clear a
+violation, and marking wires fixed does not stop it. If it does, the kept nets are made special
+in a scratch session read from the DEF, the changed nets are routed there, and their wiring is
+spliced into the patched database. At the top, a timing ECO that kept wires has so far stopped
+on pins without access points (DRT-1231), so a metal-only route of the top is not proven until a
+rehearsal on the released database routes clean. After a slice fix the top is signed off again
+with the new slice views, and flat timing is run again.
 
 Budgets
 -------

@@ -168,13 +168,21 @@ proc clock_edges {pin side} {
 set arrivals [dict create]
 set unclocked {}
 set flops 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_property [$pin instance] ref_name]
   if {![string match "*_ASAP7_75t_*" $cell] || [string match "ICG*" $cell]} {
     continue
   }
-  incr flops
   set name [get_full_name $pin]
+
+  # spare flops, clocked from their group's low tie
+  if {[regexp {^(.*/)?(spare_\d+)_flop/CLK$} $name -> scope group]
+      && [get_full_name [get_nets -of_objects $pin]] eq "$scope${group}_low"} {
+    incr spare_flops
+    continue
+  }
+  incr flops
   set level [expr {[regexp {^(u_slice_\w+)/} $name -> slice] ? $slice : "top"}]
   set late [clock_edges $pin max]
   set early [clock_edges $pin min]
@@ -202,6 +210,7 @@ foreach file [list $top_netlist $slice_netlist $top_spef $slice_spef] {
 }
 puts $summary "flops $flops"
 puts $summary "unclocked_flops [llength $unclocked]"
+puts $summary "spare_flops $spare_flops"
 puts $summary "unannotated_loaded_drivers $unannotated"
 puts $summary "unannotated_unloaded_drivers $unloaded"
 puts $summary "partially_annotated_drivers $partial"

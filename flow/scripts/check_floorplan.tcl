@@ -129,14 +129,31 @@ proc driving_port {net} {
   return ""
 }
 
+# A spare flop has every input on its group's low tie and lies on no chain.
+proc is_spare_flop {inst} {
+  if {![regexp {^(spare_\d+)_flop$} [$inst getName] -> group]} {
+    return 0
+  }
+  foreach pin {CLK D SE SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+      return 0
+    }
+  }
+  return [expr {[[$inst findITerm QN] getNet] eq "NULL"}]
+}
+
 set scan_flops 0
+set spare_flops 0
 set synchronizer_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
     continue
   }
-  if {[string match "SDFH*" $master_name]} {
+  if {[string match "SDFH*" $master_name] && [is_spare_flop $inst]} {
+    incr spare_flops
+  } elseif {[string match "SDFH*" $master_name]} {
     incr scan_flops
     if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
       fail "scan flop [$inst getName] has SE off scan_en"
@@ -150,7 +167,7 @@ foreach inst [$block getInsts] {
     fail "flop [$inst getName] ($master_name) was not swapped to a scan flop"
   }
 }
-lappend notes "$scan_flops scan flops, [llength $synchronizer_flops] reset synchronizer flops"
+lappend notes "$scan_flops scan flops, $spare_flops spare flops, [llength $synchronizer_flops] reset synchronizer flops"
 
 # scan chains
 # Each chain is followed from its scan_out port back through the SI pins to its scan_in port. A
@@ -552,8 +569,20 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
 estimate_parasitics -placement
 # Ports under a set_max_delay alone, such as asynchronous resets, have no input delay by intent.
-if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
-  fail "check_setup finds unclocked registers, loops or clock faults (listed above)"
+if {![check_setup -verbose -multiple_clock -loops -generated_clocks]} {
+  fail "check_setup finds loops or clock faults (listed above)"
+}
+
+# unclocked registers, spare flops apart
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[llength [get_property $pin clocks]] == 0 && !([$inst getMaster] ne "NULL" && [is_spare_flop $inst])} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] register clock pins have no clock, such as [lrange $unclocked 0 4]"
 }
 
 # Until the chains are stitched, a slice's scan pins are tied or open inside it, so its view has

@@ -51,7 +51,11 @@ export PDN_TCL = $(project_root)/flow/scripts/pdn_slice.tcl
 # placement
 # Chains 0 to 7 hold the core clock's flops and chain 8 the ring clock's.
 export SCAN_CHAINS = clk:0-7 ring_clk:8
-export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(project_root)/flow/scripts/global_place_hook.tcl
+# spare groups after the stitch (flow/scripts/spares.tcl, doc/plan.rst)
+export SPARE_PITCH = 24
+export SPARE_DENSE_PER_UM2 = 1.0
+export SPARE_DENSE_GROUPS = 2
 export POST_DETAIL_PLACE_TCL = $(project_root)/flow/scripts/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

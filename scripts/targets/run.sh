@@ -10,6 +10,8 @@ export SLICE_NETLIST=${SLICE_NETLIST:-$slice_results/6_final.v}
 export TOP_NETLIST=${TOP_NETLIST:-$top_results/6_final.v}
 export SLICE_ODB=${SLICE_ODB:-$slice_results/6_final.odb}
 export TOP_ODB=${TOP_ODB:-$top_results/6_final.odb}
+export SLICE_SPARES=${SLICE_SPARES:-build/slice/results/asap7/sjf_slice/base/spare_groups.txt}
+export TOP_SPARES=${TOP_SPARES:-build/top/results/asap7/sjf_top/base/spare_groups.txt}
 export FLAT_OUT=${FLAT_OUT:-build/flat_timing}
 slice_report=${SLICE_REPORT:-build/signoff/sjf_slice/report.json}
 top_report=${TOP_REPORT:-build/signoff/sjf_top/report.json}
@@ -31,8 +33,9 @@ declare -A commands=(
   [flat_timing]="scripts/flat_timing.sh slow fast"
   [clock_insertion_skew]="python3 $here/clock_insertion_skew.py --flat $FLAT_OUT"
   [memory_paths]="openroad_run $here/memory_paths.tcl"
+  [spares]="openroad_run $here/spares.tcl"
 )
-order=(slvt_share slice_utilization channel_width scan_chains reject_latency ir_drop_sum flat_timing clock_insertion_skew memory_paths)
+order=(slvt_share slice_utilization channel_width scan_chains reject_latency ir_drop_sum flat_timing clock_insertion_skew memory_paths spares)
 targets=("$@")
 [[ ${#targets[@]} -eq 0 ]] && targets=("${order[@]}")
 

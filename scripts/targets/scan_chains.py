@@ -16,6 +16,16 @@ PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 PORT_BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+SPARE_FLOP = re.compile(r"^(spare_\d+)_flop$")
+
+
+def is_spare_flop(instance):
+    """A spare flop has every input on its group's low tie and lies on no chain."""
+    match = SPARE_FLOP.match(instance.name)
+    if not match:
+        return False
+    tie = f"{match.group(1)}_low"
+    return all(instance.pins.get(pin) == [tie] for pin in ("CLK", "D", "SE", "SI"))
 
 
 class TraceError(Exception):
@@ -217,7 +227,8 @@ def check_level(name, level, synchronizers, segments, problems):
     for key, ports in users.items():
         if len(ports) > 1:
             problems.append(f"{name}: {key} lies on {len(ports)} chains ({', '.join(ports)})")
-    flops = [instance.name for instance in module.instances.values() if SCAN_FLOP.match(instance.cell)]
+    flops = [instance.name for instance in module.instances.values()
+             if SCAN_FLOP.match(instance.cell) and not is_spare_flop(instance)]
     unchained = [flop for flop in flops if flop not in users]
     if unchained:
         problems.append(f"{name}: {len(unchained)} of {len(flops)} scan flops lie on no chain, such as {', '.join(unchained[:3])}")

@@ -216,11 +216,20 @@ foreach chain $chains {
 # Every scan flop sits in one chain, every slice chain is used once, and the reset
 # synchronizers are the only other flops.
 set scan_flops 0
+set spare_flops 0
 set synchronizers 0
 set unchained {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [regexp {^(spare_\d+)_flop$} [$inst getName] -> group]} {
+    incr spare_flops
+    foreach pin {CLK D SE SI} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getName] ne "${group}_low"} {
+        miss "spare flop [$inst getName] has $pin off its group's low tie"
+      }
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
       lappend unchained [$inst getName]
@@ -240,7 +249,7 @@ foreach inst [$block getInsts] {
 if {[llength $unchained] > 0} {
   miss "[llength $unchained] scan flops are in no chain, among them {[lrange $unchained 0 4]}"
 }
-puts "scan_trace: $design has $ports chains, $scan_flops scan flops in its own netlist, $synchronizers reset synchronizer flops"
+puts "scan_trace: $design has $ports chains, $scan_flops scan flops in its own netlist, $spare_flops spare flops off the chains, $synchronizers reset synchronizer flops"
 
 # stitch report
 if {![file exists $stitched]} {
