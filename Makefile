@@ -23,7 +23,7 @@ check:
 
 # Both levels to GDS with the hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and
 # the constraints of both modes.
-handoff: top-views slice-images top-images
+handoff: top-views slice-images top-images spares-images
 
 # the hand-off views of both levels read back: outline, pins, Liberty with the netlist, SPEF,
 # constraints and chain list

@@ -41,7 +41,7 @@ check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
   slice-route slice-final slice-eco slice-views slice-interface top-synth-ci slice-clean slice-images top-synth top-floorplan \
-  top-global-place top-place top-cts top-route top-final top-eco top-views top-check top-clean top-images \
+  top-global-place top-place top-cts top-route top-final top-eco top-views top-check top-clean top-images spares-images \
   flow-global-place flow-place
 
 # slice
@@ -174,6 +174,14 @@ top-images:
 	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
 	$(foreach stage,6_final,FLOW_DB=$(top_final)/$(stage).odb \
 	  FLOW_IMAGE=$(flow_build)/top/images/$(stage).png $(layout_image) && ) true
+
+# the final layouts with their spare groups marked, the top's as its spine alone
+spares_image = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit $(flow_dir)/scripts/spares_image.tcl
+
+spares-images:
+	mkdir -p $(flow_build)/slice/images $(flow_build)/top/images
+	FLOW_DB=$(slice_final)/6_final.odb FLOW_IMAGE=$(flow_build)/slice/images/spares.png $(spares_image)
+	FLOW_DB=$(top_final)/6_final.odb FLOW_IMAGE_SPARE_COLUMNS=1 FLOW_IMAGE=$(flow_build)/top/images/spares.png $(spares_image)
 
 # The flow doesn't see edits to the hook scripts, so a changed script needs a clean level.
 slice-clean:
