@@ -1,6 +1,6 @@
 name,figure,value
 sjf_slice,bench_probe_rows_per_cycle,3.37
-sjf_slice,cell_area_um2,2848.8
+sjf_slice,cell_area_um2,2923.55
 sjf_slice,core_area_um2,21100.5
 sjf_slice,die_area_um2,21732.7
 sjf_slice,excepted_endpoints,65
