@@ -23,7 +23,7 @@ top_variant_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(1) DESIGN_CONFIG=$(flow_dir)/top/config.mk \
   WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) $(top_early)
 top_eco_orfs = $(call top_variant_orfs,eco)
-# the top's first ECO round, with buffering and every net routed again in detail
+# the top's first ECO round, with buffering and the changed nets routed again
 top_reroute_orfs = $(call top_variant_orfs,reroute)
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
@@ -133,13 +133,12 @@ top-final: top-route
 	$(top_orfs) finish
 
 # The top's ECO takes two rounds. The first buffers and resizes on the routed database and routes
-# every net again in detail on the incremental global route, since with the unchanged nets' wires
-# kept the router stopped on pins without access points (runs capture-1 and capture-2). That
-# route moves every net's parasitics, so the second round, on the new extraction, swaps
-# thresholds only and keeps every wire (run eco-1).
+# again only the nets whose pins changed or moved, keeping every other wire (run eco-2).
+# ECO_ROUTE_ALL=1 on make's command line routes every net again instead (run eco-1). The second
+# round, on the new extraction, swaps thresholds only and keeps every wire.
 top-eco: top-final
 	$(top_reroute_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
-	  ECO_ROUTE_ALL=1 RUN_LOG_NAME_STEM=6_0_eco
+	  RUN_LOG_NAME_STEM=6_0_eco
 	$(top_reroute_orfs) do-6_final.sdc do-6_report
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_reroute) \
 	  ECO_BUFFERING=0 RUN_LOG_NAME_STEM=6_0_eco

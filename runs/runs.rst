@@ -434,6 +434,16 @@ routing, and the table says so.
      - 0
      - 0 router violations
      - 6,280.4 um2; flat +13.2 / +4.9 ps, all 76 slice ports within budget; skew 71.9 ps
+   * - eco-2
+     - release-10's routed top, the top's ECO with kept wires (branch eco-keep-wires after 730854d)
+     - sjf_top
+     - final report after buffering with 65 nets routed again and every other wire kept, then a swap round with no swap; no GDS or sign-off
+     - +9.04 (func, SS)
+     - 0
+     - +5.11 ps at FF (flow's report)
+     - not measured
+     - 0 router violations, no DRT-1231
+     - 6,368.5 um2 standard cells in the flow's report (base 6,363.4)
    * - release-10
      - d733825 (release 1.4)
      - sjf_slice

@@ -347,11 +347,10 @@ foreach inst [$block getInsts] {
   }
 }
 # With ECO_ROUTE_ALL, every net is routed again in detail on its new global route, and no wire is
-# kept. With kept wires, the top's router met pins without access points on nets that the repair
-# had not changed (DRT-1231) in five probes of run capture-2, and each retry began its first pass
-# again from the start.
+# kept.
 set route_all [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
-set rerouted 0
+set rerouted {}
+set unruled 0
 dict for {name wire} $wires {
   set net [$block findNet [expr {[dict exists $renamed $name] ? [dict get $renamed $name] : $name}]]
   set changed [expr {$route_all || $net eq "NULL" || [dict get $routed_pins $name] ne [net_pins $net]}]
@@ -368,19 +367,122 @@ dict for {name wire} $wires {
   }
   if {$changed} {
     odb::dbWire_destroy $wire
-    incr rerouted
+    lappend rerouted [expr {$net eq "NULL" ? $name : [$net getName]}]
+  } elseif {[$net getNonDefaultRule] ne "NULL"} {
+    # A kept clock wire loses the tree's non-default rule. As the router reads them back, those
+    # wires break their own double spacing against the rails on M1 and M2: every one of the 64
+    # violations of a route of the unchanged top (run eco-2). Sign-off's deck knows no such rule.
+    $net setNonDefaultRule NULL
+    incr unruled
   }
 }
-utl::info FLW 976 "eco: $added cells added, [expr {[dict size $moved] - $added}] moved or resized,\
- $rerouted nets to route again"
+# A kept wire split on a gcell line over its own M2 pin, with the pin's access point on the other
+# side of that line, stops the router (DRT-1231) in any pass whose worker edge falls on that line:
+# the wire's end brings the pin into the worker, but its access point lies outside. Such nets are
+# routed again. On the routed tops of runs capture-1 and capture-2 this test named every pin at
+# which those runs' routers had stopped (SDFHx1 SE and SI), and on release 1.4's it names 5 nets.
+if {!$route_all} {
+  set gcell_lines [dict create]
+  foreach x [[$block getGCellGrid] getGridX] {
+    dict set gcell_lines $x 1
+  }
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set split_nets {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net isSpecial] || $net in $split_nets} {
+        continue
+      }
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        set x [lindex [$point getPoint] 0]
+        lappend access [expr {$orient in {MY R180} ? [$box xMax] - $x : [$box xMin] + $x}]
+      }
+      if {[llength $access] == 0} {
+        continue
+      }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+      # the pin's M2 shapes as placed
+      set bars {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] ne $m2} {
+            continue
+          }
+          set x0 [$shape xMin]
+          set x1 [$shape xMax]
+          set y0 [$shape yMin]
+          set y1 [$shape yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {[$box xMax] - $x1}] [expr {[$box xMax] - $x0}]] x0 x1
+          } else {
+            lassign [list [expr {[$box xMin] + $x0}] [expr {[$box xMin] + $x1}]] x0 x1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y0}]] y0 y1
+          } else {
+            lassign [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]] y0 y1
+          }
+          lappend bars [list $x0 $y0 $x1 $y1]
+        }
+      }
+      if {[llength $bars] == 0} {
+        continue
+      }
+
+      # wire ends on a gcell line over the pin, access point across
+      set split 0
+      $path_itr begin [$net getWire]
+      while {!$split && [$path_itr getNextPath $path]} {
+        while {!$split && [$path_itr getNextShape $path_shape]} {
+          if {[$path_shape cget -layer] ne $m2} {
+            continue
+          }
+          set shape [$path_shape cget -shape]
+          foreach bar $bars {
+            lassign $bar x0 y0 x1 y1
+            if {[$shape xMin] >= $x1 || [$shape xMax] <= $x0 || [$shape yMin] >= $y1 || [$shape yMax] <= $y0} {
+              continue
+            }
+            foreach x $access {
+              if {([dict exists $gcell_lines [$shape xMax]] && [$shape xMax] >= $x0 && $x > [$shape xMax])
+                  || ([dict exists $gcell_lines [$shape xMin]] && [$shape xMin] <= $x1 && $x < [$shape xMin])} {
+                set split 1
+              }
+            }
+          }
+        }
+      }
+      if {$split} {
+        utl::info FLW 980 "eco: net [$net getName] routed again, its wire ends on a gcell line over\
+ [$inst getName]/[[$iterm getMTerm] getName]"
+        lappend split_nets $net
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+      }
+    }
+  }
+}
+
+utl::info FLW 976 "eco: $added cells added, [expr {[dict size $moved] - $added}] moved or resized,\
+ [llength $rerouted] nets to route again, $unruled kept clock nets without their non-default rule"
+set rerouted_file [open $::env(REPORTS_DIR)/6_eco_rerouted.txt w]
+puts $rerouted_file [join $rerouted "\n"]
+close $rerouted_file
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That
-# net's wire is destroyed as well, and routing starts again.
+# Should the router still stop on a pin without an access point (DRT-1231), that pin's net is
+# routed again as well, and routing starts again from the first pass.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]

@@ -139,10 +139,8 @@ export SETUP_SLACK_MARGIN = 10
 # The platform gives M8 and M9 no resistance, which stops the power grid analysis.
 export PRE_FINAL_REPORT_TCL = $(project_root)/flow/scripts/upper_layers.tcl
 
-# ECO repair on the routed database, in two rounds (flow/flow.mk, top-eco): buffering with every
-# net routed again in detail (ECO_ROUTE_ALL), then threshold swaps alone (ECO_BUFFERING = 0). With
-# the unchanged nets' wires kept, the router stayed at 454 violations on release-8's routed top
-# and at 2,846 on trial t2's (run capture-1), and met pins without access points (DRT-1231) on
-# nets that the repair had not changed in five probes (run capture-2).
+# ECO repair on the routed database, in two rounds (flow/flow.mk, top-eco): buffering with the
+# changed nets routed again and every other wire kept, then threshold swaps alone
+# (ECO_BUFFERING = 0). ECO_ROUTE_ALL = 1 routes every net again in the first round (run eco-1).
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5

@@ -113,18 +113,18 @@ Python 3, ImageMagick for `make clock-picture`, and rumur for `make model`.
 `flow/flow.mk`. Each level ends in an ECO stage on the routed database. The slice's swaps
 thresholds, then buffers and sizes on an incremental global route with only the changed nets
 routed again. Release 1.4's top (commit d733825) swaps thresholds only. Since that release the
-top's ECO takes two rounds: buffering and sizing with every net routed again in detail on the
-incremental global route, then threshold swaps on the new extraction (run eco-1, on release-9's
-routed top at 4 threads); no release has been built with it yet. `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
+top's ECO takes two rounds: buffering and sizing with only the changed nets routed again and every
+other wire kept (run eco-2, on release-10's routed top), then threshold swaps on the new
+extraction; `ECO_ROUTE_ALL=1` routes every net again in the first round instead (run eco-1). No
+release has been built with either yet. `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
 timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- The top's buffering ECO keeps no wire: with the unchanged nets' wires kept, as in the slice's
-  ECO, the router stopped on SDFHx1 scan pins that it found without an access point (DRT-1231) in
-  every probe of runs capture-1 and capture-2. The flow since release 1.4 routes every net again
-  in the first round, which took 92 minutes at 4 threads in run eco-1 and moves every wire; that
-  run then met timing with threshold swaps alone and signed the top off. signoff/pending lists it as `top_eco_buffering`.
+- No release has been built with the top's buffering ECO. Run eco-1 (every net routed again)
+  signed the top off; run eco-2 (unchanged wires kept, 0 router violations, +9.04 ps of setup at SS
+  and +5.11 ps of hold at FF after extraction) has not been through sign-off. signoff/pending lists
+  it as `top_eco_buffering`.
 - In release 1.4 the top's own final report, read with the budget views, puts the chain inputs
   `scan_in[7]` and `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps under their hold requirement at
   FF, while flat timing and sign-off find them met; the difference is the budget views' 6 ps hold
