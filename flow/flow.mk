@@ -23,8 +23,17 @@ top_variant_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(1) DESIGN_CONFIG=$(flow_dir)/top/config.mk \
   WORK_HOME=$(flow_build)/top SLICE_VIEWS=$(slice_views) SLICE_TIMING=$(slice_budget_views) $(top_early)
 top_eco_orfs = $(call top_variant_orfs,eco)
+# the metal-only rehearsal on the released top
+top_rehearsal_orfs = $(call top_variant_orfs,rehearsal)
 # the top's first ECO round, with buffering and every net routed again in detail
 top_reroute_orfs = $(call top_variant_orfs,reroute)
+
+# Kept wires are held as special wires while the changed nets are routed, because the router
+# otherwise rips up kept nets around its violations, clock trunks among them (run rehearsal-1).
+SPARE_ROUTE ?= held
+slice_rehearsal_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=rehearsal DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
+  WORK_HOME=$(flow_build)/slice
 
 slice_results = $(flow_build)/slice/results/asap7/sjf_slice/base
 # the routed slice after the ECO repair, from which its views and sign-off are taken
@@ -40,8 +49,8 @@ top_views = $(flow_build)/top/views
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
-  slice-route slice-final slice-eco slice-views slice-interface top-synth-ci slice-clean slice-images top-synth top-floorplan \
-  top-global-place top-place top-cts top-route top-final top-eco top-views top-check top-clean top-images \
+  slice-route slice-final slice-eco slice-rehearsal slice-views slice-interface top-synth-ci slice-clean slice-images top-synth top-floorplan \
+  top-global-place top-place top-cts top-route top-final top-eco top-rehearsal top-views top-check top-clean top-images \
   flow-global-place flow-place
 
 # slice
@@ -76,6 +85,17 @@ slice-eco: slice-final
 	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(slice_results) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(slice_eco_orfs) do-6_final.sdc do-6_report do-gds
+
+# A metal-only fix rehearsed on the released slice: spares reconnected by the patch in eco/, only
+# the changed nets routed again, then the flow's final report and GDS. It works on the database
+# as built and builds nothing before it, so it is no part of the hand-off or sign-off.
+slice-rehearsal:
+	$(slice_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(slice_final) \
+	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_slice.tcl SPARE_GROUPS=$(slice_results)/spare_groups.txt \
+	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
+	$(if $(filter held,$(SPARE_ROUTE)),$(slice_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl \
+	  ECO_SOURCE=$(slice_final) RUN_LOG_NAME_STEM=6_0_spare_route)
+	$(slice_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded the fast view takes the slow clock-to-output. The same session writes the budget view,
@@ -145,6 +165,15 @@ top-eco: top-final
 	  ECO_BUFFERING=0 RUN_LOG_NAME_STEM=6_0_eco
 	$(top_eco_orfs) do-6_final.sdc do-6_report do-gds
 	$(top_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
+
+# the same rehearsal on the released top
+top-rehearsal:
+	$(top_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(top_final) \
+	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_top.tcl SPARE_GROUPS=$(top_results)/spare_groups.txt \
+	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
+	$(if $(filter held,$(SPARE_ROUTE)),$(top_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl \
+	  ECO_SOURCE=$(top_final) RUN_LOG_NAME_STEM=6_0_spare_route)
+	$(top_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the top, each corner in a session of its own, with the slices' real views
 top-views: top-eco
