@@ -89,8 +89,10 @@ set inverter_net [odb::dbNet_create $block ${group}_inverter_y]
 foreach iterm $moved {
   reconnect $iterm $inverter_net
 }
-utl::info FLW 994 "rehearsal: [$net getName] through [$nand getName] and [$inverter getName] to\
- [join [lmap iterm $moved {pin_name $iterm}] {, }]"
+utl::info FLW 994 [format "rehearsal: %s, driven at y = %.1f um, through %s and %s at y = %.1f um to %s" \
+  [$net getName] [expr {[lindex [centre [[net_driver $net] getInst]] 1] / double($micron)}] [$nand getName] \
+  [$inverter getName] [expr {[lindex [centre $inverter] 1] / double($micron)}] \
+  [join [lmap iterm $moved {pin_name $iterm}] {, }]]
 
 # exclusive-or
 set any {{net group moved} {return 1}}

@@ -31,6 +31,15 @@ top_reroute_orfs = $(call top_variant_orfs,reroute)
 # Kept wires are held as special wires while the changed nets are routed, because the router
 # otherwise rips up kept nets around its violations, clock trunks among them (run rehearsal-1).
 SPARE_ROUTE ?= held
+# Each pass routes the changed nets among the held wires, and a session of its own then checks
+# them, since the router misses some spacing to held wires. The next pass keeps clear of what
+# the check found.
+spare_route = for pass in 1 2 3; do \
+	  $(1) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl ECO_SOURCE=$(2) RUN_LOG_NAME_STEM=6_0_spare_route_$$pass || exit 1; \
+	  $(1) run RUN_SCRIPT=$(flow_dir)/scripts/spare_check.tcl RUN_LOG_NAME_STEM=6_0_spare_check_$$pass && break; \
+	  test $$pass -lt 3 || exit 1; \
+	done
+
 slice_rehearsal_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=rehearsal DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
   WORK_HOME=$(flow_build)/slice
@@ -93,8 +102,7 @@ slice-rehearsal:
 	$(slice_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(slice_final) \
 	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_slice.tcl SPARE_GROUPS=$(slice_results)/spare_groups.txt \
 	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
-	$(if $(filter held,$(SPARE_ROUTE)),$(slice_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl \
-	  ECO_SOURCE=$(slice_final) RUN_LOG_NAME_STEM=6_0_spare_route)
+	$(if $(filter held,$(SPARE_ROUTE)),$(call spare_route,$(slice_rehearsal_orfs),$(slice_final)))
 	$(slice_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # Each corner's timing view is written in a session of its own, because with several corners
@@ -171,8 +179,7 @@ top-rehearsal:
 	$(top_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(top_final) \
 	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_top.tcl SPARE_GROUPS=$(top_results)/spare_groups.txt \
 	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
-	$(if $(filter held,$(SPARE_ROUTE)),$(top_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl \
-	  ECO_SOURCE=$(top_final) RUN_LOG_NAME_STEM=6_0_spare_route)
+	$(if $(filter held,$(SPARE_ROUTE)),$(call spare_route,$(top_rehearsal_orfs),$(top_final)))
 	$(top_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the top, each corner in a session of its own, with the slices' real views

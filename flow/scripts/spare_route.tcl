@@ -35,11 +35,23 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
+# obstructions from the check of an earlier pass (flow/scripts/spare_check.tcl)
+set obstructions {}
+if {[file exists $::env(OBJECTS_DIR)/6_spare_obstructions.txt]} {
+  set listing [open $::env(OBJECTS_DIR)/6_spare_obstructions.txt]
+  while {[gets $listing line] >= 0} {
+    lassign $line layer x1 y1 x2 y2
+    lappend obstructions [odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2]
+  }
+  close $listing
+}
+
 # held wires
 # Every other routed net is made special for the route, with its wire's shapes as special wires,
 # so that the router treats them as fixed. The wires are detached meanwhile and attached again
 # afterwards, unchanged. Their global routing guides are dropped, since the router rejects a guide
 # on a special net (DRT-0218).
+set tech [$block getTech]
 set held [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $changed} {
@@ -50,14 +62,14 @@ foreach net [$block getNets] {
   foreach shape [wire_shapes $wire] {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape kind via_name x y
-      set via [[$block getTech] findVia $via_name]
+      set via [$tech findVia $via_name]
       if {$via eq "NULL"} {
         set via [$block findVia $via_name]
       }
       odb::dbSBox_create $special_wire $via $x $y NONE
     } else {
       lassign $shape layer_name x1 y1 x2 y2
-      odb::dbSBox_create $special_wire [[$block getTech] findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
+      odb::dbSBox_create $special_wire [$tech findLayer $layer_name] $x1 $y1 $x2 $y2 NONE
     }
   }
   $wire detach
@@ -65,7 +77,8 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held [$net getName] $wire
 }
-utl::info FLW 988 "spare route: [dict size $held] nets held as special wires, [llength $changed] to route"
+utl::info FLW 988 "spare route: [dict size $held] nets held as special wires, [llength $changed] to route,\
+ [llength $obstructions] obstructions"
 
 source $::env(FASTROUTE_TCL)
 global_route -verbose
@@ -81,6 +94,9 @@ dict for {name wire} $held {
   $net destroySWires
   $net clearSpecial
   $wire attach $net
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 utl::info FLW 989 [format "spare route: route took %d s" [expr {[clock seconds] - $route_start}]]
 
