@@ -53,7 +53,7 @@ set found 0
 foreach {all kind sources x1 y1 x2 y2 layer} [regexp -all -inline \
     {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
   set nets {}
-  foreach source $sources {
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {[regsub {^net:} $source {} name] && $name in $changed} {
       lappend nets $name
     }

@@ -19,7 +19,6 @@ source $::env(PROJECT_FLOW)/scripts/spare_util.tcl
 report_slack before
 
 # spare groups
-# Only a group whose cells are all still on their own tie nets is offered to the patch.
 proc spare_cell {group kind} {
   set inst [[ord::get_db_block] findInst ${group}_$kind]
   if {$inst eq "NULL"} {
@@ -28,6 +27,8 @@ proc spare_cell {group kind} {
   return $inst
 }
 
+# Only a group whose cells are all still on their own tie nets is offered to the patch, at the
+# centroid of its cells.
 proc spare_groups {} {
   set block [ord::get_db_block]
   set used [dict create]
@@ -112,8 +113,7 @@ proc pin_slack {iterm min_max} {
   return [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : -1e9}]
 }
 
-# A net the patch may take: one standard cell drives it, only standard cells' data pins load it,
-# and nothing on it is a spare, a port or a macro.
+# nets the patch may take
 proc net_driver {net} {
   set driver ""
   foreach iterm [$net getITerms] {
@@ -124,6 +124,8 @@ proc net_driver {net} {
   return $driver
 }
 
+# One standard cell drives the net, only standard cells' signal pins load it, and nothing on it is
+# a spare, a port or a macro.
 proc plain_net {net} {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
       || [llength [$net getBTerms]] > 0 || [string match spare_* [$net getName]]} {
@@ -230,9 +232,9 @@ proc nearest_leaf {leaves point} {
 
 # Candidate nets for a patch, nearest first: plain nets of two to sixteen loads, the nearer half
 # of whose functional loads (scan pins stay) would move to the new driver, with the free group
-# nearest all the loads. The filter
-# is a lambda of the net, its group and the loads to move. Only the first few that pass it are
-# timed, and a net qualifies with at least min_slack ps of setup at its driver.
+# nearest all the loads. The filter is a lambda of the net, its group and the loads to move. Only
+# the first few that pass it are timed, and a net qualifies with at least min_slack ps of setup at
+# its driver.
 proc patch_nets {groups min_slack filter {exclude {}}} {
   set candidates {}
   foreach net [[ord::get_db_block] getNets] {
@@ -350,7 +352,6 @@ proc patch_registers {groups leaves min_slack filter {exclude {}}} {
   return $passed
 }
 
-# nets and pins before the patch
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -362,6 +363,9 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# nets and pins before the patch
+# The incremental route, in this session, moves kept wires near its violations, clock trunks among
+# them (run rehearsal-1), so the flow holds them in a scratch session instead (SPARE_ROUTE = held).
 set route_mode [expr {[info exists ::env(SPARE_ROUTE)] ? $::env(SPARE_ROUTE) : "incremental"}]
 set released_pins [dict create]
 set released_wires [dict create]
@@ -441,16 +445,16 @@ if {$route_mode eq "incremental"} {
   file delete -force $::env(OBJECTS_DIR)/6_spare_obstructions.txt
   set listing [open $::env(OBJECTS_DIR)/6_spare_patch.txt w]
   foreach net $changed {
-    puts $listing "net [$net getName]"
+    puts $listing [list net [$net getName]]
   }
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
-      puts $listing "untouchable_cell [$inst getName]"
+      puts $listing [list untouchable_cell [$inst getName]]
     }
   }
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
-      puts $listing "untouchable_net [$net getName]"
+      puts $listing [list untouchable_net [$net getName]]
     }
   }
   close $listing
