@@ -29,7 +29,7 @@ utl::info FLW 994 "rehearsal: [$net getName] through [$nand getName] and [$inver
  [join [lmap iterm $moved {pin_name $iterm}] {, }]"
 
 # exclusive-or
-set same_group [list {net group moved} "expr {\$group eq \"$group\"}"]
+set same_group {{net group moved} {expr {$group eq $::group}}}
 lassign [lindex [patch_nets $groups 150 $same_group [list $net]] 0] xor_source xor_group xor_moved
 if {$xor_source eq ""} {
   lassign [lindex [patch_nets $groups 150 $any [list $net]] 0] xor_source xor_group xor_moved

@@ -96,7 +96,7 @@ utl::info FLW 994 [format "rehearsal: %s, driven at y = %.1f um, through %s and 
 
 # exclusive-or
 set any {{net group moved} {return 1}}
-set same_group [list {net group moved} "expr {\$group eq \"$group\"}"]
+set same_group {{net group moved} {expr {$group eq $::group}}}
 lassign [lindex [patch_nets $groups 150 $same_group [list $net]] 0] xor_source xor_group xor_moved
 if {$xor_source eq ""} {
   lassign [lindex [patch_nets $groups 150 $any [list $net]] 0] xor_source xor_group xor_moved
@@ -113,10 +113,14 @@ utl::info FLW 994 "rehearsal: [$xor_source getName] through [$xor getName] to\
  [join [lmap iterm $xor_moved {pin_name $iterm}] {, }]"
 
 # register clone
+# The test port's registers are passed over, since their results cross to the ring clock and a
+# clone would be a crossing that the sign-off configuration does not list.
 set taken [list $net $xor_source]
-lassign [lindex [patch_registers $groups $leaves 150 $same_group $taken] 0] register flop_group flop_moved
+set core_register {{inst group moved} {expr {$group eq $::group && ![string match u_test_port.* [$inst getName]]}}}
+set any_core_register {{inst group moved} {expr {![string match u_test_port.* [$inst getName]]}}}
+lassign [lindex [patch_registers $groups $leaves 150 $core_register $taken] 0] register flop_group flop_moved
 if {$register eq ""} {
-  lassign [lindex [patch_registers $groups $leaves 150 $any $taken] 0] register flop_group flop_moved
+  lassign [lindex [patch_registers $groups $leaves 150 $any_core_register $taken] 0] register flop_group flop_moved
 }
 set flop [spare_cell $flop_group flop]
 spare_free $flop

@@ -33,9 +33,9 @@ top_reroute_orfs = $(call top_variant_orfs,reroute)
 SPARE_ROUTE ?= held
 # Each pass routes the changed nets among the held wires, and a session of its own then checks
 # them, since the router misses some spacing to held wires. The next pass keeps clear of what
-# the check found.
+# the check found, and routes again a held net that the router could not get round.
 spare_route = for pass in 1 2 3; do \
-	  $(1) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl ECO_SOURCE=$(2) RUN_LOG_NAME_STEM=6_0_spare_route_$$pass || exit 1; \
+	  $(1) run RUN_SCRIPT=$(flow_dir)/scripts/spare_route.tcl ECO_SOURCE=$(2) RUN_LOG_NAME_STEM=6_0_spare_route_$$pass && \
 	  $(1) run RUN_SCRIPT=$(flow_dir)/scripts/spare_check.tcl RUN_LOG_NAME_STEM=6_0_spare_check_$$pass && break; \
 	  test $$pass -lt 3 || exit 1; \
 	done

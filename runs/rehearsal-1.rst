@@ -68,13 +68,14 @@ violation on a changed net becomes an obstruction for the next pass. At the slic
 was clean::
 
     [INFO FLW-0988] spare route: 22749 nets held as special wires, 12 to route, 2 obstructions
-    [INFO FLW-0989] spare route: route took 95 s
+    [INFO FLW-0989] spare route: route took 86 s
     [INFO FLW-0991] spare route: 0 kept nets with changed wires
     [INFO FLW-0996] spare check: 0 violations on the 12 changed nets
 
-Step times at the slice: reconnection and DEF 50 s, each route pass 2.6 minutes (95 s of routing
-at a peak of 3.0 GB, then the comparison with the release and the extraction), each check 17 s,
-the final report 3.2 minutes and the GDS 9 s, 10 minutes in all.
+Step times at the slice, in the run of commit 3834aa6 from 06:39 to 06:48: reconnection and DEF
+47 s, each route pass 2.4 minutes (86 s of routing at a peak of 2.9 GB, then the comparison with
+the release and the extraction), each check 16 s, the final report 2.8 minutes and the GDS 10 s,
+9.1 minutes in all.
 
 Layers
 ------
@@ -109,19 +110,21 @@ moved it by 0.41 ps was not traced.
 Sign-off
 --------
 
-``signoff run signoff/sjf_slice_rehearsal.toml --only frozen,equiv,timing,routing,drc,lvs -j 4``,
-from 06:17 to 06:33::
+``signoff run signoff/sjf_slice_rehearsal.toml --only frozen,equiv,timing,routing,drc,lvs -j 4``
+on the run of commit 3834aa6, from 06:49 to 07:04::
 
-    PASS  frozen       8 of 8 items passed, 140 s
-    PASS  equiv        6 of 6 items passed, 437 s
-    PASS  routing      6 of 6 items passed, 542 s
-    PASS  drc          3 of 3 items passed, 947 s
-    PASS  lvs          7 of 7 items passed, 132 s
+    PASS  frozen       8 of 8 items passed, 84 s
+    PASS  lvs          7 of 7 items passed, 126 s
+    PASS  slack        36 of 36 items passed, 226 s
+    PASS  equiv        6 of 6 items passed, 283 s
+    PASS  routing      6 of 6 items passed, 552 s
+    PASS  drc          3 of 3 items passed, 878 s
     SIGNOFF PARTIAL sjf_slice-rehearsal (not signed off): 13 passed; not run: lock, design, bench,
       coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna,
       power, ir, rebuilt, levels, goals, faults, record
 
-The frozen check gives cells_added, removed, resized and moved 0 and nets_rerouted 12, the
+The timing group's other checks (parasitics, electrical, corners, exceptions, clocks,
+constrained, sdc) passed as well. The frozen check gives cells_added, removed, resized and moved 0 and nets_rerouted 12, the
 changed nets exactly. Equivalence passes with the cloned register. The first pass's run
 (before the check was added) failed routing and drc on the two corner spacings above and passed
 the rest.

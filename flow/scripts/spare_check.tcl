@@ -17,6 +17,13 @@ while {[gets $listing line] >= 0} {
   }
 }
 close $listing
+if {[file exists $::env(OBJECTS_DIR)/6_spare_freed.txt]} {
+  set listing [open $::env(OBJECTS_DIR)/6_spare_freed.txt]
+  while {[gets $listing line] >= 0} {
+    lappend changed [lindex $line 0]
+  }
+  close $listing
+}
 
 # area of the changed wires, one micron wider
 set area {}

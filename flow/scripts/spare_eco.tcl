@@ -442,7 +442,7 @@ if {$route_mode eq "incremental"} {
   # The changed nets are routed in a scratch session from the DEF (flow/scripts/spare_route.tcl),
   # which also writes the database, and checked in another (flow/scripts/spare_check.tcl).
   write_def $::env(OBJECTS_DIR)/6_spare_patch.def
-  file delete -force $::env(OBJECTS_DIR)/6_spare_obstructions.txt
+  file delete -force $::env(OBJECTS_DIR)/6_spare_obstructions.txt $::env(OBJECTS_DIR)/6_spare_freed.txt
   set listing [open $::env(OBJECTS_DIR)/6_spare_patch.txt w]
   foreach net $changed {
     puts $listing [list net [$net getName]]

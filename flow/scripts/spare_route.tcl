@@ -35,6 +35,24 @@ while {[gets $listing line] >= 0} {
 }
 close $listing
 
+# Kept nets that an earlier pass could not route round, because they cover a new connection,
+# are routed again with the changed nets.
+set freed {}
+if {[file exists $::env(OBJECTS_DIR)/6_spare_freed.txt]} {
+  set listing [open $::env(OBJECTS_DIR)/6_spare_freed.txt]
+  while {[gets $listing line] >= 0} {
+    set net [$block findNet [lindex $line 0]]
+    if {$net ne "NULL" && [lindex $line 0] ni $changed} {
+      lappend freed [lindex $line 0]
+      lappend changed [lindex $line 0]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $listing
+}
+
 # obstructions from the check of an earlier pass (flow/scripts/spare_check.tcl)
 set obstructions {}
 if {[file exists $::env(OBJECTS_DIR)/6_spare_obstructions.txt]} {
@@ -77,14 +95,14 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held [$net getName] $wire
 }
-utl::info FLW 988 "spare route: [dict size $held] nets held as special wires, [llength $changed] to route,\
- [llength $obstructions] obstructions"
+utl::info FLW 988 "spare route: [dict size $held] nets held as special wires, [llength $changed] to route\
+ ([llength $freed] of them kept nets freed), [llength $obstructions] obstructions"
 
 source $::env(FASTROUTE_TCL)
 global_route -verbose
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Passes that the held wires leave stuck never clear, so the route stops after six (0 to 5).
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -verbose 1 -droute_end_iter 5]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 detailed_route {*}$route_args
@@ -100,9 +118,39 @@ foreach obstruction $obstructions {
 }
 utl::info FLW 989 [format "spare route: route took %d s" [expr {[clock seconds] - $route_start}]]
 
+# A violation that the router leaves between a changed net and a held one frees the held net for
+# the next pass.
 set route_violations [drt::detailed_route_num_drvs]
-if {$route_violations > 0 || ![design_is_routed]} {
-  utl::error FLW 990 "spare route: routing left $route_violations violations or open nets"
+if {$route_violations > 0} {
+  set report [open $::env(REPORTS_DIR)/6_spare_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set listing [open $::env(OBJECTS_DIR)/6_spare_freed.txt a]
+  foreach {all sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regsub {^net:} $source {} name]} {
+        lappend nets $name
+      }
+    }
+    set touched 0
+    foreach name $nets {
+      if {$name in $changed} {
+        set touched 1
+      }
+    }
+    foreach name [expr {$touched ? $nets : {}}] {
+      if {$name ni $changed} {
+        utl::warn FLW 998 "spare route: kept net $name freed for the next pass"
+        puts $listing [list $name]
+      }
+    }
+  }
+  close $listing
+  utl::error FLW 990 "spare route: routing left $route_violations violations"
+}
+if {![design_is_routed]} {
+  utl::error FLW 990 "spare route: routing left open nets"
 }
 
 # kept wires against the release
@@ -121,7 +169,8 @@ foreach released_net [$released_block getNets] {
     lappend disturbed $name
   }
 }
-utl::info FLW 991 "spare route: [llength $disturbed] kept nets with changed wires[expr {[llength $disturbed] ? ": [join [lrange $disturbed 0 19] {, }]" : ""}]"
+utl::info FLW 991 "spare route: [llength $freed] kept nets routed again[expr {[llength $freed] ? " ([join $freed {, }])" : ""}],\
+ [llength $disturbed] other kept nets with changed wires[expr {[llength $disturbed] ? ": [join [lrange $disturbed 0 19] {, }]" : ""}]"
 odb::dbDatabase_destroy $released
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
