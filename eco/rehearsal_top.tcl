@@ -76,62 +76,13 @@ lassign [lindex [lsort -integer -index 0 $candidates] 0] reach net group moved
 if {$net eq ""} {
   utl::error FLW 993 "rehearsal: no net for the nand patch"
 }
-set nand [spare_cell $group nand_0]
-set inverter [spare_cell $group inverter_0]
-spare_free $nand
-spare_free $inverter
-reconnect [pin $nand A] $net
-set nand_net [odb::dbNet_create $block ${group}_nand_y]
-[pin $nand Y] connect $nand_net
-reconnect [pin $inverter A] $nand_net
-set inverter_net [odb::dbNet_create $block ${group}_inverter_y]
-[pin $inverter Y] connect $inverter_net
-foreach iterm $moved {
-  reconnect $iterm $inverter_net
-}
+lassign [patch_nand_inverter $group $net $moved] nand inverter
 utl::info FLW 994 [format "rehearsal: %s, driven at y = %.1f um, through %s and %s at y = %.1f um to %s" \
   [$net getName] [expr {[lindex [centre [[net_driver $net] getInst]] 1] / double($micron)}] [$nand getName] \
   [$inverter getName] [expr {[lindex [centre $inverter] 1] / double($micron)}] \
   [join [lmap iterm $moved {pin_name $iterm}] {, }]]
 
-# exclusive-or
-set any {{net group moved} {return 1}}
-set same_group {{net group moved} {expr {$group eq $::group}}}
-lassign [lindex [patch_nets $groups 150 $same_group [list $net]] 0] xor_source xor_group xor_moved
-if {$xor_source eq ""} {
-  lassign [lindex [patch_nets $groups 150 $any [list $net]] 0] xor_source xor_group xor_moved
-}
-set xor [spare_cell $xor_group xor]
-spare_free $xor
-reconnect [pin $xor A] $xor_source
-set xor_net [odb::dbNet_create $block ${xor_group}_xor_y]
-[pin $xor Y] connect $xor_net
-foreach iterm $xor_moved {
-  reconnect $iterm $xor_net
-}
-utl::info FLW 994 "rehearsal: [$xor_source getName] through [$xor getName] to\
- [join [lmap iterm $xor_moved {pin_name $iterm}] {, }]"
-
-# register clone
+set xor_source [patch_xor $groups $group [list $net]]
 # The test port's registers are passed over, since their results cross to the ring clock and a
 # clone would be a crossing that the sign-off configuration does not list.
-set taken [list $net $xor_source]
-set core_register {{inst group moved} {expr {$group eq $::group && ![string match u_test_port.* [$inst getName]]}}}
-set any_core_register {{inst group moved} {expr {![string match u_test_port.* [$inst getName]]}}}
-lassign [lindex [patch_registers $groups $leaves 150 $core_register $taken] 0] register flop_group flop_moved
-if {$register eq ""} {
-  lassign [lindex [patch_registers $groups $leaves 150 $any_core_register $taken] 0] register flop_group flop_moved
-}
-set flop [spare_cell $flop_group flop]
-spare_free $flop
-set leaf [nearest_leaf $leaves [centre $flop]]
-reconnect [pin $flop CLK] $leaf
-reconnect [pin $flop D] [[pin $register D] getNet]
-reconnect [pin $flop SE] [[pin $register SE] getNet]
-set flop_net [odb::dbNet_create $block ${flop_group}_flop_qn]
-[pin $flop QN] connect $flop_net
-foreach iterm $flop_moved {
-  reconnect $iterm $flop_net
-}
-utl::info FLW 994 "rehearsal: [$register getName] cloned on [$flop getName], clocked from\
- [$leaf getName], to [join [lmap iterm $flop_moved {pin_name $iterm}] {, }]"
+patch_clone $groups $leaves $group [list $net $xor_source] u_test_port.*

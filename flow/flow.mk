@@ -30,7 +30,6 @@ top_reroute_orfs = $(call top_variant_orfs,reroute)
 
 # Kept wires are held as special wires while the changed nets are routed, because the router
 # otherwise rips up kept nets around its violations, clock trunks among them (run rehearsal-1).
-SPARE_ROUTE ?= held
 # Each pass routes the changed nets among the held wires, and a session of its own then checks
 # them, since the router misses some spacing to held wires. The next pass keeps clear of what
 # the check found, and routes again a held net that the router could not get round.
@@ -101,8 +100,8 @@ slice-eco: slice-final
 slice-rehearsal:
 	$(slice_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(slice_final) \
 	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_slice.tcl SPARE_GROUPS=$(slice_results)/spare_groups.txt \
-	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
-	$(if $(filter held,$(SPARE_ROUTE)),$(call spare_route,$(slice_rehearsal_orfs),$(slice_final)))
+	  RUN_LOG_NAME_STEM=6_0_spare_eco
+	$(call spare_route,$(slice_rehearsal_orfs),$(slice_final))
 	$(slice_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # Each corner's timing view is written in a session of its own, because with several corners
@@ -177,8 +176,8 @@ top-eco: top-final
 top-rehearsal:
 	$(top_rehearsal_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/spare_eco.tcl ECO_SOURCE=$(top_final) \
 	  SPARE_PATCH=$(flow_dir)/../eco/rehearsal_top.tcl SPARE_GROUPS=$(top_results)/spare_groups.txt \
-	  SPARE_ROUTE=$(SPARE_ROUTE) RUN_LOG_NAME_STEM=6_0_spare_eco
-	$(if $(filter held,$(SPARE_ROUTE)),$(call spare_route,$(top_rehearsal_orfs),$(top_final)))
+	  RUN_LOG_NAME_STEM=6_0_spare_eco
+	$(call spare_route,$(top_rehearsal_orfs),$(top_final))
 	$(top_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the top, each corner in a session of its own, with the slices' real views

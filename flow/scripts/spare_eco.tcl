@@ -363,28 +363,97 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# Patch steps that both levels' patches use. A filter that prefers the nand's group takes that
+# group's name as a default argument.
+proc prefer_group {group} {
+  return [list [list net candidate moved [list want $group]] {expr {$candidate eq $want}}]
+}
+
+# a net re-driven through a nand, its other input on the group's high tie, and an inverter, to the
+# loads in moved; returns the two cells
+proc patch_nand_inverter {group net moved} {
+  set nand [spare_cell $group nand_0]
+  set inverter [spare_cell $group inverter_0]
+  spare_free $nand
+  spare_free $inverter
+  reconnect [pin $nand A] $net
+  set nand_net [odb::dbNet_create $::block ${group}_nand_y]
+  [pin $nand Y] connect $nand_net
+  reconnect [pin $inverter A] $nand_net
+  set inverter_net [odb::dbNet_create $::block ${group}_inverter_y]
+  [pin $inverter Y] connect $inverter_net
+  foreach iterm $moved {
+    reconnect $iterm $inverter_net
+  }
+  return [list $nand $inverter]
+}
+
+# another net, not among exclude, re-driven through an exclusive-or with its other input low, in
+# the nand's group where one is near enough and in any free group otherwise; returns the net
+proc patch_xor {groups group exclude} {
+  lassign [lindex [patch_nets $groups 150 [prefer_group $group] $exclude] 0] source xor_group moved
+  if {$source eq ""} {
+    lassign [lindex [patch_nets $groups 150 {{net candidate moved} {return 1}} $exclude] 0] source xor_group moved
+  }
+  if {$source eq ""} {
+    utl::error FLW 993 "rehearsal: no net for the exclusive-or patch"
+  }
+  set xor [spare_cell $xor_group xor]
+  spare_free $xor
+  reconnect [pin $xor A] $source
+  set xor_net [odb::dbNet_create $::block ${xor_group}_xor_y]
+  [pin $xor Y] connect $xor_net
+  foreach iterm $moved {
+    reconnect $iterm $xor_net
+  }
+  utl::info FLW 994 "rehearsal: [$source getName] through [$xor getName] to\
+ [join [lmap iterm $moved {pin_name $iterm}] {, }]"
+  return $source
+}
+
+# A register cloned on a spare flop, in the nand's group where one is near enough: the clone is
+# clocked from the nearest register leaf of the clock, takes the register's D and SE nets, and
+# drives one of its functional loads. Its scan input stays on the low tie, so no chain changes.
+# Registers whose names match skip are passed over.
+proc patch_clone {groups leaves group exclude {skip ""}} {
+  set same [list [list inst candidate moved [list want $group] [list skip $skip]] \
+    {expr {$candidate eq $want && ($skip eq "" || ![string match $skip [$inst getName]])}}]
+  set any [list [list inst candidate moved [list skip $skip]] \
+    {expr {$skip eq "" || ![string match $skip [$inst getName]]}}]
+  lassign [lindex [patch_registers $groups $leaves 150 $same $exclude] 0] register flop_group moved
+  if {$register eq ""} {
+    lassign [lindex [patch_registers $groups $leaves 150 $any $exclude] 0] register flop_group moved
+  }
+  if {$register eq ""} {
+    utl::error FLW 993 "rehearsal: no register to clone"
+  }
+  set flop [spare_cell $flop_group flop]
+  spare_free $flop
+  set leaf [nearest_leaf $leaves [centre $flop]]
+  reconnect [pin $flop CLK] $leaf
+  reconnect [pin $flop D] [[pin $register D] getNet]
+  reconnect [pin $flop SE] [[pin $register SE] getNet]
+  set flop_net [odb::dbNet_create $::block ${flop_group}_flop_qn]
+  [pin $flop QN] connect $flop_net
+  foreach iterm $moved {
+    reconnect $iterm $flop_net
+  }
+  utl::info FLW 994 "rehearsal: [$register getName] cloned on [$flop getName], clocked from\
+ [$leaf getName], to [join [lmap iterm $moved {pin_name $iterm}] {, }]"
+}
+
 # nets and pins before the patch
-# The incremental route, in this session, moves kept wires near its violations, clock trunks among
-# them (run rehearsal-1), so the flow holds them in a scratch session instead (SPARE_ROUTE = held).
-set route_mode [expr {[info exists ::env(SPARE_ROUTE)] ? $::env(SPARE_ROUTE) : "incremental"}]
+# The changed nets are routed among the held wires in a scratch session (flow/scripts/spare_route.tcl),
+# since an incremental route in this session moved kept wires near its violations, the core clock's
+# trunk among them (run rehearsal-1).
 set released_pins [dict create]
-set released_wires [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     dict set released_pins [$net getName] [net_pins $net]
-    if {$route_mode eq "incremental" && [$net getWire] ne "NULL"} {
-      dict set released_wires [$net getName] [wire_shapes [$net getWire]]
-    }
   }
 }
 
-source $::env(FASTROUTE_TCL)
-if {$route_mode eq "incremental"} {
-  global_route -start_incremental
-}
-
 # patch
-set patch_start [clock seconds]
 source $::env(SPARE_PATCH)
 utl::info FLW 985 "spare eco: spares used [join [lsort $::spares_used] {, }]"
 
@@ -404,93 +473,26 @@ foreach net [$block getNets] {
 }
 utl::info FLW 986 "spare eco: [llength $changed] nets to route again: [join [lsort [lmap net $changed {$net getName}]] {, }]"
 
-if {$route_mode eq "incremental"} {
-  global_route -end_incremental
-
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_spare_eco_drc.rpt -verbose 1]
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-  # The router can stop on a pin of an untouched net that lost its access point (DRT-1231). That
-  # net's wire is destroyed as well, and routing starts again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 6 || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin_name} $pins {
-      set split [string last / $pin_name]
-      set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        utl::info FLW 987 "spare eco: net [[$iterm getNet] getName] routed again for pin $pin_name"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-      }
-    }
-  }
-} else {
-  # The changed nets are routed in a scratch session from the DEF (flow/scripts/spare_route.tcl),
-  # which also writes the database, and checked in another (flow/scripts/spare_check.tcl).
-  write_def $::env(OBJECTS_DIR)/6_spare_patch.def
-  file delete -force $::env(OBJECTS_DIR)/6_spare_obstructions.txt $::env(OBJECTS_DIR)/6_spare_freed.txt
-  set listing [open $::env(OBJECTS_DIR)/6_spare_patch.txt w]
-  foreach net $changed {
-    puts $listing [list net [$net getName]]
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      puts $listing [list untouchable_cell [$inst getName]]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-      puts $listing [list untouchable_net [$net getName]]
-    }
-  }
-  close $listing
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
-  file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
-  exit 0
+# The route reads the patched DEF and this listing, writes the database, and a session of its own
+# checks the changed nets (flow/scripts/spare_check.tcl).
+write_def $::env(OBJECTS_DIR)/6_spare_patch.def
+file delete -force $::env(OBJECTS_DIR)/6_spare_obstructions.txt $::env(OBJECTS_DIR)/6_spare_freed.txt
+set listing [open $::env(OBJECTS_DIR)/6_spare_patch.txt w]
+foreach net $changed {
+  puts $listing [list net [$net getName]]
 }
-utl::info FLW 989 [format "spare eco: patch and route took %d s" [expr {[clock seconds] - $patch_start}]]
-
-set route_violations [drt::detailed_route_num_drvs]
-if {$route_violations > 0 || ![design_is_routed]} {
-  utl::error FLW 990 "spare eco: routing left $route_violations violations or open nets"
-}
-
-# kept wires
-set changed_names [lmap net $changed {$net getName}]
-set disturbed {}
-dict for {name shapes} $released_wires {
-  set net [$block findNet $name]
-  if {$name ni $changed_names && ($net eq "NULL" || [$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes)} {
-    lappend disturbed $name
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $listing [list untouchable_cell [$inst getName]]
   }
 }
-utl::info FLW 991 "spare eco: [llength $disturbed] kept nets with changed wires[expr {[llength $disturbed] ? ": [join [lrange $disturbed 0 19] {, }]" : ""}]"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $listing [list untouchable_net [$net getName]]
+  }
+}
+close $listing
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # the final report's constraints are copied from the routing stage's
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
 file copy -force $::env(ECO_SOURCE)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_spare_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/6_spare_eco.spef
-}
-report_slack after
