@@ -15,7 +15,7 @@ help:
 	@echo "make bench         the testbench runs on the RTL, without sign-off"
 	@echo "make slice-place   the slice through placement; see flow/flow.mk for every stage"
 	@echo "make handoff       both levels to GDS, with their views in build/*/views"
-	@echo "make signoff       both levels to GDS, then sign-off and the project's own checks"
+	@echo "make signoff       both levels to GDS, sign-off with the release bars and the project's own checks"
 	@echo "make targets       the project's own target checks on the final databases"
 
 check:
@@ -31,7 +31,8 @@ views-check:
 	scripts/views_check.sh slice
 	scripts/views_check.sh top
 
-signoff: handoff
+# Builds the hand-off itself (scripts/signoff.sh), with the slice's sign-off beside the top's flow.
+signoff:
 	scripts/signoff.sh
 
 # the integration notes' build figures against the reports of the last build

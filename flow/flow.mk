@@ -39,6 +39,13 @@ spare_route = for pass in 1 2 3; do \
 	  test $$pass -lt 3 || exit 1; \
 	done
 
+# The layers that a metal-only fix may change: the signal routing layers and their vias, and M1
+# for the landing pads of new V1 vias on cell pins (doc/plan.rst, Spare cells and late changes).
+slice_metal := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
+top_metal := $(slice_metal),V6,M7
+rehearsal_layers = $(or $(PYTHON_EXE),python3) scripts/gds_layers.py $(1)/6_final.gds $(2)/6_final.gds --allow $(3) \
+	  --report $(4)/6_rehearsal_layers.txt
+
 slice_rehearsal_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=rehearsal DESIGN_CONFIG=$(flow_dir)/slice/config.mk \
   WORK_HOME=$(flow_build)/slice
@@ -103,6 +110,7 @@ slice-rehearsal:
 	  RUN_LOG_NAME_STEM=6_0_spare_eco
 	$(call spare_route,$(slice_rehearsal_orfs),$(slice_final))
 	$(slice_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
+	$(call rehearsal_layers,$(slice_final),$(flow_build)/slice/results/asap7/sjf_slice/rehearsal,$(slice_metal),$(flow_build)/slice/reports/asap7/sjf_slice/rehearsal)
 
 # Each corner's timing view is written in a session of its own, because with several corners
 # loaded the fast view takes the slow clock-to-output. The same session writes the budget view,
@@ -138,7 +146,9 @@ top-synth-ci: slice-interface
 	  SLICE_VIEWS=$(flow_build)/slice/interface synth
 
 # top
-top-synth: slice-views
+# SLICE_BUILT=1 takes the slice's views as built, so that a caller that has just built them
+# (scripts/signoff.sh) can read them in parallel without their being written again.
+top-synth: $(if $(SLICE_BUILT),,slice-views)
 	$(top_orfs) synth
 
 top-floorplan: top-synth
@@ -179,6 +189,7 @@ top-rehearsal:
 	  RUN_LOG_NAME_STEM=6_0_spare_eco
 	$(call spare_route,$(top_rehearsal_orfs),$(top_final))
 	$(top_rehearsal_orfs) do-6_final.sdc do-6_report do-gds
+	$(call rehearsal_layers,$(top_final),$(flow_build)/top/results/asap7/sjf_top/rehearsal,$(top_metal),$(flow_build)/top/reports/asap7/sjf_top/rehearsal)
 
 # hand-off views of the top, each corner in a session of its own, with the slices' real views
 top-views: top-eco
