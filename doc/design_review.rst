@@ -482,7 +482,10 @@ own checks, which rejected the spare flops, and on the top's metal-only route.
      - The plan says that the top's metal-only route is not proven until a rehearsal on the
        released database routes clean, and names the fallback of routing the changed nets in a
        scratch session with the kept nets made special.
-     - The metal-only rehearsal at both levels, judged by sign-off with a frozen section.
+     - The metal-only rehearsal at both levels, judged by sign-off with a frozen section. The
+       slice's passed (runs rehearsal-1 and rehearsal-2, the held-wire route with a check pass);
+       the top's has not been judged on a release 1.5 database, so this finding stays open at
+       the top.
    * - S3
      - A fix cannot reconnect a spare while the spare and its tie nets are marked
        do-not-touch.

@@ -626,22 +626,51 @@ so the chain listing is traced again from the patched netlist (tests/gate/scan_t
 the hand-off views' copy is renewed.
 
 A metal-only fix changes the signal wiring on M2 to M6 in the slice and M2 to M7 at the top, with
-the vias V1 to V5 or V6 between them. Pins and M1 inside cells stay as they are, since signal
-routing starts on M2. The supply grid, the M8 and M9 mesh and every special net are left alone,
-as are the cells, their places and the fill. ASAP7 has no antenna rules, so a rerouted net needs
-no diode. A fix is a script on the released routed database, with any RTL change as a patch in
-eco/, and has its own sign-off configuration with a frozen section that compares the result with
-the released database for base layers, pins, pin order and outline, and names the layers that
-must not change. It does not remove fill or swap thresholds, as the timing ECO stage does. The
-script destroys only the wires of the nets whose pins changed, the tie nets that lose pins among
-them, and the detailed router routes those nets among the kept wires. Sign-off reports the nets
-that were routed again. The router may rip up kept wires in its later passes to clear a
-violation, and marking wires fixed does not stop it. If it does, the kept nets are made special
-in a scratch session read from the DEF, the changed nets are routed there, and their wiring is
-spliced into the patched database. At the top, a timing ECO that kept wires has so far stopped
-on pins without access points (DRT-1231), so a metal-only route of the top is not proven until a
-rehearsal on the released database routes clean. After a slice fix the top is signed off again
-with the new slice views, and flat timing is run again.
+the vias V1 to V5 or V6 between them, and M1 only where a new V1 via lands on a cell pin. Pins
+and M1 inside cells stay as they are, since signal routing starts on M2. The supply grid, the M8
+and M9 mesh and every special net are left alone, as are the cells, their places and the fill.
+ASAP7 has no antenna rules, so a rerouted net needs no diode. A fix is a patch script in eco/ run
+on the released routed database (flow/scripts/spare_eco.tcl, with the patch steps that the
+rehearsals share), and has its own sign-off configuration with a frozen section that compares
+the result with the released database for base layers, pins, pin order and outline, and names
+the layers that must not change. It does not remove fill or swap thresholds, as the timing ECO
+stage does.
+
+The reconnection destroys only the wires of the nets whose pins changed, the tie nets that lose
+pins among them. The router then routes those nets in a session of its own read from the
+patched DEF, with every other routed net made special so that its wire stays exactly as
+released, and the held wires are attached again afterwards (flow/scripts/spare_route.tcl). An
+incremental route in the reconnection's own session was tried first (run rehearsal-1): it ended
+clean but moved 17 kept nets near its violations, the core clock's trunk among them, and marking
+wires fixed did not stop it. The router also misses some corner spacing between a new wire and a
+held one, so after each pass a session of its own checks the changed nets
+(flow/scripts/spare_check.tcl); each violation that it finds becomes an obstruction for the next
+pass, and a held net that the router cannot route round is routed again in the next pass. The
+flow allows three passes. A comparison of the released and the patched GDS layer by layer
+(scripts/gds_layers.py) lists the layers whose shapes changed and fails on any other than those
+named above. After a slice fix the top is signed off again with the new slice views, and flat
+timing is run again.
+
+The slice's rehearsal on the first build with spares (run rehearsal-1) and both levels' on
+release 1.5's build (run rehearsal-2, the top's on its routed database before the ECO stage and
+cut off after its first pass) found the following, which the plan takes as it stands:
+
+- A spare flop that a fix clocks is on no chain, and the project's floorplan check, scan shift
+  test and scan chain target accept an unchained flop only while it is tied. A fix that adds
+  state therefore joins the flop to a chain as described above, with its shift-mode hold and the
+  chain listing traced again; the rehearsals leave SI on its tie and are judged by the checks
+  that do not read chains.
+- Only 26 of the slice's core-clock leaf nets drive registers alone with no clock gate above
+  them (the rehearsals' own count, which also passes over leaves that carry the tree's dummy
+  loads), so the nearest usable leaf can lie some way from a group, and a new flop's clock wire
+  can be long. The distance from the group to the leaf used was not measured.
+- The router misses some corner spacing between a new wire and a held one (two in each slice
+  rehearsal, on M2 and M3, and ten in the top's first pass, on M2 to M4, seven of them on the
+  net that crosses the reorder buffer's banks), so every fix needs the check pass and a second
+  route, and at the top perhaps a third, which the flow allows.
+- The mix served the patch (a nand, an inverter, an exclusive-or and a flop from one group),
+  and no fix needed a cell that the group lacks. The top's rehearsal has not yet been judged on
+  a release 1.5 database.
 
 Budgets
 -------

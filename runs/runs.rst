@@ -465,6 +465,77 @@ routing, and the table says so.
      - 0
      - 6,275 um2, release-9's top byte for byte (GDS by strmcmp); flat +9.1 / +2.4 ps, all 76 slice ports within budget; skew 72.8 ps
 
+   * - spares-1
+     - 43d2c45 (trial; top ECO from 3e3475e)
+     - sjf_slice
+     - GDS after ECO, full sign-off: every check passed but the record (cell area +2.6%), renewed in fdac0e2
+     - +8.7 (func, SS)
+     - 0
+     - +0.56 ps at FF
+     - 0
+     - 0
+     - 714 spares in 51 groups, 3.17% of 22,550 cells, 19.8 um; 54.45% utilization
+   * - spares-1
+     - 43d2c45 (trial; top ECO from 3e3475e)
+     - sjf_top
+     - detailed route (22,956 to 0 violations in 63 min); the ECO's route was cut off with the machine
+     - -21.99 before the ECO (func, SS)
+     - not kept
+     - +3.14 ps at FF before the ECO
+     - 0 at global route (M3 42.8%)
+     - 0 after detailed route
+     - 52 groups; no final result
+   * - rehearsal-1
+     - 3834aa6 on spares-1's slice
+     - sjf_slice
+     - metal-only patch of 4 spares, 12 nets routed among held wires, sign-off frozen, equiv, timing, routing, DRC, LVS: PASS
+     - +8.74 (func, SS)
+     - 0
+     - +0.15 ps at FF
+     - not applicable
+     - 0
+     - M1 to M4 and V1 to V3 changed; 0 kept nets moved
+   * - release-11
+     - d88e0aa (release 1.5, not built)
+     - sjf_slice
+     - GDS after the ECO that keeps wires, full sign-off with ``--release``: SIGNOFF PASS
+     - +8.89 (func, SS)
+     - 0
+     - +0.41 ps at FF
+     - 0
+     - 0
+     - 2,923.6 um2, 54.45% utilization, 714 spares
+   * - release-11
+     - d88e0aa (release 1.5, not built)
+     - sjf_top
+     - final report after detailed route (0 violations in six passes, 115 min); stopped in the ECO stage's detailed route (310 nets); no sign-off
+     - -6.78 before the ECO (func, SS); +10.10 at global route
+     - -23.88
+     - +2.09 ps at FF before the ECO
+     - 0 at global route (M3 42.1%)
+     - 0 after detailed route
+     - 31,788 cells at synthesis; 728 spares at global route, 21.8 um
+   * - rehearsal-2
+     - 2ec2066 on release-11's slice
+     - sjf_slice
+     - metal-only patch of 4 spares, 12 nets routed among held wires, sign-off frozen, equiv, timing, routing, DRC, LVS: PASS
+     - +8.89 (func, SS)
+     - 0
+     - +0.41 ps at FF
+     - not applicable
+     - 0
+     - M1 to M4 and V1 to V3 changed (scripts/gds_layers.py); 0 kept nets moved
+   * - rehearsal-2
+     - 2ec2066 on release-11's top before its ECO
+     - sjf_top
+     - metal-only patch of 4 spares, 13 nets routed among 40,935 held nets (0 router violations, 0 kept nets moved); the check found 10 corner spacings, second pass stopped; no sign-off
+     - -6.78, unchanged (func, SS)
+     - not measured
+     - +2.09 ps at FF, unchanged
+     - not applicable
+     - 10 corner spacings after the first pass
+     - the patch net crosses the reorder buffer's banks
+
 Records
 -------
 
@@ -496,3 +567,8 @@ Records
    release-9
    eco-1
    release-10
+   eco-2
+   spares-1
+   rehearsal-1
+   release-11
+   rehearsal-2

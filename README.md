@@ -20,20 +20,33 @@ Response capture and the receivers' gates, and Slice ports; runs capture-1 and c
 brings back the clock skew over both levels (72.8 ps) and flat timing with every slice port
 within its budget, which release 1.3 missed, at release 1.3's die. The slice is release 1.2's,
 compared file by file. Release 1.3 (commit 8b7e7d2, run release-8) and release 1.2 (commit
-cc06169, run release-5) stay buildable from their commits.
+cc06169, run release-5) stay buildable from their commits, as release 1.4 does from its own.
 
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) |
-|---|---|---|---|
-| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps |
-| Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps |
-| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +9.1 / +2.4 ps |
-| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 |
-| Top cells at synthesis | 40,049 | 31,917 | 31,780 |
-| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 |
-| Spine width | 62.208 um | 43.308 um | 43.308 um |
-| Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 |
-| Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+**Release 1.5 is not built yet.** Its commit, d88e0aa, adds spare groups at both levels
+(doc/plan.rst, Spare cells and late changes) and the top's ECO that keeps the unchanged wires
+(run eco-2). Its build, run release-11, judged the slice in full, SIGNOFF PASS with `--release`,
+but was stopped inside the top's ECO stage, so the top has no verdict from it (runs/release-11.rst).
+The metal-only rehearsal of the slice on that build (run rehearsal-2) passed sign-off's frozen,
+equivalence, timing, routing, DRC and LVS checks with 12 nets routed again and only M1 to M4 and
+V1 to V3 changed; the top's, on the top's routed database before its ECO, routed its 13 nets
+without moving a kept wire, but its check found 10 corner spacings and its second pass was cut
+off, so it has no sign-off.
+
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) | Release 1.5, not built (run release-11) |
+|---|---|---|---|---|
+| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps | not reached |
+| Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps | not reached |
+| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +9.1 / +2.4 ps | not reached |
+| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 | not reached |
+| Top cells at synthesis | 40,049 | 31,917 | 31,780 | 31,788 in Yosys's statistics |
+| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 | not reached |
+| Spine width | 62.208 um | 43.308 um | 43.308 um | 43.308 um |
+| Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 | 102,450 um2 |
+| Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW | not reached (slice 60.42 mW) |
+| Slice setup SS / hold FF | +2.4 / +1.6 ps | release 1.2's | release 1.2's | +8.89 / +0.41 ps |
+| Spare cells, slice / top | none | none | none | 714 / 728 (top counted at global route) |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not reached |
 
 - `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
 - `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +9.05 ps at SS, hold
@@ -59,9 +72,10 @@ A release is named by its commit, and the repository carries no tags.
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
 | 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
+| 1.5 | d88e0aa | release-11 | not built: slice SIGNOFF PASS with `--release`; the build was stopped inside the top's ECO stage, so the top, flat timing and the own target checks have no result |
 
 Release 1.4 is the release that meets every target that sign-off and the project's own target
-checks measure, all but the top's cell count aimed at from release 1.3 on (31,780 against
+checks measure (release 1.5 has no top result yet), all but the top's cell count aimed at from release 1.3 on (31,780 against
 30,000); release 1.2 meets the same. Releases 1.3 and 1.4 have the smaller die (102,450 against
 108,140 um2), and release 1.4 the smallest top (31,780 cells at synthesis). Builds that were not
 signed off (commit a87f8db, run release-6; commit ed65ecb, run release-7; commit e2dcaee, run
@@ -103,7 +117,8 @@ Python 3, ImageMagick for `make clock-picture`, and rumur for `make model`.
 | Command | What it does |
 |---|---|
 | `make check` | The test command: reference-model tests; sign-off's lock, design, bench, mutant and coverage checks at both levels; the slice through placement with its floorplan and chain check, its four-state and scan shift simulations; the early sign-off checks of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff` run of each, the scan shift, four-state and memory test simulations, the views read back, and the project's own target checks, flat timing among them, and the picture of the clock by group |
+| `make signoff` | Both levels from a clean checkout to GDS, the full `signoff` run of each with the release bars (`--release`; a run without them follows only where they fail), the scan shift, four-state and memory test simulations, the views read back, and the project's own target checks, flat timing and the spare count among them, and the picture of the clock by group. The slice's sign-off and simulations run beside the top's flow, and the top's simulations beside its sign-off (scripts/signoff.sh) |
+| `make slice-rehearsal`, `make top-rehearsal` | A metal-only fix rehearsed on the built level: the patch in eco/ reconnects spare cells, only the nets whose pins changed are routed again among the held wires, checked after each pass, then the final report, the GDS and the comparison with the released GDS layer by layer. Judged by `signoff run signoff/sjf_slice_rehearsal.toml` or `sjf_top_rehearsal.toml`, whose frozen section compares with the released database. No part of the hand-off |
 | `make handoff` | Both levels to GDS with their views in build/slice/views and build/top/views: GDS, LEF, Liberty at three corners, netlist, SPEF (ASAP7 has one set of extraction rules, so one SPEF serves every corner), the constraints of both modes and the scan chain list |
 | `make views-check` | Reads the views back: outline in LEF and GDS, pins, Liberty with the netlist, SPEF, constraints, chain list |
 | `make targets`, `make gate` | The own target checks, and the gate-level simulations (scan shift, four-state, `make gate-bist` for the memory test of all 36 macros with planted faults), on the built databases |
@@ -116,11 +131,27 @@ routed again. Release 1.4's top (commit d733825) swaps thresholds only. Since th
 top's ECO takes two rounds: buffering and sizing with only the changed nets routed again and every
 other wire kept (run eco-2, on release-10's routed top), then threshold swaps on the new
 extraction; `ECO_ROUTE_ALL=1` routes every net again in the first round instead (run eco-1). No
-release has been built with either yet. `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
+release has been built with either yet: run release-11 did not reach the top's ECO, while its
+slice's ECO stage, which shares the flow, kept every wire but those of the 4 nets that it changed
+and routed them clean. Both levels carry spare groups from commit 43d2c45 on, placed after the
+scan stitch (flow/spares.txt, flow/scripts/spares.tcl), and `make targets` counts them
+(`scripts/targets/run.sh spares`). `make clock-picture` draws the core clock's arrival at SS by group over both levels from flat
 timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
+- Release 1.5 is not built (signoff/pending, `release_1_5`). Run release-11 was stopped inside
+  the top's ECO stage, six hours after it started: on the machine of that run each top stage ran
+  slower than in trial spares-1 (global route 31 against 20 minutes, detailed route 115 against
+  63), and the top's ECO had 310 nets to route again against run eco-2's 65. `make signoff` now runs the slice's sign-off and
+  simulations beside the top's flow and judges each level with `--release` in one run, which
+  shortens it, but the build has not yet been timed end to end.
+- The top's metal-only rehearsal has not been judged by sign-off on a release 1.5 database
+  (signoff/pending, `top_rehearsal`): on the routed top before its ECO, the first pass left 10
+  corner spacings that the router did not see, seven on the net that crosses the reorder
+  buffer's banks, and the second pass was cut off (run rehearsal-2).
+- The slice's chain-input hold at FF is +0.41 ps in run release-11 (+1.6 ps in release 1.2's
+  slice), met but thinner; flat timing of that build was not reached.
 - No release has been built with the top's buffering ECO. Run eco-1 (every net routed again)
   signed the top off; run eco-2 (unchanged wires kept, 0 router violations, +9.04 ps of setup at SS
   and +5.11 ps of hold at FF after extraction) has not been through sign-off. signoff/pending lists
@@ -130,7 +161,7 @@ timing (it needs ImageMagick's `convert`).
   FF, while flat timing and sign-off find them met; the difference is the budget views' 6 ps hold
   margin, which flat timing's budget figure does not add. Run eco-1's two-round ECO left no
   failing endpoint in any of the three.
-- The slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
+- Release 1.4's slice's chain-input paths keep only 2.4 ps of setup and 1.6 ps of hold.
 - The top is 31,780 cells at synthesis in release 1.4 (within the 32,500 that release 1.4
   allows) against the 30,000 aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst,
   Sizes; run area-1 records the rebuild and three attempts beyond it).
