@@ -83,8 +83,8 @@ for setup and one for slew, which took the worst setup slack to +8.35 ps on the 
 parasitics, and its repair left +8.35 ps of setup at SS and +5.01 ps of hold at FF on the
 estimate, having added 68 cells and moved or resized 114, with 310 nets to route again and the
 tree's rule taken off 29 kept clock nets. That is far more than run eco-2's 65 nets on release
-1.4's top, and why was not read. Its detailed route was still running when the build was
-stopped.
+1.4's top, and why was not read. Its detailed route's first pass left 2,429 violations, and the
+route was still running when the build was stopped.
 
 The spare count on the top's global-route database (``scripts/targets/run.sh spares`` with
 ``TOP_ODB`` set to it, the slice's final database beside it)::
