@@ -133,7 +133,7 @@ Its check then found 10 corner spacings on the changed nets, on M2, M3 and M4, s
     [INFO FLW-0996] spare check: 10 violations on the 13 changed nets
 
 The second pass, with the 10 places as obstructions, routed the 13 nets in 900 s, again with no
-kept wire changed, and its check was still running when the runs were stopped at 13:42, so the
+kept wire changed, and its check was still running when the runs were stopped at 13:43, so the
 top's rehearsal has no checked route, final report, GDS, layer comparison or sign-off. What it
 shows so far: the held-wire route works at the top's size (no DRT-1231, no kept wire moved, 11
 and 15 minutes for the two routes at 4 threads), and the router's missed corner spacing is more frequent

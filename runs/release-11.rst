@@ -4,7 +4,7 @@ Release 1.5 build of commit d88e0aa, not completed (release-11)
 ``make signoff`` in a fresh clone of commit d88e0aa into an empty build folder, with nothing
 done by hand, from 07:52 at 8 threads. The commit carries the spare groups at both levels (commit
 43d2c45), the top's ECO that keeps the unchanged wires (run eco-2, commit 3e3475e), and the
-record renewed from trial spares-1's slice. The build was stopped at about 13:50, while the
+record renewed from trial spares-1's slice. The build was stopped at 13:43, while the
 detailed route of the top's ECO stage ran, so it did not finish, and release 1.5 is not built:
 the top has no ECO result, sign-off, flat timing, own target checks or simulations from this
 build. Release 1.4 (commit d733825, run release-10) stays the release signed off.
