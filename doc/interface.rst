@@ -346,7 +346,8 @@ first bit shifted out is bit 0 of the status of ``u_slice_sw``. Both strobes are
 the ring reset is active.
 
 Command bit 0 requests a memory test of the node's level. The other bits are not used. A
-request while a test of that node is already requested or running is ignored.
+further request of the node is ignored until its status shows the earlier one done or refused,
+or a ring reset has cleared it.
 
 Top status
 ~~~~~~~~~~
@@ -354,7 +355,8 @@ Top status
 ======  ===============  ============================================================
 Bits    Name             Meaning
 ======  ===============  ============================================================
-0       idle             No accepted beat, request or output beat is unfinished
+0       idle             No accepted beat, request or output beat is unfinished, and no
+                         memory test or table clear is running
 1       test done        The last test has finished and bits 2 to 9 hold its result
 2       test failed      The last test found a fault
 4:3     failing macro    Reorder-buffer bank of the first fault
@@ -400,14 +402,15 @@ test control handles every request, the slices' included. On a request, the top 
 ``in_tready``, waits until the ingress stage, hash lanes, dispatch, reorder buffer and output
 stage are empty and no clear is running, and then grants every request that is pending at that
 moment. When every granted test has finished, the top clears all four tables, as for a clear
-beat, and only then raises ``in_tready`` again. A request that comes in while a test runs waits
-for the next round. Results stay in the node's status until its next request.
+beat, and only then raises ``in_tready`` again. A request that comes in after the grant, while
+the tests or the clear run, waits for the next round. That round follows at once, and
+``in_tready`` stays low through both. Results stay in the node's status until its next request.
 
 A request made while the core is in reset is refused and the node's refused bit is set. The
 ring side sees the core reset through a synchronizer, so a request made up to two ring cycles
-after ``rst_n`` rises may still be refused. The host retries a refused request. A core
-reset during a test ends the test, and the refused bit is set, because the test's result is
-lost.
+after ``rst_n`` rises may still be refused. A core reset also refuses a request that is still
+waiting for its grant. A core reset during a test ends the test, and the refused bit is set,
+because the test's result is lost. The host retries a refused request.
 
 Resets
 ------
@@ -421,15 +424,20 @@ release a cycle apart.
 ``ring_clk``, so that the ring side of every test handshake sees it. It clears every core-domain
 register. Beats inside the engine are lost, ``out_tvalid`` falls, and the output stream restarts
 with the pairs of the first probe accepted after the reset. ``in_tready`` stays low during the
-reset and until the top has cleared all four tables, which takes about 270 cycles. A running
-test ends as described above. The ring's shift registers, commands and results are kept.
+reset and until the top has cleared all four tables. It rises at the 271st rising edge of ``clk``
+after ``rst_n`` rises, or at the 272nd when the rise falls close to an edge. A beat that the host
+holds on the ingress stream meanwhile is taken only once ``in_tready`` is high. A memory test
+requested during that clear, and not refused, runs straight after it with ``in_tready`` still
+low. A test that is requested or running when the reset comes is refused as described above,
+while the ring's shift registers and the results of earlier tests are kept.
 
 ``ring_rst_n`` must be held low for at least four cycles of ``ring_clk``. It clears every
 ring-domain register. The ring may be shifted from the fourth rising edge of ``ring_clk`` after
 ``ring_rst_n`` rises, because until then a slice's node can still be held in reset one cycle
 after the top's. A test request that has not been granted is withdrawn. A test that is
-already running finishes and is followed by the clear as usual, but its result is lost. Core
-traffic is not affected.
+already running finishes and is followed by the clear as usual, but its result is lost. A
+request made after the ring reset, while such a test still runs, waits for the next round and
+gets a test of its own. Core traffic is not affected.
 
 With both resets applied, every control register of the design is cleared. The memory test's
 result fields are data held under a flag and are not reset, so a core reset cannot change them
