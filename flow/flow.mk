@@ -61,10 +61,13 @@ slice_views = $(flow_build)/slice/views
 slice_budget_views = $(flow_build)/slice/budget_views
 top_views = $(flow_build)/top/views
 
+# a file target whose recipe fails is removed, so that the next make runs it again
+.DELETE_ON_ERROR:
+
 check_floorplan = run RUN_SCRIPT=$(flow_dir)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-check slice-cts \
-  slice-route slice-final slice-eco slice-rehearsal slice-views slice-interface top-synth-ci slice-clean slice-images top-synth top-floorplan \
+  slice-route slice-final slice-eco slice-rehearsal slice-views slice-interface top-synth-ci top-place-ci slice-clean slice-images top-synth top-floorplan \
   top-global-place top-place top-cts top-route top-final top-eco top-rehearsal top-views top-check top-clean top-images spares-images \
   flow-global-place flow-place
 
@@ -78,8 +81,10 @@ slice-floorplan: slice-synth
 slice-global-place: slice-floorplan
 	$(slice_orfs) $(slice_results)/3_3_place_gp.odb
 
+# The placed slice is held to its floorplan and scan rules here, so that a failure stops the build.
 slice-place: slice-floorplan
 	$(slice_orfs) place
+	$(slice_orfs) $(check_floorplan) FLOW_DB=$(slice_results)/3_place.odb
 
 slice-check:
 	$(slice_orfs) $(check_floorplan) \
@@ -96,7 +101,11 @@ slice-final: slice-route
 
 # The last setup and hold misses are repaired on the routed database, with only the changed nets
 # routed again, into the ECO variant, which then takes the flow's final report and GDS steps.
+# It runs again only after a new route, like the flow's own stages.
 slice-eco: slice-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(slice_final)/6_final.gds
+
+$(slice_final)/6_final.gds: $(slice_results)/6_final.odb
 	$(slice_eco_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(slice_results) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(slice_eco_orfs) do-6_final.sdc do-6_report do-gds
@@ -137,13 +146,28 @@ view_run = run RUN_SCRIPT=$(flow_dir)/scripts/timing_view.tcl
 
 # The top's synthesis in the continuous-integration checks reads the placed slice's interface,
 # because the routed slice's views take the whole slice flow.
+# It is written again only after a new placement, so that the top's synthesis stays up to date.
+slice_interface = $(flow_build)/slice/interface
+
 slice-interface: slice-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(slice_interface)/scan_chains.txt
+
+$(slice_interface)/scan_chains.txt: $(slice_results)/3_place.odb
 	$(foreach corner,slow fast,$(slice_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/interface_view.tcl \
-	  CORNERS=$(corner) VIEWS_DIR=$(flow_build)/slice/interface RUN_LOG_NAME_STEM=interface_$(corner) && ) true
+	  CORNERS=$(corner) VIEWS_DIR=$(slice_interface) RUN_LOG_NAME_STEM=interface_$(corner) && ) true
+	cp $(slice_results)/scan_chains.txt $@
+
+top_ci_orfs = $(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
+	  SLICE_VIEWS=$(slice_interface)
 
 top-synth-ci: slice-interface
-	$(orfs) DESIGN_CONFIG=$(flow_dir)/top/config.mk WORK_HOME=$(flow_build)/top \
-	  SLICE_VIEWS=$(flow_build)/slice/interface synth
+	$(top_ci_orfs) synth
+
+# The top placed on the same interface, with its chains stitched and its spares placed, and
+# held to its floorplan and scan rules. Keep-outs and rails are judged on legal placement only.
+top-place-ci: top-synth-ci
+	$(top_ci_orfs) place
+	$(top_ci_orfs) $(check_floorplan) FLOW_DB=$(top_results)/3_place.odb
 
 # top
 # SLICE_BUILT=1 takes the slice's views as built, so that a caller that has just built them
@@ -157,8 +181,10 @@ top-floorplan: top-synth
 top-global-place: top-floorplan
 	$(top_orfs) $(top_results)/3_3_place_gp.odb
 
+# The placed top is held to its floorplan and scan rules here, so that a failure stops the build.
 top-place: top-floorplan
 	$(top_orfs) place
+	$(top_orfs) $(check_floorplan) FLOW_DB=$(top_results)/3_place.odb
 
 top-cts: top-place
 	$(top_orfs) cts
@@ -174,6 +200,9 @@ top-final: top-route
 # ECO_ROUTE_ALL=1 on make's command line routes every net again instead (run eco-1). The second
 # round, on the new extraction, swaps thresholds only and keeps every wire.
 top-eco: top-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(top_final)/6_final.gds
+
+$(top_final)/6_final.gds: $(top_results)/6_final.odb
 	$(top_reroute_orfs) run RUN_SCRIPT=$(flow_dir)/scripts/eco_repair.tcl ECO_SOURCE=$(top_results) \
 	  RUN_LOG_NAME_STEM=6_0_eco
 	$(top_reroute_orfs) do-6_final.sdc do-6_report

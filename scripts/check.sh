@@ -29,12 +29,12 @@ step models python3 -m unittest discover -s model -p 'test_*.py'
 step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff-runs/top-ci
 step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff-runs/slice-ci
 step slice-place make slice-place
-step slice-floorplan make slice-check
 step slice-four-state tests/gate/four_state.sh slice build/slice/results/asap7/sjf_slice/base/1_2_yosys.v
 step slice-scan-shift tests/gate/scan_shift.sh slice build/slice/results/asap7/sjf_slice/base/3_place.odb
 step slice-early make early-slice
 step top-synth make top-synth-ci
 step top-early make early-top
+step top-place make top-place-ci
 
 echo
 echo "missed: ${missed[*]:-none}"
