@@ -677,8 +677,10 @@ lappend notes [format "slow corner worst setup slack %.1f ps, total negative sla
 
 # legal placement
 if {[string match "3_5*" [file tail $::env(FLOW_DB)]] || [string match "3_place*" [file tail $::env(FLOW_DB)]]} {
-  set violations [check_placement -verbose]
-  if {$violations ne "" && $violations != 0} {
+  # check_placement stops on overlaps, so its error becomes a finding and the others still print
+  if {[catch {check_placement -verbose} violations]} {
+    fail "check_placement: $violations"
+  } elseif {$violations ne "" && $violations != 0} {
     fail "check_placement finds $violations violations"
   }
 } else {
