@@ -86,8 +86,9 @@ model:
 model-faults:
 	model/murphi/run.sh faults
 
+# the top's reject-latency trace reads the slices' RTL
 bench:
-	tb/run.sh
+	BENCH_DEFINES=-DSJF_SLICE_RTL tb/run.sh
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'

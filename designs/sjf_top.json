@@ -66,6 +66,9 @@
     ],
     "inc": [],
     "data": [],
+    "defines": [
+      "SJF_SLICE_RTL"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

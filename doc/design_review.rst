@@ -46,7 +46,9 @@ First review
      - The bound is stated for a reject with no bank conflict, no unanswered older request on
        its port, and its response link ready. The slice gives six cycles for that case.
      - RTL assertions in the slice (four edges from input register to response output register)
-       and in the top (seven cycles from dispatch register to result register).
+       and in the top's own benches (seven cycles from dispatch register to result register for
+       a probe that the slice's filter rejected), and ``case_passing_misses`` in the ``cases``
+       run, whose probes pass the filter and miss on an idle slice.
    * - R4
      - A clear beat is hashed like a probe and reaches one slice, so the other three keep their
        rows and a second full build overflows.

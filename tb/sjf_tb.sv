@@ -1894,6 +1894,49 @@ module sjf_tb;
     end
   endtask
 
+  // A probe that passes the filter and misses is no reject, so the top's reject-latency
+  // assertion must not fire on it. Three built keys of slice 2 set every filter bit of
+  // 0x00C0FFEE without touching its bucket, which then gains one and two rows of other keys. A
+  // reject of the same slice follows. Each probe goes alone to an idle engine.
+  task automatic case_passing_misses();
+    logic [31:0] built [$];
+    logic [31:0] sharing [$];
+    logic [31:0] probe [$];
+    logic [31:0] one [$];
+    int slice;
+
+    built = {32'h03D2_937E, 32'hFA08_1146, 32'hDD74_0EC6};
+    probe = {32'h00C0_FFEE};
+    slice = reference::slice_of(probe[0]);
+    foreach (built[i])
+      if (reference::slice_of(built[i]) != slice || reference::bucket_of(built[i]) == reference::bucket_of(probe[0]))
+        report::error($sformatf("passing misses: built key %h is in another slice or in the probe's bucket", built[i]));
+    if (!reference::passes(probe[0], built))
+      report::error("passing misses: the built keys leave a filter bit of the probe clear");
+    stimulus::bucket_keys(probe[0], 3, sharing);
+
+    stimulus::queue_clear();
+    stimulus::queue_build(built, 0);
+    drain("build for the passing misses");
+    for (int rows = 0; rows < 3; rows++) begin
+      if (rows > 0) begin
+        one = {sharing[rows]};
+        stimulus::queue_build(one, 0);
+        drain("bucket row for the passing misses");
+      end
+      stimulus::next_pause = 100;
+      stimulus::queue_probe(probe, 0);
+      drain($sformatf("passing miss behind %0d rows", rows));
+    end
+
+    stimulus::slice_keys(slice, 1, one);
+    while (reference::passes(one[0], stimulus::built_keys))
+      stimulus::slice_keys(slice, 1, one);
+    stimulus::next_pause = 100;
+    stimulus::queue_probe(one, 0);
+    drain("reject after the passing misses");
+  endtask
+
   task automatic test_cases();
     logic [79:0] status;
     set_traffic(0, 100, 0, 1);
@@ -1906,6 +1949,7 @@ module sjf_tb;
     case_request_behind_beat();
     case_request_behind_clear();
     case_withdrawn_request();
+    case_passing_misses();
     read_flags_when_idle("end of the directed cases");
   endtask
 

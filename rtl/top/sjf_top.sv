@@ -657,14 +657,56 @@ module sjf_top
     end
   end
 
+`ifdef SJF_SLICE_RTL
+  // The filter outcome of a traced probe is read inside its slice, so this part is compiled only
+  // where the slices are RTL, in the top's own benches. A slice netlist and the unit bench's
+  // stand-in have no such signals. The trace above stays as synthesis has always read it, since
+  // even a change to dead logic moves Yosys's cell numbering and so the top's netlist.
+  logic [SLICES-1:0][PORTS-1:0] filter_done;
+  logic [SLICES-1:0][PORTS-1:0] filter_pass;
+  logic [SLICES-1:0][PORTS-1:0][TAG_W-1:0] filter_tag;
+  logic [SLICES-1:0] trace_rejected_q;
+
+  // filter outcome of each slice port and the tag of its request
+  assign filter_done[0] = u_slice_nw.lookup_done;
+  assign filter_pass[0] = u_slice_nw.lookup_pass;
+  assign filter_tag[0] = {u_slice_nw.u_responder_1.tag_q[u_slice_nw.lookup_slot[1]],
+                          u_slice_nw.u_responder_0.tag_q[u_slice_nw.lookup_slot[0]]};
+  assign filter_done[1] = u_slice_ne.lookup_done;
+  assign filter_pass[1] = u_slice_ne.lookup_pass;
+  assign filter_tag[1] = {u_slice_ne.u_responder_1.tag_q[u_slice_ne.lookup_slot[1]],
+                          u_slice_ne.u_responder_0.tag_q[u_slice_ne.lookup_slot[0]]};
+  assign filter_done[2] = u_slice_se.lookup_done;
+  assign filter_pass[2] = u_slice_se.lookup_pass;
+  assign filter_tag[2] = {u_slice_se.u_responder_1.tag_q[u_slice_se.lookup_slot[1]],
+                          u_slice_se.u_responder_0.tag_q[u_slice_se.lookup_slot[0]]};
+  assign filter_done[3] = u_slice_sw.lookup_done;
+  assign filter_pass[3] = u_slice_sw.lookup_pass;
+  assign filter_tag[3] = {u_slice_sw.u_responder_1.tag_q[u_slice_sw.lookup_slot[1]],
+                          u_slice_sw.u_responder_0.tag_q[u_slice_sw.lookup_slot[0]]};
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (trace_start[slice])
+        trace_rejected_q[slice] <= 1'b0;
+      else if (trace_armed_q[slice] && filter_done[slice][trace_port_q[slice]]
+               && (filter_tag[slice][trace_port_q[slice]] == trace_tag_q[slice]))
+        trace_rejected_q[slice] <= !filter_pass[slice][trace_port_q[slice]];
+    end
+  end
+`endif
+
   // checks
   always @(posedge clk) begin
     if (core_rst_n) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         if (trace_arrived[slice] && trace_clean_q[slice] && !result[{2'(slice), trace_port_q[slice]}].hit) begin
-          a_reject_latency: assert (trace_age_q[slice] <= 4'd7)
-            $display("REJECT_LATENCY %0d", trace_age_q[slice]);
+`ifdef SJF_SLICE_RTL
+          // only a probe that the filter rejected is bound, and a miss is printed unjudged
+          a_reject_latency: assert (!trace_rejected_q[slice] || (trace_age_q[slice] <= 4'd7))
+            $display("PROBE_LATENCY %s %0d", trace_rejected_q[slice] ? "reject" : "passed", trace_age_q[slice]);
             else $error("reject of tag %0d took %0d cycles from dispatch", trace_tag_q[slice], trace_age_q[slice]);
+`endif
         end
       end
     end

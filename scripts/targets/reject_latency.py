@@ -7,10 +7,11 @@ import re
 import sys
 
 LIMIT_CYCLES = 7
-# A bench pass gives about 85 traced rejects, since only a lone probe of an idle slice is traced.
+# A bench pass gives about 90 traced rejects, since only a lone probe of an idle slice is traced.
 MIN_SAMPLES = 50
 
-SAMPLE = re.compile(r"^REJECT_LATENCY (\d+)$")
+# The trace names the filter's outcome, and only a probe that the filter rejected is bound.
+SAMPLE = re.compile(r"^PROBE_LATENCY (reject|passed) (\d+)$")
 MISSED = re.compile(r"reject of tag (\d+) took (\d+) cycles from dispatch")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 
@@ -41,6 +42,7 @@ def main():
         return 1
 
     latencies = collections.Counter()
+    passed = 0
     per_run = {}
     problems = []
     for path in files:
@@ -49,13 +51,15 @@ def main():
         with open(path, errors="replace") as stream:
             for number, line in enumerate(stream, 1):
                 line = line.rstrip("\n")
-                if "REJECT_LATENCY" in line:
+                if "PROBE_LATENCY" in line:
                     match = SAMPLE.match(line)
                     if not match:
                         problems.append(f"{path}:{number}: cannot read {line!r}")
-                        continue
-                    latencies[int(match.group(1))] += 1
-                    samples += 1
+                    elif match.group(1) == "passed":
+                        passed += 1
+                    else:
+                        latencies[int(match.group(2))] += 1
+                        samples += 1
                 elif match := MISSED.search(line):
                     latencies[int(match.group(2))] += 1
                     samples += 1
@@ -66,7 +70,7 @@ def main():
         per_run[os.path.basename(path)] = samples
 
     count = sum(latencies.values())
-    print(f"{len(files)} bench logs, {count} traced rejects")
+    print(f"{len(files)} bench logs, {count} traced rejects, {passed} traced misses that passed the filter (not judged)")
     for name, samples in per_run.items():
         print(f"  {samples:5}  {name}")
     if count:
