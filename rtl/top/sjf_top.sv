@@ -666,6 +666,7 @@ module sjf_top
   logic [SLICES-1:0][PORTS-1:0] filter_pass;
   logic [SLICES-1:0][PORTS-1:0][TAG_W-1:0] filter_tag;
   logic [SLICES-1:0] trace_rejected_q;
+  logic [SLICES-1:0] trace_decided_q;
 
   // filter outcome of each slice port and the tag of its request
   assign filter_done[0] = u_slice_nw.lookup_done;
@@ -687,11 +688,14 @@ module sjf_top
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (trace_start[slice])
+      if (trace_start[slice]) begin
         trace_rejected_q[slice] <= 1'b0;
-      else if (trace_armed_q[slice] && filter_done[slice][trace_port_q[slice]]
-               && (filter_tag[slice][trace_port_q[slice]] == trace_tag_q[slice]))
+        trace_decided_q[slice] <= 1'b0;
+      end else if (trace_armed_q[slice] && filter_done[slice][trace_port_q[slice]]
+                   && (filter_tag[slice][trace_port_q[slice]] == trace_tag_q[slice])) begin
         trace_rejected_q[slice] <= !filter_pass[slice][trace_port_q[slice]];
+        trace_decided_q[slice] <= 1'b1;
+      end
     end
   end
 `endif
@@ -703,6 +707,8 @@ module sjf_top
         if (trace_arrived[slice] && trace_clean_q[slice] && !result[{2'(slice), trace_port_q[slice]}].hit) begin
 `ifdef SJF_SLICE_RTL
           // only a probe that the filter rejected is bound, and a miss is printed unjudged
+          a_filter_traced: assert (trace_decided_q[slice])
+            else $error("no filter outcome traced for tag %0d", trace_tag_q[slice]);
           a_reject_latency: assert (!trace_rejected_q[slice] || (trace_age_q[slice] <= 4'd7))
             $display("PROBE_LATENCY %s %0d", trace_rejected_q[slice] ? "reject" : "passed", trace_age_q[slice]);
             else $error("reject of tag %0d took %0d cycles from dispatch", trace_tag_q[slice], trace_age_q[slice]);
