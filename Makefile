@@ -7,7 +7,7 @@ include tests/gate/bist.mk
 SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: help check model model-faults bench model-test early-slice early-slice-ci early-top signoff-ci \
-  signoff handoff views-check
+  signoff handoff views-check view-derates
 
 help:
 	@echo "make check         the continuous-integration checks"
@@ -30,6 +30,10 @@ handoff: top-views slice-images top-images spares-images
 views-check:
 	scripts/views_check.sh slice
 	scripts/views_check.sh top
+
+# a small block's views against the block timed flat in its parent, setup and hold at SS and FF
+view-derates:
+	tests/views/view_derates.sh
 
 # Builds the hand-off itself (scripts/signoff.sh), with the slice's sign-off beside the top's flow.
 signoff:

@@ -26,6 +26,7 @@ step() {
 }
 
 step models python3 -m unittest discover -s model -p 'test_*.py'
+step view-derates tests/views/view_derates.sh "$out/view_derates"
 step top-bench signoff run signoff/sjf_top.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff-runs/top-ci
 step slice-bench signoff run signoff/sjf_slice.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff-runs/slice-ci
 step slice-place make slice-place

@@ -196,19 +196,19 @@ proc budget_write_lines {file lines} {
   close $stream
 }
 
-# Writes a copy of a Liberty view in which each setup_rising and hold_rising value of a pin against
-# a clock is at least its floor, and returns how many values rose. A pin, clock and check may
-# have one group only.
-proc write_budget_view {lib_file out_file floors} {
-  set lines [budget_read_lines $lib_file]
-  set result {}
+# The setup or hold value that each line of a Liberty view holds, one entry a line: the pin, clock,
+# check (setup or hold) and transition on a values line of a setup_rising or hold_rising group,
+# and empty elsewhere. A pin, clock and check may have one group only, and a check on a falling
+# clock edge stops the view.
+proc check_value_lines {lib_file lines} {
+  set contexts {}
   set pin ""
   set related ""
   set check ""
   set current ""
-  set raised 0
   set seen [dict create]
   foreach line $lines {
+    set context ""
     if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
       set related ""
       set check ""
@@ -217,14 +217,31 @@ proc write_budget_view {lib_file out_file floors} {
     } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
       dict incr seen "$pin $related $check"
       if {[dict get $seen "$pin $related $check"] > 1} {
-        utl::error FLW 969 "budget view: two $check groups of $pin against $related in $lib_file"
+        utl::error FLW 969 "view: two $check groups of $pin against $related in $lib_file"
       }
+    } elseif {[regexp {^\s*timing_type : (\w+_falling);} $line -> type]} {
+      utl::error FLW 1022 "view: a $type check at $pin in $lib_file, on a falling clock edge"
     } elseif {[regexp {^\s*timing_type : } $line]} {
       set check ""
     } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\(} $line -> current]} {
-    } elseif {$check ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers] &&
-              [dict exists $floors $pin $related $check $current]} {
-      set floor [dict get $floors $pin $related $check $current]
+    } elseif {$check ne "" && [regexp {^\s*values\(} $line]} {
+      set context [list $pin $related $check $current]
+    }
+    lappend contexts $context
+  }
+  return $contexts
+}
+
+# Writes a copy of a Liberty view in which each setup_rising and hold_rising value of a pin against
+# a clock is at least its floor, and returns how many values rose.
+proc raise_check_values {lib_file out_file floors} {
+  set lines [budget_read_lines $lib_file]
+  set result {}
+  set raised 0
+  foreach line $lines context [check_value_lines $lib_file $lines] {
+    if {$context ne "" && [dict exists $floors {*}$context] &&
+        [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent numbers]} {
+      set floor [dict get $floors {*}$context]
       set values {}
       foreach value [split $numbers ","] {
         if {$value < $floor} {

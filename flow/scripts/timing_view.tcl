@@ -22,7 +22,9 @@ set corner [lindex $::env(CORNERS) 0]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 set view $views/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner $view
+source $::env(PROJECT_FLOW)/scripts/view_derates.tcl
+set raised [write_derated_view $corner $view $::env(OBJECTS_DIR)/view_derates_$corner]
+utl::info FLW 1021 "timing view $corner: $raised setup and hold values raised by the derates"
 
 # the input pins' slew limit (flow/scripts/view_limits.tcl)
 set inputs [all_inputs -no_clocks]
@@ -37,7 +39,7 @@ if {[info exists ::env(BUDGET_VIEWS_DIR)]} {
   set floors [budget_floors [all_inputs -no_clocks] $budget_setup_margin $budget_hold_margin \
     $::env(BUDGET_SETUP_UNCERTAINTY) $::env(BUDGET_HOLD_UNCERTAINTY)]
   set budget_view $::env(BUDGET_VIEWS_DIR)/[file tail $view]
-  set raised [write_budget_view $view $budget_view $floors]
+  set raised [raise_check_values $view $budget_view $floors]
   if {$raised == 0} {
     utl::error FLW 985 "budget view $corner: no setup or hold value rose to its budget"
   }

@@ -1,0 +1,20 @@
+module block (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire c1, c2, c3, c4, c5, c6, c7, c8, c9, c10, d1, d2, qn;
+  BUFx2_ASAP7_75t_R clock1 (.A(clk), .Y(c1));
+  BUFx2_ASAP7_75t_R clock2 (.A(c1), .Y(c2));
+  BUFx2_ASAP7_75t_R clock3 (.A(c2), .Y(c3));
+  BUFx2_ASAP7_75t_R clock4 (.A(c3), .Y(c4));
+  BUFx2_ASAP7_75t_R clock5 (.A(c4), .Y(c5));
+  BUFx2_ASAP7_75t_R clock6 (.A(c5), .Y(c6));
+  BUFx2_ASAP7_75t_R clock7 (.A(c6), .Y(c7));
+  BUFx2_ASAP7_75t_R clock8 (.A(c7), .Y(c8));
+  BUFx2_ASAP7_75t_R clock9 (.A(c8), .Y(c9));
+  BUFx2_ASAP7_75t_R clock10 (.A(c9), .Y(c10));
+  BUFx2_ASAP7_75t_R data1 (.A(d), .Y(d1));
+  BUFx3_ASAP7_75t_R data2 (.A(d1), .Y(d2));
+  DFFHQNx1_ASAP7_75t_R flop (.CLK(c10), .D(d2), .QN(qn));
+  BUFx2_ASAP7_75t_R output_buffer (.A(qn), .Y(q));
+endmodule

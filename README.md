@@ -116,7 +116,7 @@ Python 3, ImageMagick for `make clock-picture`, and rumur for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: reference-model tests; sign-off's lock, design, bench, mutant and coverage checks at both levels; the slice through placement with its floorplan and chain check, its four-state and scan shift simulations; the early sign-off checks of both levels; the top placed on the placed slice's interface views and held to its floorplan and scan rules (slice orientations and quadrants, banks on the centre line, pin sides, supply pins and straps, chains, spares, constraints) |
+| `make check` | The test command: reference-model tests; a small block's timing views against the block timed flat (`make view-derates`); sign-off's lock, design, bench, mutant and coverage checks at both levels; the slice through placement with its floorplan and chain check, its four-state and scan shift simulations; the early sign-off checks of both levels; the top placed on the placed slice's interface views and held to its floorplan and scan rules (slice orientations and quadrants, banks on the centre line, pin sides, supply pins and straps, chains, spares, constraints) |
 | `make signoff` | Both levels from a clean checkout to GDS, each held to its floorplan and scan rules once placed (a failure stops the build), the full `signoff` run of each with the release bars (`--release`; a run without them follows only where they fail), the scan shift, four-state and memory test simulations, the views read back, and the project's own target checks, flat timing and the spare count among them, and the picture of the clock by group. The slice's sign-off and simulations run beside the top's flow, and the top's simulations beside its sign-off (scripts/signoff.sh) |
 | `make slice-rehearsal`, `make top-rehearsal` | A metal-only fix rehearsed on the built level: the patch in eco/ reconnects spare cells, only the nets whose pins changed are routed again among the held wires, checked after each pass, then the final report, the GDS and the comparison with the released GDS layer by layer. Judged by `signoff run signoff/sjf_slice_rehearsal.toml` or `sjf_top_rehearsal.toml`, whose frozen section compares with the released database. No part of the hand-off |
 | `make handoff` | Both levels to GDS with their views in build/slice/views and build/top/views: GDS, LEF, Liberty at three corners, netlist, SPEF (ASAP7 has one set of extraction rules, so one SPEF serves every corner), the constraints of both modes and the scan chain list |
