@@ -158,13 +158,19 @@ proc check_values {lib_file} {
   return $values
 }
 
-# the model of one scene with the delays annotated from an SDF file, and its setup and hold values;
-# the annotation is taken off again, because the rest of the session times the level with its
-# constraints' own derates
+# the model of one scene with the delays annotated from an SDF file, and its setup and hold values
 proc annotated_check_values {scene sdf_file lib_file} {
   read_sdf -scene $scene $sdf_file
   write_timing_model -scene $scene -library_name [file rootname [file tail $lib_file]] $lib_file
+
+  # The rest of the session times the level with its constraints' own derates, so the annotation
+  # is taken off and every delay is found again at once. Left to be found on demand, they kept
+  # their annotated values after the ports' slew query: the slice's slow session then read a
+  # worst setup slack of -47.1 ps against +11.8 ps, and a mean clock arrival 0.7 ps late.
   sta::remove_delay_slew_annotations
+  sta::delays_invalid
+  sta::find_delays
+  sta::arrivals_invalid
   return [check_values $lib_file]
 }
 
