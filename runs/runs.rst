@@ -535,6 +535,16 @@ routing, and the table says so.
      - not applicable
      - 10 corner spacings after the first pass
      - the patch net crosses the reorder buffer's banks
+   * - floorplan-1
+     - 00295ae and 61880b9 (CI path, 4 threads)
+     - sjf_top
+     - legal placement on the placed slice's interface views, floorplan check: pass; a copy with u_slice_ne turned to MX fails with 11 findings
+     - -99.8 at placement on the interface views, not judged
+     - -2,034
+     - not measured
+     - not run
+     - not run
+     - 7,546 scan flops on 64 chains, 52 spare flops
 
 Records
 -------
@@ -572,3 +582,4 @@ Records
    rehearsal-1
    release-11
    rehearsal-2
+   floorplan-1
