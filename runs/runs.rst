@@ -545,6 +545,16 @@ routing, and the table says so.
      - not run
      - not run
      - 7,546 scan flops on 64 chains, 52 spare flops
+   * - views-1
+     - 2ff8a11 on the routed slice of the build after release-11
+     - sjf_slice
+     - slow and fast timing, budget and early views, before and after the views took the derates; no sign-off
+     - +11.76 in the view session (func, SS)
+     - not measured
+     - not measured
+     - not applicable
+     - not applicable
+     - setup and hold of the 888 pin checks up by 19.2 and 19.5 ps at the median at SS, 11.8 and 12.1 ps at FF
 
 Records
 -------
@@ -583,3 +593,4 @@ Records
    release-11
    rehearsal-2
    floorplan-1
+   views-1
