@@ -22,11 +22,11 @@ with one buffer in front of it, with the view and flat. View minus flat slack:
 ==========  =========================  =======================  ======================
 Corner      Path                       Plain model (ps)         Derated view (ps)
 ==========  =========================  =======================  ======================
-SS          into the block, setup      +26.06                   -1.95
-SS          into the block, hold       +29.91                   +1.55
+SS          into the block, setup      +27.83                   -1.95
+SS          into the block, hold       +31.66                   +1.55
 SS          out of the block, setup    0.00                     0.00
-FF          into the block, setup      +12.41                   -0.97
-FF          into the block, hold       +14.38                   +0.84
+FF          into the block, setup      +13.22                   -0.97
+FF          into the block, hold       +15.19                   +0.84
 FF          out of the block, setup    0.00                     0.00
 ==========  =========================  =======================  ======================
 
