@@ -788,10 +788,16 @@ differences between the top's check, which counts from the early or late clock a
 clock pin with the reconvergence credit, and the budget's middle, and between the session's mean
 and flat timing's (flow/scripts/budget_view.tcl gives the figures). The top's place, route and
 ECO time the slices with the budget views; the top's sign-off, its own timing views and flat
-timing read the real ones. With them, the top's repair keeping its buffers and the north slices'
-chain pins on the north edge, flat timing of run release-5 found every slice port inside its
-budget at both corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) and at
-34.4 ps against 20 ps (FF).
+timing read the real ones. The real views carry the slice's 5% and 10% derates in their setup and
+hold arcs, and the top derates their delay arcs as its own cells. A clock-to-output arc keeps one
+value, the latest arrival, and the input checks include the constraints' input driver, so the
+top's hold on paths out of a slice and the driver's share at its inputs are judged by flat timing
+alone (Pacarana-SJF integration notes, section Views; run views-1).
+
+With the budget views, the top's repair keeping its buffers and the north slices' chain pins on
+the north edge, flat timing of run release-5 found every slice port inside its budget at both
+corners, the nearest the chain inputs at 612.8 ps against 650 ps (SS) and at 34.4 ps against
+20 ps (FF).
 
 The top's repair holds its 25% slew margin at the slow corner, where the view's input limit is
 55 ps, but at the fast corner, where it is 30 ps, only the limit itself: in run release-6 one
