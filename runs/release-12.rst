@@ -1,0 +1,109 @@
+Release 1.5 build of commit 2ff8a11 (release-12)
+=================================================
+
+One ``make signoff`` of commit 2ff8a11 at 8 threads, in a clone of its own with an empty build
+folder. The commit carries release 1.5's spare groups and keep-wires ECO (commit d88e0aa, run
+release-11) and three mends:
+
+- The top's reject-latency assertion judges only probes that the slice's filter rejected, and
+  asserts that it saw the filter outcome of each (commits cd37e32 and aaa6244). A probe that
+  passes the filter and misses had stopped the bench as a late reject.
+- The slow, fast and typical timing views of both levels carry the level's derates in their setup
+  and hold arcs (commits ee51d45 and 2ff8a11, run views-1). ``write_timing_model`` had set them
+  aside, so the top's sign-off and the hand-off views had no OCV inside a level on the paths into
+  its pins.
+- The placed slice and top are held to their floorplan and scan rules as part of their place
+  stage, so a failure stops the build, and CI places the top on the slice's interface views and
+  runs the same check (commits 00295ae and 61880b9, run floorplan-1).
+
+How the build ran
+-----------------
+
+The slice's stages up to its routed database were started at 20:44 from commit b9ea4e6 in the
+same clone and build folder, and its ECO stage at 21:44 from commit 00295ae, while the mends were
+written. None of the files that those stages read differs between those commits and 2ff8a11: the
+slice's RTL, constraints, configuration and the ECO script are unchanged, and the two hook
+scripts that changed (the floorplan check and the view scripts) run in later steps. The clone was
+then brought to 2ff8a11 and ``make signoff`` started at 22:35. It found the slice's flow stages and
+its ECO up to date, ran the slice's floorplan check and wrote the slice's views, and built
+everything after them. Commits after 2ff8a11 change documents and run records only (the records of
+runs floorplan-1 and views-1 and the plan's paragraph on the views) and were brought into the
+clone while the top's flow ran.
+
+The slice's views were written with 2ff8a11's view scripts. The same scripts as they stand in
+the later commits, run again on the same routed slice in a folder of their own, gave all nine
+Liberty files (timing, budget and early views at three corners) byte for byte the same.
+
+Beside the build, ``make check`` of commit 35d31f4 ran at a lower priority from 22:50 to 23:38:
+11 of 11 steps passed, the top's placement and floorplan check among them.
+
+Slice
+-----
+
+Stage times: synthesis 1 min, floorplan 1.7, placement 4.8, tree 3.2, global route 4.9,
+detailed route 33.1 (12.9 GB), fill and final report 3.9, the ECO stage 20.5 with its report and
+GDS 2.6, the floorplan check 0.3, the three views and the abstract 4.4 (the derated views take
+about a minute a corner against half a minute before).
+
+The slice repeats release-11's exactly. Its ECO stage again found one hold miss at FF (-2.16 ps),
+added 2 cells and routed 4 nets again, with the tree's rule taken off 12 kept clock nets, and
+ended at +9.08 ps of setup and +0.75 ps of hold in its own report. Every figure that sign-off
+prints is the same as in release-11:
+
+``signoff run signoff/sjf_slice.toml --release -j 4`` (22:41 to 23:13)::
+
+    SIGNOFF PASS sjf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=2923.6 wire_length_um=1.9262e+05 power_mw=60.417 period_ns=0.833
+      setup_slack_ns=0.008886 hold_slack_ns=0.000406 ...
+
+The scan shift simulation of all 9 chains and the four-state simulation passed on the slice's
+final netlist.
+
+The slice's floorplan check, now part of its place stage::
+
+    check_floorplan: sjf_slice passed
+
+Top
+---
+
+Stage times at 8 threads: synthesis 3.1 min (31,788 cells in Yosys's statistics, four slices
+among them), floorplan 2.0 min, placement 12.4 min, the floorplan check 2.0 min, tree 13.0 min,
+global route 20.5 min (no overflow, M3 the fullest at 42.09%, worst setup slack +10.06 ps after
+its repair), detailed route 93.5 min (18.8 GB, passes leaving 23,390, 5,519, 4,615, 321, 1 and 0
+violations), fill and final report 6 min (worst setup slack -6.78 ps at SS, total -23.88 ps, hold
++2.09 ps at FF). Every figure up to this point is release-11's: the top's place and route read
+the slices' budget views, which the derated views changed only at ``rst_n`` (run views-1), and
+the top came out the same, violation for violation.
+
+The top's floorplan check, now part of its place stage, passed on its first run in a build::
+
+    check_floorplan: core 338.15 x 298.89 um, cells 5671 um2, macros 87339 um2, utilization 92.0%
+    check_floorplan: 7546 scan flops, 52 spare flops, 22 reset synchronizer flops
+    check_floorplan: 64 scan chains, the longest of 355 flops
+    check_floorplan: spine 43.31 um from 148.50 to 191.81, channel between slice rows 4.01 um
+    check_floorplan: slow corner worst setup slack 24.8 ps, total negative slack 0.0 ps
+    check_floorplan: sjf_top passed
+
+The ECO stage's first round made the same 58 swaps to SLVT for setup and one for slew as in
+release-11, which took the worst setup slack from -6.78 to +8.35 ps with one slew violation left.
+The 310 nets that it then routes again, against run eco-2's 65, come from ``repair_design``: run
+with the flow's 25% slew margin it takes every net within a quarter of its slew limit for a
+violation, and found 66 such nets where the timer had one::
+
+    [INFO RSZ-0034] Found 66 slew violations.
+    [INFO RSZ-0038] Inserted 65 buffers in 66 nets.
+    [INFO RSZ-0046] Found 3 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-0976] eco: 68 cells added, 114 moved or resized, 310 nets to route again, 29 kept clock nets without their non-default rule
+
+Its detailed route among the held wires began at 01:27 after 10 minutes of pin access; its first
+pass left 2,429 violations, as in release-11, and its second was at 819 at the time of this
+record (01:50).
+
+Not obtained at the time of this record
+---------------------------------------
+
+The end of the top's ECO stage, its final report, GDS and views; sign-off of the top; flat
+timing, the clock skew over both levels and the own target checks; the top's scan shift,
+four-state and memory test simulations; the views' read-back. The build goes on, and the record
+is completed with its results where the build finishes within the working stretch.

@@ -22,17 +22,18 @@ within its budget, which release 1.3 missed, at release 1.3's die. The slice is 
 compared file by file. Release 1.3 (commit 8b7e7d2, run release-8) and release 1.2 (commit
 cc06169, run release-5) stay buildable from their commits, as release 1.4 does from its own.
 
-**Release 1.5 is not built yet.** Its commit, d88e0aa, adds spare groups at both levels
-(doc/plan.rst, Spare cells and late changes) and the top's ECO that keeps the unchanged wires
-(run eco-2). Its build, run release-11, judged the slice in full, SIGNOFF PASS with `--release`,
-but was stopped inside the top's ECO stage, so the top has no verdict from it (runs/release-11.rst).
-The metal-only rehearsal of the slice on that build (run rehearsal-2) passed sign-off's frozen,
-equivalence, timing, routing, DRC and LVS checks with 12 nets routed again and only M1 to M4 and
-V1 to V3 changed; the top's, on the top's routed database before its ECO, routed its 13 nets
-without moving a kept wire, but its check found 10 corner spacings and its second pass was cut
-off, so it has no sign-off.
+**Release 1.5, commit 2ff8a11, is in its build, run release-12** (runs/release-12.rst). It
+carries the spare groups at both levels (doc/plan.rst, Spare cells and late changes), the top's
+ECO that keeps the unchanged wires (run eco-2), timing views whose setup and hold arcs carry each
+level's derates (run views-1), the placed slice and top held to their floorplan and scan rules
+inside the build (run floorplan-1), and a reject-latency assertion that judges only probes that
+the filter rejected. Its slice is release-11's, figure for figure, and passes sign-off with
+`--release`; the figures below name how far the top has come. Release-11, the first build of
+release 1.5's layout (commit d88e0aa), was stopped inside the top's ECO stage. The metal-only
+rehearsal of the slice on that build (run rehearsal-2) passed sign-off's frozen, equivalence,
+timing, routing, DRC and LVS checks; the top's has no sign-off.
 
-| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) | Release 1.5, not built (run release-11) |
+| Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) | Release 1.5 (run release-12) |
 |---|---|---|---|---|
 | Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps | not reached |
 | Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps | not reached |
@@ -44,7 +45,7 @@ off, so it has no sign-off.
 | Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 | 102,450 um2 |
 | Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW | not reached (slice 60.42 mW) |
 | Slice setup SS / hold FF | +2.4 / +1.6 ps | release 1.2's | release 1.2's | +8.89 / +0.41 ps |
-| Spare cells, slice / top | none | none | none | 714 / 728 (top counted at global route) |
+| Spare cells, slice / top | none | none | none | 714 / 728 (release-11, top counted at global route) |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not reached |
 
@@ -72,14 +73,15 @@ A release is named by its commit, and the repository carries no tags.
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
 | 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
-| 1.5 | d88e0aa | release-11 | not built: slice SIGNOFF PASS with `--release`; the build was stopped inside the top's ECO stage, so the top, flat timing and the own target checks have no result |
+| 1.5 | 2ff8a11 | release-12 | no verdict yet: slice SIGNOFF PASS with `--release`; the top had reached its ECO stage at the time of this record, so the top, flat timing and the own target checks have no result |
 
 Release 1.4 is the release that meets every target that sign-off and the project's own target
 checks measure (release 1.5 has no top result yet), all but the top's cell count aimed at from release 1.3 on (31,780 against
 30,000); release 1.2 meets the same. Releases 1.3 and 1.4 have the smaller die (102,450 against
 108,140 um2), and release 1.4 the smallest top (31,780 cells at synthesis). Builds that were not
 signed off (commit a87f8db, run release-6; commit ed65ecb, run release-7; commit e2dcaee, run
-release-9, which failed the top's record alone) are listed in runs/runs.rst.
+release-9, which failed the top's record alone; commit d88e0aa, run release-11, stopped inside
+the top's ECO stage) are listed in runs/runs.rst.
 
 ## Targets and results
 
@@ -99,7 +101,7 @@ pin is an estimate. Figures are from run release-10 (commit d733825, release 1.4
 | Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 489.7 ps, skew 72.8 ps; ring_clk 245.6 ps, 45.1 ps | release-10 |
 | Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +9.1 ps (SS), hold +2.4 ps (FF), all 76 slice ports within budget at both corners | release-10 |
 | Probe rows per cycle, a tenth matching | >= 3.0 (3.3 in release 1.4) | 3.37 (bench workload run; sign-off's goals check) | release-10 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 92 rejects | release-10 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 93 rejects; 3 probes that passed the filter and missed are printed and not judged | bench of commit aaa6244 (`signoff run --only bench`, then `scripts/targets/run.sh reject_latency`) |
 | Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-10 |
 | Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-10 |
 | Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-10 |
@@ -118,7 +120,7 @@ Python 3, ImageMagick for `make clock-picture`, and rumur for `make model`.
 |---|---|
 | `make check` | The test command: reference-model tests; a small block's timing views against the block timed flat (`make view-derates`); sign-off's lock, design, bench, mutant and coverage checks at both levels; the slice through placement with its floorplan and chain check, its four-state and scan shift simulations; the early sign-off checks of both levels; the top placed on the placed slice's interface views and held to its floorplan and scan rules (slice orientations and quadrants, banks on the centre line, pin sides, supply pins and straps, chains, spares, constraints) |
 | `make signoff` | Both levels from a clean checkout to GDS, each held to its floorplan and scan rules once placed (a failure stops the build), the full `signoff` run of each with the release bars (`--release`; a run without them follows only where they fail), the scan shift, four-state and memory test simulations, the views read back, and the project's own target checks, flat timing and the spare count among them, and the picture of the clock by group. The slice's sign-off and simulations run beside the top's flow, and the top's simulations beside its sign-off (scripts/signoff.sh) |
-| `make slice-rehearsal`, `make top-rehearsal` | A metal-only fix rehearsed on the built level: the patch in eco/ reconnects spare cells, only the nets whose pins changed are routed again among the held wires, checked after each pass, then the final report, the GDS and the comparison with the released GDS layer by layer. Judged by `signoff run signoff/sjf_slice_rehearsal.toml` or `sjf_top_rehearsal.toml`, whose frozen section compares with the released database. No part of the hand-off |
+| `make slice-rehearsal`, `make top-rehearsal` | A metal-only fix rehearsed on the built level: the patch in eco/ reconnects spare cells, only the nets whose pins changed are routed again among the held wires, checked after each pass, then the final report, the GDS and the comparison with the released GDS layer by layer. Judged by `signoff run signoff/sjf_slice_rehearsal.toml` or `sjf_top_rehearsal.toml`, whose frozen section compares with the released database. The patches pick their nets and spares from the database that they are given, so they serve any layout; they were last run at commit 2ec2066 (run rehearsal-2). No part of the hand-off, `make signoff` or CI |
 | `make handoff` | Both levels to GDS with their views in build/slice/views and build/top/views: GDS, LEF, Liberty at three corners, netlist, SPEF (ASAP7 has one set of extraction rules, so one SPEF serves every corner), the constraints of both modes and the scan chain list |
 | `make views-check` | Reads the views back: outline in LEF and GDS, pins, Liberty with the netlist, SPEF, constraints, chain list |
 | `make targets`, `make gate` | The own target checks, and the gate-level simulations (scan shift, four-state, `make gate-bist` for the memory test of all 36 macros with planted faults), on the built databases |
@@ -140,18 +142,17 @@ timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- Release 1.5 is not built (signoff/pending, `release_1_5`). Run release-11 was stopped inside
-  the top's ECO stage, six hours after it started: on the machine of that run each top stage ran
-  slower than in trial spares-1 (global route 31 against 20 minutes, detailed route 115 against
-  63), and the top's ECO had 310 nets to route again against run eco-2's 65. `make signoff` now runs the slice's sign-off and
-  simulations beside the top's flow and judges each level with `--release` in one run, which
-  shortens it, but the build has not yet been timed end to end.
+- Release 1.5 has no verdict yet (signoff/pending, `release_1_5`). Its build, run release-12,
+  signed the slice off with `--release` and took the top through detailed route in 93.5 minutes
+  to its ECO stage, whose route of 310 nets among the kept wires was running at the time of this
+  record. Those 310 nets come from `repair_design`, which with the flow's 25% slew margin buffers
+  every net within a quarter of its slew limit (66 nets, where the timer found one violation).
 - The top's metal-only rehearsal has not been judged by sign-off on a release 1.5 database
   (signoff/pending, `top_rehearsal`): on the routed top before its ECO, the first pass left 10
   corner spacings that the router did not see, seven on the net that crosses the reorder
   buffer's banks, and the second pass was cut off (run rehearsal-2).
-- The slice's chain-input hold at FF is +0.41 ps in run release-11 (+1.6 ps in release 1.2's
-  slice), met but thinner; flat timing of that build was not reached.
+- The slice's chain-input hold at FF is +0.41 ps in runs release-11 and release-12 (+1.6 ps in
+  release 1.2's slice), met but thinner; flat timing of those builds was not reached.
 - No release has been built with the top's buffering ECO. Run eco-1 (every net routed again)
   signed the top off; run eco-2 (unchanged wires kept, 0 router violations, +9.04 ps of setup at SS
   and +5.11 ps of hold at FF after extraction) has not been through sign-off. signoff/pending lists
@@ -165,6 +166,18 @@ timing (it needs ImageMagick's `convert`).
 - The top is 31,780 cells at synthesis in release 1.4 (within the 32,500 that release 1.4
   allows) against the 30,000 aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst,
   Sizes; run area-1 records the rebuild and three attempts beyond it).
+- The timing views carry each level's derates in their setup and hold arcs (run views-1), but a
+  clock-to-output arc holds one value, the latest arrival, and the input checks count the
+  constraints' input driver. On the slice, a parent's hold check is therefore optimistic by up to
+  20.6 ps (SS) and 12.4 ps (FF) on paths out of it and up to 22.6 ps (SS) on paths into it. The
+  top's sign-off reads these views, so at the slice pins only the project's flat timing of both
+  levels judges those margins (doc/integration.rst, Views).
+- The top's reject-latency assertion reads the filter outcome inside the slices by hierarchical
+  reference, so it runs only in the top's own benches, where the slices are RTL; the slice's
+  sign-off benches and netlist simulations compile it out.
+- CI places the top on the placed slice's interface views and holds it to the floorplan and scan
+  rules there; the routed slice's views reach the same check only in `make handoff` and
+  `make signoff`.
 - Weaknesses that stay listed: four mutants survive at the top, 2, 27, 90 and 100 as run
   release-10 numbers them (the empty flag is 101 in run area-1), none of them seen at the ports
   (doc/design_review.rst, T2); the gate-level simulations have no clock-tree delay; a top detailed
