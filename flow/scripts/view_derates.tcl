@@ -182,25 +182,33 @@ proc write_derated_view {scene view work} {
   write_sdf -scene $scene -digits 6 -no_timestamp $work/nominal.sdf
 
   # The SDF read back without derates must give the view's own values, or an arc has lost its
-  # delay on the way.
+  # delay on the way. An SDF IOPATH gives a non-unate arc one delay for each output edge, so the
+  # other input edge's delay is lost (an XNOR2 on the top's out_tready path, 1.36 ps at FF). Such
+  # a value keeps the plain model's figure, without derate, and is named; more than a tenth of
+  # them stops the view.
   set unit [dict create cell {early 1.0 late 1.0} net {early 1.0 late 1.0} lib_cells {}]
   write_derated_sdf $work/nominal.sdf $work/unit.sdf $unit
   set expected [check_values $view]
   set found [annotated_check_values $scene $work/unit.sdf $work/unit.lib]
   set checked 0
+  set lost {}
   dict for {pin clocks} $expected {
     dict for {clock checks} $clocks {
       dict for {check transitions} $checks {
         dict for {transition value} $transitions {
+          incr checked
           if {![dict exists $found $pin $clock $check $transition] ||
               abs([dict get $found $pin $clock $check $transition] - $value) > 0.01} {
-            utl::error FLW 1023 "view derates: $pin $check $transition against $clock is $value\
-              in the view but not from the SDF read back ($work/unit.lib)"
+            utl::warn FLW 1023 "view derates: $pin $check $transition against $clock is $value\
+              in the view but not from the SDF read back ($work/unit.lib), so it keeps no derate"
+            lappend lost [list $pin $clock $check $transition]
           }
-          incr checked
         }
       }
     }
+  }
+  if {[llength $lost] * 10 > $checked} {
+    utl::error FLW 1024 "view derates: [llength $lost] of $checked values not read back from the SDF"
   }
 
   set factors [loaded_derates $work/loaded.sdc]
@@ -209,6 +217,10 @@ proc write_derated_view {scene view work} {
     [dict get $factors cell] on cells, [dict get $factors net] on nets,\
     [dict get $factors lib_cells] on lib cells"
   set derated [annotated_check_values $scene $work/derated.sdf $work/derated.lib]
+  foreach key $lost {
+    dict unset derated {*}$key
+  }
+  utl::info FLW 1025 "view derates: [llength $lost] of $checked values keep the plain model's figure"
   set raised [raise_check_values $view $view $derated]
   if {$raised == 0} {
     utl::error FLW 1020 "view derates: no setup or hold value rose with the derates"
