@@ -1,8 +1,9 @@
-Release 1.5 build of commit 2ff8a11 (release-12)
+Release 1.5 build of commit 8e94fbd (release-12)
 =================================================
 
-One ``make signoff`` of commit 2ff8a11 at 8 threads, in a clone of its own with an empty build
-folder. The commit carries release 1.5's spare groups and keep-wires ECO (commit d88e0aa, run
+A ``make signoff`` of commit 2ff8a11 at 8 threads, in a clone of its own with an empty build
+folder, stopped in the top's views and was finished by hand at commit 8e94fbd (below). The
+commits carry release 1.5's spare groups and keep-wires ECO (commit d88e0aa, run
 release-11) and three mends:
 
 - The top's reject-latency assertion judges only probes that the slice's filter rejected, and
@@ -26,13 +27,31 @@ slice's RTL, constraints, configuration and the ECO script are unchanged, and th
 scripts that changed (the floorplan check and the view scripts) run in later steps. The clone was
 then brought to 2ff8a11 and ``make signoff`` started at 22:35. It found the slice's flow stages and
 its ECO up to date, ran the slice's floorplan check and wrote the slice's views, and built
-everything after them. Commits after 2ff8a11 change documents and run records only (the records of
-runs floorplan-1 and views-1 and the plan's paragraph on the views) and were brought into the
-clone while the top's flow ran.
+everything after them. Commits after 2ff8a11 that were brought into the clone while the top's
+flow ran change documents and run records only.
 
-The slice's views were written with 2ff8a11's view scripts. The same scripts as they stand in
-the later commits, run again on the same routed slice in a folder of their own, gave all nine
-Liberty files (timing, budget and early views at three corners) byte for byte the same.
+At 02:19 ``make handoff`` stopped in the top's fast timing view, so ``make signoff`` ended there
+with ``missed: handoff``::
+
+    [ERROR FLW-1023] view derates: out_tready setup rise against clk is -148.79298 in the view but
+      not from the SDF read back (.../view_derates_fast/unit.lib)
+
+The SDF that the derated views are read from gives a non-unate arc one delay for each output
+edge, so the other input edge's delay is lost: on ``out_tready``'s path an XNOR2's B to Y arc
+gives a falling output 27.14 ps after a rising B at FF, and the SDF's unconditional entry for
+that arc carries 19.72 ps for a falling output. Commit 8e94fbd keeps such a value at the plain model's figure, names it, and stops the
+view only when more than a tenth of the values are lost. The rest of the build was then run by
+hand in the same clone, as scripts/signoff.sh runs it: the top's sign-off with ``--release`` at
+``-j 8`` and the top's simulations beside it from 02:24 (the top's sign-off reads the slices'
+views and the top's final database, not the top's views), and ``make handoff SLICE_BUILT=1`` at
+8e94fbd from 02:28, which found every stage up to date, ran the top's floorplan check again and
+wrote the top's views and the pictures; then the views' read-back, the own target checks, the
+clock picture and the integration notes' figures. So this is not one uninterrupted ``make
+signoff``.
+
+The slice's views were written with 2ff8a11's view scripts. The scripts of 8e94fbd, run again on
+the same routed slice in a folder of their own, gave the slice's timing, budget and early views
+at SS and FF byte for byte the same.
 
 Beside the build, ``make check`` of commit 35d31f4 ran at a lower priority from 22:50 to 23:38:
 11 of 11 steps passed, the top's placement and floorplan check among them.
@@ -96,14 +115,20 @@ violation, and found 66 such nets where the timer had one::
     [INFO RSZ-0032] Inserted 3 hold buffers.
     [INFO FLW-0976] eco: 68 cells added, 114 moved or resized, 310 nets to route again, 29 kept clock nets without their non-default rule
 
-Its detailed route among the held wires began at 01:27 after 10 minutes of pin access; its first
-pass left 2,429 violations, as in release-11, and its second was at 819 at the time of this
-record (01:50).
+Its detailed route among the held wires began at 01:27 after 10 minutes of pin access and took
+seven passes, leaving 2,429, 172, 83, 2, 1, 1 and 0 violations (24.5 minutes, 20.6 GB at its
+peak). Release-11 was stopped during the second of them. On the parasitics extracted from the
+new wires the round ended at +8.42 ps of setup at SS and +5.13 ps of hold at FF, with no slew,
+capacitance or fanout violation::
 
-Not obtained at the time of this record
----------------------------------------
+    [INFO FLW-0973] eco after, slow: setup 8.42 ps, hold 22.69 ps
+    [INFO FLW-0973] eco after, fast: setup 106.11 ps, hold 5.13 ps
+    [INFO FLW-0979] eco: no setup, hold, slew, capacitance or fanout violation left
 
-The end of the top's ECO stage, its final report, GDS and views; sign-off of the top; flat
-timing, the clock skew over both levels and the own target checks; the top's scan shift,
-four-state and memory test simulations; the views' read-back. The build goes on, and the record
-is completed with its results where the build finishes within the working stretch.
+
+The second round, threshold swaps on the new extraction, found nothing to swap. The top's views
+were then written at 8e94fbd: the slow and typical views derate all 1,438 setup and hold values,
+and the fast view 1,343, keeping the plain figure at 62 inputs of ``in_tdata``, 32 of
+``in_tkeep`` and at ``out_tready``. The views' read-back (``make views-check``) passed, as did the
+top's scan shift simulation of all 64 chains, its four-state simulation and the memory test of all
+36 macros with the planted faults.

@@ -22,7 +22,7 @@ within its budget, which release 1.3 missed, at release 1.3's die. The slice is 
 compared file by file. Release 1.3 (commit 8b7e7d2, run release-8) and release 1.2 (commit
 cc06169, run release-5) stay buildable from their commits, as release 1.4 does from its own.
 
-**Release 1.5, commit 2ff8a11, is in its build, run release-12** (runs/release-12.rst). It
+**Release 1.5, commit 8e94fbd, is in its build, run release-12** (runs/release-12.rst). It
 carries the spare groups at both levels (doc/plan.rst, Spare cells and late changes), the top's
 ECO that keeps the unchanged wires (run eco-2), timing views whose setup and hold arcs carry each
 level's derates (run views-1), the placed slice and top held to their floorplan and scan rules
@@ -73,7 +73,7 @@ A release is named by its commit, and the repository carries no tags.
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
 | 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
-| 1.5 | 2ff8a11 | release-12 | no verdict yet: slice SIGNOFF PASS with `--release`; the top had reached its ECO stage at the time of this record, so the top, flat timing and the own target checks have no result |
+| 1.5 | 8e94fbd | release-12 | no verdict yet: slice SIGNOFF PASS with `--release`; the top's sign-off was running at the time of this record, and flat timing and the own target checks had not run |
 
 Release 1.4 is the release that meets every target that sign-off and the project's own target
 checks measure (release 1.5 has no top result yet), all but the top's cell count aimed at from release 1.3 on (31,780 against
@@ -166,6 +166,10 @@ timing (it needs ImageMagick's `convert`).
 - The top is 31,780 cells at synthesis in release 1.4 (within the 32,500 that release 1.4
   allows) against the 30,000 aimed at in release 1.3 and the estimated 18,000 (doc/plan.rst,
   Sizes; run area-1 records the rebuild and three attempts beyond it).
+- In the top's fast timing view, 95 of 1,438 setup and hold values carry no derate (62 at
+  inputs of `in_tdata`, 32 at `in_tkeep` and one at `out_tready`), because the SDF from which the derated values are read
+  back gives a non-unate arc one delay for each output edge and loses the other edge's (run
+  release-12). Every value of the slice's views and of the top's slow and typical views is derated.
 - The timing views carry each level's derates in their setup and hold arcs (run views-1), but a
   clock-to-output arc holds one value, the latest arrival, and the input checks count the
   constraints' input driver. On the slice, a parent's hold check is therefore optimistic by up to
