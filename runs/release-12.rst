@@ -132,3 +132,70 @@ and the fast view 1,343, keeping the plain figure at 62 inputs of ``in_tdata``, 
 ``in_tkeep`` and at ``out_tready``. The views' read-back (``make views-check``) passed, as did the
 top's scan shift simulation of all 64 chains, its four-state simulation and the memory test of all
 36 macros with the planted faults.
+
+Sign-off of the top, ``signoff run signoff/sjf_top.toml --release -j 8`` (02:24 to 03:25, 3,667 s)::
+
+    SIGNOFF PASS sjf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures: bench_probe_rows_per_cycle=3.37 synth_cells=31780 ... cell_area_um2=6340.9
+      wire_length_um=3.5324e+05 power_mw=291.93 period_ns=0.833 setup_slack_ns=0.008425
+      hold_slack_ns=0.005132 timed_endpoints=33434 exceptions=14 excepted_endpoints=156
+
+It timed the slices with their derated views. Since the top's sign-off passed with ``--release``,
+the run without the release bars that scripts/signoff.sh keeps for a failure did not run.
+
+Own target checks
+-----------------
+
+``make targets`` (265 s) passed every check::
+
+    PASS slvt_share: sjf_slice 16.4%, sjf_top 14.3%, design 15.7% SLVT (at most 28%)
+    PASS slice_utilization: 54.45% of the 145.26 um core (cells 3063 um2, macros 8427 um2), target 54% within 1 point
+    PASS channel_width: sjf_slice 18 gaps, widest plain channel 7.45 um (at most 12 um); sjf_top 8 gaps, widest plain channel 4.01 um (at most 12 um)
+    PASS scan_chains: 64 chains at the top (at most 64), 37 to 355 flops (at most 400), 19038 flops in all; slice chains 9
+    PASS reject_latency: 93 rejects, 6 to 6 cycles (at most 7, at least 50 samples)
+    PASS ir_drop_sum: slice plus top VDD 1.04%, VSS 1.19% (at most 2% per rail)
+    PASS flat_timing: slow: setup 8.4 ps, hold 22.7 ps, through the slice pins setup 82.0 ps, hold 70.7 ps, 76 slice ports within budget; fast: setup 163.0 ps, hold 5.1 ps, through the slice pins setup 206.8 ps, hold 8.4 ps, 76 slice ports within budget
+    PASS clock_insertion_skew: clk insertion 485.4 ps, skew 76.0 ps, ring_clk insertion 255.1 ps, skew 51.5 ps at the slow corner (at most 595 and 100 ps)
+    PASS memory_paths: filter read to response entry 19.2 ps at u_responder_0.done_q[0]$_SDFFE_PN0P_/D; into the filter macro 12.1 ps at u_filter_0.u_macro/wd_in[40]
+    PASS spares: slice 51 of 51 groups complete, 714 cells (3.17%, 78.1 um2), greatest distance 19.8 um; top 52 of 52 groups complete, 728 cells (1.78%, 79.6 um2), greatest distance 21.8 um
+
+The reject-latency figure is taken from the bench logs of the top's sign-off, with the new
+classification: 93 rejects, each 6 cycles, and 3 traced probes that passed the filter and missed,
+printed and not judged. The clock picture and the integration notes' generated figures were
+written from this build (``make clock-picture``, ``scripts/doc_figures.py --write``), and
+``scripts/doc_figures.py`` then found all 12 parts of the notes in agreement with the build.
+
+=========================================  =====================  ======================================
+Figure                                     Release 1.4            Release 1.5
+                                           (run release-10)       (run release-12)
+=========================================  =====================  ======================================
+Top setup, func at SS (sign-off)           +9.05 ps               +8.43 ps
+Top hold, func at FF (sign-off)            +2.39 ps               +5.13 ps
+Flat timing, setup SS / hold FF            +9.1 / +2.4 ps         +8.4 / +5.1 ps
+Clock skew over both levels, SS            72.8 ps                76.0 ps
+Top cell area                              6,275.3 um2            6,340.9 um2
+Top wire length                            355,280 um             353,242 um
+Top static IR drop, worse rail             0.779% (VDD)           1.013% (VSS)
+Port register skew, top                    18.8 ps (SS)           21.8 ps (SS)
+Clock slew at TT, top                      39.6 ps                42.4 ps
+Power with the slices, bench workload      291.9 mW               291.9 mW
+=========================================  =====================  ======================================
+
+The top's IR drop rose by about a quarter, worst at the clock trunk's first tree buffer in the
+spine's centre; it stays inside the 1.6% limit and the 2% sum, and its cause was not read. The
+top's sign-off hold rose with the ECO's three hold buffers and its buffering. The spare groups add
+714 and 728 cells at the two levels.
+
+Pictures
+--------
+
+runs/images/sjf_top_route_release-12.png is the top's final layout, runs/images/sjf_top_spares_release-12.png
+the top's spine with its spare groups marked, and runs/images/clock_arrival_release-12.png the
+core clock's arrival at SS by group over both levels, all from this build and scaled to PNG8.
+
+Not done
+--------
+
+One uninterrupted ``make signoff``. The metal-only rehearsal of the top on this top (it was not
+run). The run of each level without the release bars, which scripts/signoff.sh runs only after
+a failure with them.

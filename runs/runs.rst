@@ -556,7 +556,7 @@ routing, and the table says so.
      - not applicable
      - setup and hold of the 888 pin checks up by 19.2 and 19.5 ps at the median at SS, 11.8 and 12.1 ps at FF
    * - release-12
-     - 2ff8a11 (release 1.5)
+     - 8e94fbd (release 1.5; slice views identical at 2ff8a11)
      - sjf_slice
      - GDS after ECO, sign-off with ``--release``: SIGNOFF PASS, 29 checks; release-11's slice figure for figure
      - +8.89 (func, SS)
@@ -566,15 +566,15 @@ routing, and the table says so.
      - 0
      - 22,550 cells with 714 spares, 2,923.6 um2, 54.45% utilization
    * - release-12
-     - 2ff8a11 (release 1.5)
+     - 8e94fbd (release 1.5; make signoff of 2ff8a11 finished by hand)
      - sjf_top
-     - floorplan check passed at placement; detailed route 23,390 to 0 violations in 93.5 min; in the ECO's route at the time of this record
-     - -6.78 before the ECO (func, SS)
-     - -23.88 before the ECO
-     - +2.09 ps at FF before the ECO
+     - GDS after the two-round ECO (310 nets routed again, 7 passes to 0), sign-off with ``--release``: SIGNOFF PASS, 30 checks; every own target check passed
+     - +8.43 (func, SS)
+     - 0
+     - +5.13 ps at FF
      - 0 at global route (M3 42.09%)
-     - 0 after detailed route
-     - 310 nets to route again in the ECO
+     - 0
+     - 6,340.9 um2; flat +8.4 / +5.1 ps, all 76 slice ports within budget; skew 76.0 ps
 
 Records
 -------

@@ -7,60 +7,54 @@ that was built, in probe order. It is built in ASAP7 at 1.2 GHz as one top level
 with four placements of one hardened slice, `sjf_slice`, 36 SRAM macros, at-speed memory test
 over a register ring, and scan.
 
-![sjf_top routed, run release-10](runs/images/sjf_top_route_release-10.png)
+![sjf_top routed, run release-12](runs/images/sjf_top_route_release-12.png)
 
-**Release 1.4, commit d733825, is the release signed off, built and judged by run release-10**:
-one `make signoff` from a fresh clone into an empty build folder, with no step by hand, in which
-both levels end SIGNOFF PASS, also with `--release`, and every own target check passes
-(runs/release-10.rst). Its receivers capture each response on a result register clocked from the
-main tree and write it into the gated entries at the next edge; gates of 48 flops or fewer drive
-them without a clock subtree, each entry has two, the top's flow reads the slices' early views,
-and the budget views hold the outputs that the top captures to their budgets (doc/plan.rst,
-Response capture and the receivers' gates, and Slice ports; runs capture-1 and capture-2). This
-brings back the clock skew over both levels (72.8 ps) and flat timing with every slice port
-within its budget, which release 1.3 missed, at release 1.3's die. The slice is release 1.2's,
-compared file by file. Release 1.3 (commit 8b7e7d2, run release-8) and release 1.2 (commit
-cc06169, run release-5) stay buildable from their commits, as release 1.4 does from its own.
+**Release 1.5, commit 8e94fbd, passes sign-off at both levels with `--release`, and every own
+target check, in run release-12** (runs/release-12.rst). It carries spare groups at both levels
+(doc/plan.rst, Spare cells and late changes), the top's ECO that keeps the unchanged wires (run
+eco-2), timing views whose setup and hold arcs carry each level's derates (run views-1), the
+placed slice and top held to their floorplan and scan rules inside the build (run floorplan-1),
+and a reject-latency assertion that judges only probes that the filter rejected. The build is
+not one uninterrupted `make signoff`: it started at commit 2ff8a11, stopped in the top's fast
+timing view, and was finished by hand, step for step as scripts/signoff.sh runs them, after
+commit 8e94fbd mended the view script; the record says which steps ran where. Its slice is
+release-11's figure for figure (commit d88e0aa, whose build was stopped inside the top's ECO).
 
-**Release 1.5, commit 8e94fbd, is in its build, run release-12** (runs/release-12.rst). It
-carries the spare groups at both levels (doc/plan.rst, Spare cells and late changes), the top's
-ECO that keeps the unchanged wires (run eco-2), timing views whose setup and hold arcs carry each
-level's derates (run views-1), the placed slice and top held to their floorplan and scan rules
-inside the build (run floorplan-1), and a reject-latency assertion that judges only probes that
-the filter rejected. Its slice is release-11's, figure for figure, and passes sign-off with
-`--release`; the figures below name how far the top has come. Release-11, the first build of
-release 1.5's layout (commit d88e0aa), was stopped inside the top's ECO stage. The metal-only
-rehearsal of the slice on that build (run rehearsal-2) passed sign-off's frozen, equivalence,
-timing, routing, DRC and LVS checks; the top's has no sign-off.
+Release 1.4, commit d733825, built and judged by run release-10 in one `make signoff` from a
+fresh clone, is the last release signed off by one uninterrupted run (runs/release-10.rst).
+Releases 1.2 (commit cc06169, run release-5), 1.3 (commit 8b7e7d2, run release-8) and 1.4 stay
+buildable from their commits.
 
 | Figure | Release 1.2 (run release-5) | Release 1.3 (run release-8) | Release 1.4 (run release-10) | Release 1.5 (run release-12) |
 |---|---|---|---|---|
-| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps | not reached |
-| Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps | not reached |
-| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +9.1 / +2.4 ps | not reached |
-| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 | not reached |
-| Top cells at synthesis | 40,049 | 31,917 | 31,780 | 31,788 in Yosys's statistics |
-| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 | not reached |
+| Clock skew over both levels, SS | 95.0 ps | 100.6 ps | 72.8 ps | 76.0 ps |
+| Clock insertion, SS | 485.2 ps | 517.8 ps | 489.7 ps | 485.4 ps |
+| Flat timing, setup SS / hold FF | +7.5 / +3.6 ps | +0.8 / -4.0 ps | +9.1 / +2.4 ps | +8.4 / +5.1 ps |
+| Slice ports within budget, SS and FF | 76 and 76 | 72 and 70 | 76 and 76 | 76 and 76 |
+| Top cells at synthesis | 40,049 | 31,917 | 31,780 | 31,780 (sign-off's count; 31,788 in Yosys's statistics) |
+| Top cell area after routing | 7,319.5 um2 | 6,442.3 um2 | 6,275.3 um2 | 6,340.9 um2 |
 | Spine width | 62.208 um | 43.308 um | 43.308 um | 43.308 um |
 | Die area | 108,140 um2 | 102,450 um2 | 102,450 um2 | 102,450 um2 |
-| Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW | not reached (slice 60.42 mW) |
+| Bench-workload power, with the slices | 293.3 mW | 290.9 mW | 291.9 mW | 291.9 mW |
 | Slice setup SS / hold FF | +2.4 / +1.6 ps | release 1.2's | release 1.2's | +8.89 / +0.41 ps |
-| Spare cells, slice / top | none | none | none | 714 / 728 (release-11, top counted at global route) |
+| Spare cells, slice / top | none | none | none | 714 / 728 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | not reached |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS with `--release` |
 
-- `sjf_slice` is **signed off**: SIGNOFF PASS, 29 checks passed, also with `--release`.
-- `sjf_top` is **signed off**: SIGNOFF PASS, 30 checks passed (setup +9.05 ps at SS, hold
-  +2.39 ps at FF), also with `--release`.
-- The project's own flat timing of both levels together is met: setup +9.1 ps at SS, hold
-  +2.4 ps at FF, all 76 slice ports within their budgets at both corners.
+- `sjf_slice`: SIGNOFF PASS with `--release`, 29 checks passed (setup +8.89 ps at SS, hold
+  +0.41 ps at FF).
+- `sjf_top`: SIGNOFF PASS with `--release`, 30 checks passed (setup +8.43 ps at SS, hold
+  +5.13 ps at FF).
+- The project's own flat timing of both levels together is met: setup +8.4 ps at SS, hold
+  +5.1 ps at FF, all 76 slice ports within their budgets at both corners.
 
-![clock arrival by group at SS, run release-10](runs/images/clock_arrival_release-10.png)
+![clock arrival by group at SS, run release-12](runs/images/clock_arrival_release-12.png)
 
 Release 1.3's changes are recorded in runs/area-1.rst, runs/spine-1.rst, runs/release-6.rst,
 runs/skew-1.rst, runs/release-7.rst and runs/release-8.rst, release 1.4's in runs/capture-1.rst,
-runs/capture-2.rst, runs/release-9.rst and runs/release-10.rst, and signoff/pending lists the
-items still open.
+runs/capture-2.rst, runs/release-9.rst and runs/release-10.rst, release 1.5's in
+runs/spares-1.rst, runs/eco-2.rst, runs/release-11.rst, runs/views-1.rst, runs/floorplan-1.rst and
+runs/release-12.rst, and signoff/pending lists the items still open.
 
 ## Releases
 
@@ -73,41 +67,41 @@ A release is named by its commit, and the repository carries no tags.
 | 1.2 | cc06169 | release-5 | slice and top SIGNOFF PASS, also with `--release`; flat timing and every other own target check passed; signed off |
 | 1.3 | 8b7e7d2 | release-8 | slice and top SIGNOFF PASS, also with `--release`; flat timing and the clock skew over both levels (100.6 ps) missed; signed off |
 | 1.4 | d733825 | release-10 | slice and top SIGNOFF PASS, also with `--release`; flat timing, the clock skew over both levels (72.8 ps) and every other own target check passed; signed off |
-| 1.5 | 8e94fbd | release-12 | no verdict yet: slice SIGNOFF PASS with `--release`; the top's sign-off was running at the time of this record, and flat timing and the own target checks had not run |
+| 1.5 | 8e94fbd | release-12 | slice and top SIGNOFF PASS with `--release`; flat timing, the clock skew over both levels (76.0 ps) and every other own target check passed; `make signoff` of 2ff8a11 stopped in the top's fast view and was finished by hand at 8e94fbd |
 
-Release 1.4 is the release that meets every target that sign-off and the project's own target
-checks measure (release 1.5 has no top result yet), all but the top's cell count aimed at from release 1.3 on (31,780 against
-30,000); release 1.2 meets the same. Releases 1.3 and 1.4 have the smaller die (102,450 against
-108,140 um2), and release 1.4 the smallest top (31,780 cells at synthesis). Builds that were not
-signed off (commit a87f8db, run release-6; commit ed65ecb, run release-7; commit e2dcaee, run
-release-9, which failed the top's record alone; commit d88e0aa, run release-11, stopped inside
+Releases 1.5 and 1.4 meet every target that sign-off and the project's own target checks measure,
+all but the top's cell count aimed at from release 1.3 on (31,780 against 30,000); release 1.2
+meets the same. Releases 1.3 to 1.5 have the smaller die (102,450 against 108,140 um2). Builds that
+were not signed off (commit a87f8db, run release-6; commit ed65ecb, run release-7; commit e2dcaee,
+run release-9, which failed the top's record alone; commit d88e0aa, run release-11, stopped inside
 the top's ECO stage) are listed in runs/runs.rst.
 
 ## Targets and results
 
 Memory timing rests on the kit's typical-only macro views, so every figure that involves a macro
-pin is an estimate. Figures are from run release-10 (commit d733825, release 1.4).
+pin is an estimate. Figures are from run release-12 (commit 8e94fbd, release 1.5) where that run
+reached them, and from run release-10 (commit d733825, release 1.4) where the Run column says so.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, both also with `--release` | release-10 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +2.4 ps, top +9.05 ps | release-10 |
-| Hold at FF | 0 ps | slice +1.6 ps, top +2.39 ps | release-10 |
-| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-10 |
-| Top outline | 108,140 um2 (103,000 aimed at in release 1.3; 102,450 in release 1.4) | 102,449.7 um2 (340.308 by 301.05 um, spine 43.308 um) | release-10 |
-| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.181%, top 0.779% (the worse rail of each); summed VDD 0.956%, VSS 0.87% | release-10 |
-| Port register skew | 41.65 ps | slice 39.4 ps (FF), top 18.8 ps (SS) | release-10 |
-| Clock slew at TT | 60 ps | slice 24.1 ps, top 39.6 ps | release-10 |
-| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 489.7 ps, skew 72.8 ps; ring_clk 245.6 ps, 45.1 ps | release-10 |
-| Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +9.1 ps (SS), hold +2.4 ps (FF), all 76 slice ports within budget at both corners | release-10 |
-| Probe rows per cycle, a tenth matching | >= 3.0 (3.3 in release 1.4) | 3.37 (bench workload run; sign-off's goals check) | release-10 |
-| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 93 rejects; 3 probes that passed the filter and missed are printed and not judged | bench of commit aaa6244 (`signoff run --only bench`, then `scripts/targets/run.sh reject_latency`) |
-| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-10 |
-| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-10 |
-| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-10 |
-| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-10 |
-| Cells at synthesis | slice about 20,000, top about 18,000 (30,000 aimed at in release 1.3, at most 32,500 in release 1.4) | slice 18,204, top **31,780**; doc/plan.rst breaks them down by unit | release-10 |
-| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.9 mW | release-10 |
+| Sign-off verdict | SIGNOFF PASS | slice PASS, top PASS, both with `--release` | release-12 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 833 ps | slice +8.89 ps, top +8.43 ps | release-12 |
+| Hold at FF | 0 ps | slice +0.41 ps, top +5.13 ps | release-12 |
+| Slice outline | 21,733 um2 | 21,732.7 um2 (147.42 um square) | release-12 |
+| Top outline | 108,140 um2 (103,000 aimed at in release 1.3; 102,450 in release 1.4) | 102,449.7 um2 (340.308 by 301.05 um, spine 43.308 um) | release-12 |
+| Static IR drop per rail | 0.4% slice, 1.6% top, 2% summed | slice 0.187%, top 1.013% (the worse rail of each, VDD and VSS); summed VDD 1.04%, VSS 1.19% | release-12 |
+| Port register skew | 41.65 ps | slice 40.48 ps (FF), top 21.8 ps (SS) | release-12 |
+| Clock slew at TT | 60 ps | slice 26.3 ps, top 42.4 ps | release-12 |
+| Clock insertion and skew over both levels, SS | 595 ps, 100 ps | clk insertion 485.4 ps, skew 76.0 ps; ring_clk 255.1 ps, 51.5 ps | release-12 |
+| Flat timing through the slice pins, both corners | met, each slice port within its budget | met: setup +8.4 ps (SS), hold +5.1 ps (FF), through the slice pins +82.0 ps (SS) and +8.4 ps (FF), all 76 slice ports within budget at both corners | release-12 |
+| Probe rows per cycle, a tenth matching | >= 3.0 (3.3 in release 1.4) | 3.37 (bench workload run; sign-off's goals check) | release-12 |
+| Reject latency, dispatch to result register | <= 7 cycles | 6 cycles for every one of 93 rejects; 3 probes that passed the filter and missed are printed and not judged | release-12 |
+| Memory test, 36 macros, on the final netlists | pass, faults named | 36 pass; 7 planted faults (two banks of the top's reorder buffer, filter, heads and chains in four slices) each named by macro and address | release-12 |
+| Scan shift (all 64 chains) and four-state simulations, final netlists | pass | pass at both levels | release-12 |
+| Mutants caught, all and control | 85%, 70% | slice 93.3%, 95%; top 93.3%, 90% | release-12 |
+| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.8%, 99.6% | release-12 |
+| Cells at synthesis | slice about 20,000, top about 18,000 (30,000 aimed at in release 1.3, at most 32,500 in release 1.4) | slice 18,204, top **31,780** (sign-off's count); doc/plan.rst breaks them down by unit | release-12 |
+| Power, bench workload | none set | slice 60.4 mW, top with its slices 291.9 mW | release-12 |
 
 ## Using it
 
@@ -142,21 +136,24 @@ timing (it needs ImageMagick's `convert`).
 
 ## Open items
 
-- Release 1.5 has no verdict yet (signoff/pending, `release_1_5`). Its build, run release-12,
-  signed the slice off with `--release` and took the top through detailed route in 93.5 minutes
-  to its ECO stage, whose route of 310 nets among the kept wires was running at the time of this
-  record. Those 310 nets come from `repair_design`, which with the flow's 25% slew margin buffers
-  every net within a quarter of its slew limit (66 nets, where the timer found one violation).
+- Release 1.5's build was not one uninterrupted `make signoff` (signoff/pending, `release_1_5`):
+  it stopped in the top's fast timing view and was finished by hand at commit 8e94fbd. One
+  uninterrupted run of that commit or a later one is still to be made; on this machine the
+  stopped run took 3 h 45 min to that point and the rest about 70 minutes.
+- The top's static IR drop rose from 0.779% (VDD, release 1.4) to 1.013% (VSS) in release 1.5,
+  worst at the clock trunk's first tree buffer at the spine's centre. It is within the 1.6% limit
+  and the 2% sum (VSS 1.19%); why it rose was not read.
 - The top's metal-only rehearsal has not been judged by sign-off on a release 1.5 database
   (signoff/pending, `top_rehearsal`): on the routed top before its ECO, the first pass left 10
   corner spacings that the router did not see, seven on the net that crosses the reorder
   buffer's banks, and the second pass was cut off (run rehearsal-2).
-- The slice's chain-input hold at FF is +0.41 ps in runs release-11 and release-12 (+1.6 ps in
-  release 1.2's slice), met but thinner; flat timing of those builds was not reached.
-- No release has been built with the top's buffering ECO. Run eco-1 (every net routed again)
-  signed the top off; run eco-2 (unchanged wires kept, 0 router violations, +9.04 ps of setup at SS
-  and +5.11 ps of hold at FF after extraction) has not been through sign-off. signoff/pending lists
-  it as `top_eco_buffering`.
+- The slice's chain-input hold at FF is +0.41 ps in release 1.5 (+1.6 ps in release 1.2's slice),
+  met but thinner.
+- The top's ECO in release 1.5 routes 310 nets again among the kept wires, against run eco-2's
+  65, because `repair_design` with the flow's 25% slew margin buffers every net within a quarter
+  of its slew limit (66 nets, where the timer found one violation). It routed clean in seven
+  passes (24.5 minutes), and the top signs off, but a narrower margin in the ECO alone would move
+  fewer wires (run release-12).
 - In release 1.4 the top's own final report, read with the budget views, puts the chain inputs
   `scan_in[7]` and `scan_in[0]` of `u_slice_ne` 2.15 and 0.19 ps under their hold requirement at
   FF, while flat timing and sign-off find them met; the difference is the budget views' 6 ps hold
